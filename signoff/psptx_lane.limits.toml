@@ -1,0 +1,32 @@
+# Phuket-PSPTX crypto lane: limits from the specification
+
+kind = "block"
+kit = "asap7"
+# planned size is about 28,000 cells; the ceiling is twice that
+cells = 56000
+
+[limits]
+# static IR drop of 3% per rail, shared 1.5% lane and 1.5% top, since the drops add
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "cclk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "sclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.060]
