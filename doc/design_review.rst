@@ -1,0 +1,238 @@
+.. ===========================================================================
+.. design_review.rst
+.. Findings against the PSPTX plan and their cover
+.. ===========================================================================
+
+===================
+PSPTX Design Review
+===================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Rows R1 to R9
+come from that review, rows S1 to S6 from a second review of the plan, and
+rows N1 to N3 from the writing of the PSPTX Specification, whose failing cases
+are worked in section 2. The rows are listed in the following table with the
+test or run that covers it. A cover marked "planned" has not been run yet. Top
+testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With a 1-bit epoch, SPI 0x8000_0105 is filled under M1 at epoch 0,
+       the slot is committed with M2 and then M3 (epoch 0 again) without
+       traffic, and the next packet hits the M1 key. An aclk reset alone
+       does the same.
+     - high
+     - The tag holds SPI[31:8], a 9-bit epoch and the valid bit. A commit
+       sweeps the slot's stale entries and the next commit waits for the
+       sweep. An aclk reset sweeps all entries, and lookups miss until then.
+     - planned: keycache, resets_alone, make model
+   * - R2
+     - Lookups served in order behind a miss. SPI A misses in cycle 0 and a
+       hit for SPI B arrives in cycle 4, and B's key reaches its lane near
+       cycle 17.
+     - high
+     - Fields go to the lane at once and the key follows as its own message
+       with a sequence number. Hits pass parked misses, which wait in a
+       16-entry queue.
+     - planned: keycache (latency check on each hit), make model
+   * - R3
+     - An IV counter in the aclk domain gives two packets started in one aclk
+       period the same IV, so GCM repeats a nonce under one key.
+     - high
+     - A live pclk counter at the packet start, advanced once per start, that
+       stops with a status flag rather than wrap.
+     - planned: iv, frames
+   * - R4
+     - AXI4-Lite budgets counted from an internal pclk / 2 whose phase follows
+       the last reset. A fabric in the other phase leaves about -100 ps of
+       setup slack.
+     - high
+     - aclk is forwarded after its mux to ``aclk_out`` as a generated clock,
+       and the budgets count from it.
+     - planned: registers (master on ``aclk_out``), func-mode port timing in
+       sign-off
+   * - R5
+     - GHASH placed before the keystream XOR hashes the plaintext, so all
+       tags fail at the receiver.
+     - medium
+     - The crypt unit XORs the keystream first and feeds the ciphertext to
+       GHASH and to the output.
+     - planned: frames (reference model and published GCM vectors),
+       psptx_lane_tb
+   * - R6
+     - Each FIFO half reset by its domain only. Lane 3's egress FIFO holds
+       5 beats (write pointer 9, read pointer 4) when ``crst_n`` pulses, and
+       the read side then sees 28 entries and drains stale beats.
+     - high
+     - A two-way reset handshake clears both halves of each crossing FIFO on
+       a reset of either domain, and each minimum reset length covers it.
+     - planned: resets_alone, resets_min
+   * - R7
+     - The scheduler spends 8 of its 10 credits for lane 2 during an 8-cycle
+       ``prst_n``. Granting nothing afterwards starves the lane, and granting
+       16 can give 26 credits for 16 entries.
+     - high
+     - ``ing_ready`` is low while any reset affects a lane. The scheduler
+       clears its counts while it is low and the lane grants its full counts
+       after it rises.
+     - planned: resets_alone, backpressure
+   * - R8
+     - A 220 um hub with 2 um halos left the top near 26% in an
+       830 x 138 um strip, and 5 um halos did not fit.
+     - medium
+     - Top utilization is defined without the SRAMs and halos, and the strip
+       is sized from both levels. The 180 um hub of this fix does not hold the
+       SRAM row (N3).
+     - planned: floorplan check in CI
+   * - R9
+     - A lookup queue holding all packet starts that the beat credits allow
+       (128 entries of about 114 bits) needs about 29,000 cells, more than the
+       whole top.
+     - medium
+     - Fields go to the lane at arrival, only SPI, lane and sequence number
+       wait for a miss, and 2 start credits per lane bound the queue to 16.
+     - planned: first synthesis cell-count record in runs/, keycache (no
+       overflow under back-to-back minimum packets)
+   * - S1
+     - ``prst_n`` alone returns the IV counter to 0 while the committed master
+       keys and cached keys survive, so the next packets repeat IVs under
+       their keys.
+     - high
+     - The IV counter is reset only when ``prst_n`` and ``arst_n`` are both
+       asserted.
+     - planned: resets_alone, iv
+   * - S2
+     - After an aclk reset, packets are encrypted with keys derived from the
+       cleared (zero) master key.
+     - high
+     - A committed flag per slot. Packets of an uncommitted slot are dropped.
+     - planned: resets_alone, keycache, make model
+   * - S3
+     - Misses parked before a lane reset stay in the queue while the lanes
+       get new start credits, and the queue overflows its 16 entries.
+     - high
+     - A lane reset removes all parked misses and suppresses the key of the
+       running derivation, and ``ing_ready`` rises only after that.
+     - planned: resets_alone, resets_min, make model
+   * - S4
+     - A key message overtakes its own fields on the descriptor bus, because
+       keys have priority, and the lane has no entry to put it in.
+     - high
+     - The lane stores fields and keys by sequence number and starts a packet
+       only when both are present.
+     - planned: descbus, psptx_lane_tb
+   * - S5
+     - The rest of a packet cut by a lane reset reaches the lane, which has
+       no descriptor for it and blocks.
+     - medium
+     - The scheduler abandons the packet when ``ing_ready`` falls, and the
+       lane discards beats without sop after a reset and returns their
+       credits.
+     - planned: resets_alone, resets_min, psptx_lane_tb
+   * - S6
+     - A derivation running during an aclk reset fills an entry with a key of
+       the old master key, which hits after the next commit brings the epoch
+       back to its value.
+     - high
+     - An aclk reset aborts the running derivation, discards its fill and
+       drops its packet.
+     - planned: resets_alone, keycache, make model
+   * - N1
+     - After a lane reset, fields messages of lost packets still waiting in
+       the fields queue reach lanes that are out of reset and are paired with
+       the keys of new packets.
+     - high
+     - A lane reset also removes the queued fields messages and the key
+       messages of the lookup pipeline and restarts the sequence numbers at 0,
+       before ``ing_ready`` rises.
+     - planned: resets_alone (back-to-back one-beat packets), descbus,
+       make model
+   * - N2
+     - A miss parked across a commit of its slot cannot use the old master
+       key, which the commit has overwritten. The rule that a packet looked
+       up before a commit uses the old key then fails.
+     - medium
+     - A derivation uses the master key of the epoch stored with its miss.
+       The top keeps the previous master key of each slot, and a commit also
+       waits until no miss of the older epoch remains.
+     - planned: keycache (commit with misses parked), make model
+   * - N3
+     - The 180 um hub cannot hold the SRAM row of 199.41 um. At the width the
+       row needs, the top starts near 25% rather than 52%.
+     - medium
+     - The hub is held to the row, about 200 um, and the outline is
+       822 x 137 um (planned). No fix
+       reaches 52% at the top with a one-row hub of full strip height. The
+       figure is reported against the requirement.
+     - planned: floorplan check in CI, first synthesis cell-count record in
+       runs/
+
+2 Worked cases of the added rows
+================================
+
+2.1 N1, stale fields after a lane reset
+---------------------------------------
+
+The case takes sixteen one-beat packets, all hits, with the sop beats in
+cycles 0 to 15. Lane L starts packets in cycles L (sequence number 0) and
+L + 8 (sequence number 1). It runs as follows:
+
+1. The key messages take the bus in cycles 3 to 18, because key messages have
+   priority. Fields messages 0 and 1 go in cycles 1 and 2, and the other 14
+   wait in the fields queue until cycles 19 to 32.
+2. ``crst_n`` is asserted in cycle 10 for its minimum of 16 ns (12.8 cycles).
+   Its release crosses the handshake, and the lanes' pclk sides leave reset
+   near cycle 28.
+3. The fields messages sent in cycles 28 to 32 belong to the lost packets of
+   lanes 3 to 7 with sequence number 1. They reach lanes that are out of
+   reset, which store them.
+4. After ``ing_ready`` rises, the second new packet of each of these lanes
+   has sequence number 1. Either its fields find the entry taken, or its key
+   is paired with the stale fields and the frame carries the SPI, IV and
+   offsets of a lost packet.
+
+The lane cannot tell a stale message from a new one, and the top must remove
+them before ``ing_ready`` rises.
+
+2.2 N2, a parked miss across a commit
+-------------------------------------
+
+The case runs as follows:
+
+1. Slot 0 is committed with master key A at epoch 3. Five misses are parked
+   and a sixth, for SPI 0x0000_0042, is parked in cycle 100 with epoch 3.
+2. A ``COMMIT`` of slot 0 with master key B takes effect in cycle 110. The
+   active and the staged master key are now both B.
+3. The derivation for SPI 0x0000_0042 starts near cycle 220. Its lookup
+   preceded the commit, so it must use A, which is no longer held anywhere.
+   Derived from B instead, the packet carries a key that the rule does not
+   give, and the testbench cannot tell from the ports when the derivation
+   started.
+
+Keeping the previous master key of each slot costs 256 flops. The wait in the
+commit bounds the kept keys to one per slot and cannot starve, because new
+misses after the commit carry the new epoch.
+
+2.3 N3, the SRAM row in the hub
+-------------------------------
+
+The row holds nine ``fakeram_256x128`` (16.72 x 84 um) and one
+``fakeram7_256x34`` (8.93 x 42 um), or 159.41 um of macros. With a 2 um halo
+on both sides of each macro the row is 199.41 um, and with neighbors sharing a
+single 2 um gap it is 181.41 um. Both exceed 180 um. With a 200 um hub at the
+planned strip height of 137 um, the SRAMs and halos take 17,005 um2 of the
+27,400 um2 hub. With the north band of the lane row (3,110 um2) this leaves
+13,505 um2 for 3,429 um2 of top cells (25%). Reaching 52% would take a hub of
+148 um, narrower than the row. The derivation is in
+PSPTX Specification, section 8.
