@@ -1,0 +1,29 @@
+// ============================================================================
+// psptx_clock_mux.sv
+// Functional or test clock select
+// ============================================================================
+
+module psptx_clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  logic select_func;
+
+  INVx1_ASAP7_75t_R u_inv (
+    .A (select_test),
+    .Y (select_func)
+  );
+
+  // The select is static in both modes, so the AND-OR form needs no glitch guard.
+  AO22x1_ASAP7_75t_R u_cell (
+    .A1 (clk_func),
+    .A2 (select_func),
+    .B1 (clk_test),
+    .B2 (select_test),
+    .Y  (clk_out)
+  );
+
+endmodule
