@@ -103,6 +103,7 @@ module psptx_lane #(
   logic [31:0] link_data;
   logic        link_credit;
   logic        link_ready;
+  logic        link_enable;
 
   assign west_ret_valid  = {east_ret_valid, link_valid};
   assign west_ret_last   = {east_ret_last, link_last};
@@ -169,7 +170,8 @@ module psptx_lane #(
     .desc_key           (desc_key),
     .desc_drop          (desc_drop),
     .ret_credit         (link_credit),
-    .ret_ready          (link_ready)
+    .ret_ready          (link_ready),
+    .ready_next         (link_enable)
   );
 
   // ==========================================================================
@@ -394,6 +396,7 @@ module psptx_lane #(
     .core_pointer_rst_n (core_pointer_rst_n),
     .edge_rst_n         (edge_rst_n),
     .edge_pointer_rst_n (edge_pointer_rst_n),
+    .link_enable        (link_enable),
     .scan_en            (scan_en),
     .lane_id            (lane_id),
     .west_link_stop     (west_link_stop),

@@ -45,7 +45,8 @@ module psptx_lane_rx (
   output logic         desc_drop,
 
   output logic         ret_credit,
-  output logic         ret_ready
+  output logic         ret_ready,
+  output logic         ready_next
 );
 
   localparam logic [4:0] FIFO_CREDITS = 5'd16;
@@ -104,6 +105,10 @@ module psptx_lane_rx (
       ret_ready <= core_released;
     end
   end
+
+  // The link is gated by the next ready value, so that no link word leaves
+  // in the cycle in which ready falls.
+  assign ready_next = core_released;
 
   // ===========================================================================
   // Beat capture

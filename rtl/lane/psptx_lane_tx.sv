@@ -9,6 +9,7 @@ module psptx_lane_tx (
   input  logic         core_rst_n,
   input  logic         core_pointer_rst_n,
   input  logic         edge_rst_n,
+  input  logic         link_enable,
   input  logic         edge_pointer_rst_n,
   input  logic         scan_en,
   input  logic [2:0]   lane_id,
@@ -99,7 +100,7 @@ module psptx_lane_tx (
   logic       beat_done;
 
   assign bytes_minus_one = head_bytes - 5'd1;
-  assign send            = head_valid && !link_stop;
+  assign send            = head_valid && !link_stop && link_enable;
 
   // A drop record is a single word. A last beat of B bytes takes ceil(B/4)
   // words, every other beat four.
