@@ -1,0 +1,285 @@
+.. ===========================================================================
+.. verification.rst
+.. Test plan of the PSPTX top-level testbench
+.. ===========================================================================
+
+========================
+PSPTX Verification Plan
+========================
+
+1 Testbench
+===========
+
+The top-level testbench ``psptx_tb`` drives the ports of ``psptx`` as the
+transmit scheduler, the MAC and the control fabric would, and checks every
+frame against the reference model package ``psptx_ref_pkg``. It was written
+from the PSPTX Interface Specification, without reference to the RTL. It
+reaches nothing inside the design, overrides no parameter, uses no DPI and
+writes no file.
+
+The bench is made of the parts in the following table.
+
+=======================  =====================================================================
+Part                     Function
+=======================  =====================================================================
+Scheduler model          Keeps a beat-credit and a start-credit count per lane, cleared while
+                         ``ing_ready[L]`` is low, and sends a beat only with a credit in hand.
+                         Beats of different lanes interleave beat by beat, packet by packet
+                         or at random, with a set share of idle cycles.
+Reference state          Master key and commit flag of each slot, the IV counter and the
+                         count of dropped packets, updated at the same events as the design.
+Egress monitor           Checks the AXI4-Stream rules, assembles frames and matches each one
+                         against the packets in dispatch order.
+AXI4-Lite master         ``psptx_tb_axil_master``, clocked from ``aclk_out``. It drives
+                         address and data in either order, delays ``bready`` and ``rready``,
+                         and checks the response rules of the slave.
+Watchdog                 Ends a run after 40 us of simulated time as a failure.
+=======================  =====================================================================
+
+Inputs change on the falling edge of their clock. Outputs are sampled 0.125 ns
+before the rising pclk edge and 0.25 ns before the rising ``aclk_out`` edge, so
+a handshake is decided on the values that the design samples. cclk starts at a
+seed-dependent phase against pclk. Idle inputs, bytes beyond ``ing_bytes`` and
+sideband fields on beats other than the first carry random values.
+
+1.1 Expected frames
+-------------------
+
+The outcome of a packet is fixed when its first beat is driven. The packet
+takes the IV of the reference counter, which then advances unless it holds
+0xFFFF_FFFF_FFFF_FFFF. The packet is expected to be dropped when its slot is
+not committed or the counter is exhausted. Otherwise its key is derived from
+the master key committed for ``spi[31]``, and its frame is built by the
+reference model, or marked malformed (length above 2008 bytes or below
+``ins_off + 4 * crypt_off``). Expected packets enter a queue in the order of
+their first beats, which is the dispatch order.
+
+A frame at the egress must equal the first expected frame of the queue. A
+malformed packet is matched by position, by ``eg_tuser`` on its last beat and
+a length of at most 2048 bytes. Packets that were in flight when a reset was
+asserted may be missing, but a frame that does appear must be exact and in its
+place. Every (key, IV) pair of an emitted frame must be new for the whole run.
+A frame that matches nothing is reported with the packet that it belongs to,
+if any, and a wrong ciphertext is reported with the master key that
+reproduces it.
+
+1.2 Checks in every run
+-----------------------
+
+The checks in the following table are made in every cycle of every run.
+
+===================================================  ==========================================
+Check                                                Interface Specification
+===================================================  ==========================================
+No beat is sent without a beat credit, no packet     section 2.2
+start without a start credit
+At most 16 beat credits and 2 start credits held     section 2.2
+per lane; exactly 16 and 2 at rest
+``eg_tvalid`` held with stable beat until            section 4
+``eg_tready``
+``eg_tkeep`` all ones except on the last beat,       section 4
+contiguous from bit 0 on it
+``eg_tuser`` low except on the last beat             section 4
+Frames equal to the reference and in dispatch order  sections 3 and 4
+No unknown value on ``ing_ready``, credits or        section 1
+``eg_tvalid`` out of reset
+AXI4-Lite responses only for requests, held until    section 8.2
+ready, never before the address and data
+AXI4-Lite ready and valid outputs low while          section 10
+``arst_n`` is asserted (from the second aclk cycle)
+``aclk_out`` period 2.5 ns, and no rising edge       section 9
+later than 5 ns after ``prst_n`` and ``arst_n``
+are both asserted
+===================================================  ==========================================
+
+1.3 Resets
+----------
+
+Each reset is asserted at a chosen time after a falling pclk edge and held for
+a chosen length. No packet starts from three cycles before the assertion until
+the affected lanes have dropped ``ing_ready`` and raised it again, so the
+reference IV counter stays exact across the reset. Beats of packets already
+started continue until ``ing_ready`` falls. After a reset the model follows the
+specification in the following way:
+
+- ``crst_n``: packets in flight may be missing, the partly sent packet of each
+  lane is abandoned, and every lane must show ``ing_ready`` low at least once.
+- ``prst_n``: packets in flight must not appear, a frame being sent is cut,
+  and ``eg_tvalid`` must be low from the second cycle of the reset.
+- ``arst_n``: packets in flight may be missing, both slots become
+  uncommitted, and packets that start afterwards are expected to be dropped
+  until the next commit.
+- ``prst_n`` and ``arst_n`` together: the IV counter must read 0 before the
+  next packet start.
+
+The power-up reset falls 0.1 ns after time 0, before the first clock edge.
+Most runs poll ``STATUS`` after the power-up reset and after every ``arst_n``
+until the full sweep has ended, and commit only then. A commit while the full
+sweep runs is allowed (the commit waits for the sweep), and it is made by
+``iv`` after the power-up reset and by ``resets`` after ``arst_n`` alone.
+
+2 Runs
+======
+
+The runs are selected by ``+test=NAME`` and ``+seed=N``. They are listed in the
+following table with the rules that they cover.
+
+================  =============================================================  =====================
+Run               Checks and numbers                                             Interface
+                                                                                 Specification
+================  =============================================================  =====================
+``frames``        Published vectors in the reference model (FIPS-197 C.1,        sections 3, 4, 7.1
+                  RFC 4493 example 2, GCM test cases 2 and 4). Lengths 1, 2,
+                  15 to 17, 31 to 33, 63 to 65, 100, 255 to 257, 1000, 1500,
+                  2007 and 2008, each with and without cookie. Offsets
+                  (``ins_off``, ``crypt_off``) of (0, 0), (1, 0), (0, 1),
+                  (14, 0), (42, 0), (42, 3), (255, 0), (0, 63), (255, 63) and
+                  (13, 7) at 600 bytes. Eight SPIs in both slots, with shared
+                  indexes, so lookups hit, miss and evict. A new master key
+                  for slot 1 alone, then 48 random packets.
+``regs``          Every register after reset, write-only registers reading 0,    section 8
+                  unmapped addresses 0x3C, 0x40, 0x44, 0x7C, 0x80, 0xC0 and
+                  0xFC (SLVERR, data 0), writes to read-only registers, partial
+                  ``wstrb`` on IV staging, ``IV_LOAD``, ``COMMIT`` and a
+                  master-key word, address and data 3 and 4 cycles apart in
+                  both orders, a write and a read of ``IV_LO`` and of
+                  ``IV_HI`` in one cycle, ``COMMIT`` with ``STATUS`` in one
+                  cycle, address bits [1:0] set, ``COMMIT`` and ``IV_LOAD``
+                  with bit 0 clear, IV load 0x0000_0001_FFFF_FFFE with the
+                  ``IV_LO`` capture across three dropped packets,
+                  ``DROP_COUNT`` of 3, ``IV_LOAD`` refused while committed,
+                  epochs after single and double commits, sweep bits.
+``workload``      72 packets of 1,500 bytes with cookie (``ins_off`` 42,         section 4
+                  ``crypt_off`` 0), 9 a lane on all eight lanes, after one
+                  64-byte packet per SPI fills the key cache, so all are hits.
+                  ``eg_tready`` high, no idle ingress cycles. Prints the port
+                  load (section 3) and fails below 100 Gb/s.
+``backpressure``  ``eg_tready`` high in 50% of cycles, three stalls of 300 to    section 4
+                  700 cycles, then 15% and 80%; 40 packets of 1 to 1600 bytes.
+``resets``        ``crst_n``, ``prst_n`` and ``arst_n`` of 30, 30 and 60 ns,     sections 2.4, 10
+                  each alone with 40 packets in flight. Queued packets start
+                  as soon as credits return after ``ing_ready`` rises. Three
+                  and two beats (sop and non-sop) to lanes 2 and 5 while
+                  their ``ing_ready`` is low, which must be ignored. A read
+                  of ``EPOCH`` during ``prst_n``. A
+                  write of ``IV_LO`` and a read of ``STATUS`` in the first
+                  aclk cycle after ``arst_n`` (slots uncommitted, full sweep
+                  running). ``DROP_COUNT`` at least the number of packets
+                  started while uncommitted. The IV counter unchanged by a
+                  reset of one domain.
+``reset_min``     Power-up at the minimum lengths (16, 20 and 40 ns). Then       section 10
+                  ``crst_n``, ``prst_n``, ``arst_n`` and all three together,
+                  in a seed-dependent order, each at its minimum length and
+                  at six points of a sweep, with two packets queued per lane
+                  throughout. New master keys after each ``arst_n``.
+                  Seeds 1, 2 and 3 take different points.
+``keys``          Design review R1 and R2, the parked misses across a commit,    sections 5, 7
+                  cases 2 and 6 of section 4 below. Epoch after three commits.
+``lanes``         Design review R3 and R9, cases 1, 3, 4 and 5 of section 4      sections 2, 6
+                  below. 64 one-byte packets in back-to-back cycles.
+``malformed``     Lengths 2009 (with and without cookie), 2100 and 2300, and     section 5
+                  packets shorter than their offsets (40 bytes at ``ins_off``
+                  42, 100 bytes at 40 and 16, 1 byte at ``crypt_off`` 1,
+                  200 bytes at ``ins_off`` 255), each between good packets of
+                  the same lane.
+``iv``            IV load and read-back, load of 2^64 - 3 with four packets      section 6
+                  (two frames, two drops, ``IV_EXHAUSTED`` set,
+                  ``DROP_COUNT`` 2), ``IV_LOAD`` refused while committed, the
+                  counter kept by ``arst_n`` and by ``prst_n`` alone, a load
+                  after ``arst_n``, 24 back-to-back starts across bit 32.
+================  =============================================================  =====================
+
+2.1 Reset sweep
+---------------
+
+The sweep has 18 points, 0.556 ns apart, over 10 ns from a falling pclk edge.
+10 ns is 8 pclk and 10 cclk cycles, which covers every cycle of a beat's
+transfer through the lane crossing FIFOs and every phase of cclk against pclk.
+Seed N takes points N - 1, N + 2 and so on, so the three ``reset_min`` runs
+cover all 18 points for each of the four reset kinds.
+
+3 Port load
+===========
+
+The ``workload`` run prints the port load as ``FIGURE port_gbps``, and the
+window as ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``. The load
+is
+
+.. math::
+
+   \frac{\sum_{k=17}^{64} (\mathrm{bytes}_k + 20) \cdot 8}{t_{64} - t_{16}}
+   \quad \text{Gb/s}
+
+where frame k is the k-th frame of the 72 and t_k is the time in ns of its
+last beat. The first 16 frames (two a lane) are left out, because the lanes
+start together and their frames are not yet spread over the egress. The last
+8 are left out, because the lanes run out of packets at different times. The
+same window gives the activity for power.
+
+4 Design review cases
+=====================
+
+Each finding of the PSPTX Design Review and each added case is covered as in
+the following table. The 5-cycle hit latency and the miss-queue bound are
+checked by assertions in the RTL, since they are not visible at the ports.
+
+======  ==============================================================================  ========
+Case    Directed test                                                                   Run
+======  ==============================================================================  ========
+R1      SPI 0x8000_0105 filled under one master key, two commits of slot 1 with no      keys
+        traffic, then the same SPI must use the newest key. Also cached SPIs after
+        ``arst_n`` in mid-traffic and a new commit.
+R2      One miss then seven hits on other lanes, 64-byte packets, starts four cycles    keys
+        apart, and a hit behind the miss on its own lane.
+R3      IVs of back-to-back starts are consecutive and unique.                          lanes,
+                                                                                        iv
+R4      The AXI4-Lite master is clocked from ``aclk_out``.                              all
+R5      Every frame and tag against the reference model; published GCM vectors.         frames
+R6      Each reset alone in mid-traffic and across the sweep; no stale frame.           resets,
+                                                                                        reset_min
+R7      The scheduler model clears its credits while ``ing_ready`` is low and checks    all
+        the counts.
+R8      Floorplan; not a bench case.                                                    none
+R9      16 one-byte packets back to back, all misses, then 16 misses on one index.      lanes
+1       ``prst_n`` alone in mid-traffic; every (key, IV) pair unique over the run,      lanes
+        counter unchanged.
+2       ``arst_n`` alone with nothing in flight; six packets are dropped, nothing is    keys
+        emitted, ``DROP_COUNT`` reads 6, the next commit works.
+3       16 misses parked (two a lane), ``crst_n``, then 16 new starts, all complete.    lanes
+4       Starts to lanes 2, 3 and 4 in consecutive cycles, all hits, then to all eight.  lanes
+5       After ``crst_n``, 5 and 2 non-sop beats on lanes 3 and 6 before a new packet;   lanes
+        the credits of those beats return and the new packets are correct.
+6       A miss on SPI 0x0000_5A00 whose derivation runs during ``arst_n``; it must      keys
+        not appear. After a new commit of slot 0 that SPI must use the new key.
+======  ==============================================================================  ========
+
+5 Running the benches
+=====================
+
+``make bench-top`` builds the bench in Verilator and runs every run; it prints
+one line per run with the verdict, the time and the figures. The
+``reset_min`` runs start from random register contents drawn from their seed.
+The other runs start from zeros, or from what ``SIM_INIT`` selects (0 zeros,
+1 ones, 2 random). The targets for the second simulator are in
+``tools/sim.mk``. A run passes when its last line is ``BENCH PASS``.
+
+The runs use two corrected copies of kit models, made under ``build/tb`` at
+run time. The SRAM models overwrite a word on a write instead of ORing into
+it. ``DFFASRHQNx1_ASAP7_75t_R`` is replaced by a plain model, because the
+kit's table model changes its output in the same step as the clock edge, and
+a two-flop reset synchronizer made of it then loses a stage in Verilator.
+
+6 Not checked
+=============
+
+The following are not checked by the bench:
+
+- The hit latency and the miss-queue bound, which are checked inside the RTL.
+- Saturation of ``DROP_COUNT`` at 65,535 and the epoch wrap at 512 commits,
+  which need more simulated time than a run has.
+- The write-first rule for a read and a write of one register in one cycle.
+  No register reads back what was written to it, so the bench checks only
+  that both accesses complete with the right values.
+- A packet start in the cycle in which an IV load takes effect, and a lookup
+  in the cycle of a commit. The bench keeps packets away from both.
+- Shift mode and the scan chains.

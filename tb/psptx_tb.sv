@@ -1,0 +1,1941 @@
+`timescale 1ns/1ps
+
+// ============================================================================
+// psptx_tb.sv
+// Self-checking testbench of the PSPTX top
+// ============================================================================
+
+module psptx_tb;
+
+  import psptx_tb_packet_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [7:0] ADDR_MK0        = 8'h00;
+  localparam logic [7:0] ADDR_MK1        = 8'h10;
+  localparam logic [7:0] ADDR_COMMIT     = 8'h20;
+  localparam logic [7:0] ADDR_EPOCH      = 8'h24;
+  localparam logic [7:0] ADDR_IV_LO      = 8'h28;
+  localparam logic [7:0] ADDR_IV_HI      = 8'h2c;
+  localparam logic [7:0] ADDR_IV_LOAD    = 8'h30;
+  localparam logic [7:0] ADDR_STATUS     = 8'h34;
+  localparam logic [7:0] ADDR_DROP_COUNT = 8'h38;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [63:0] IV_EXHAUSTED = 64'hffff_ffff_ffff_ffff;
+
+  // Minimum reset lengths
+  localparam realtime CRST_MIN = 16.0;
+  localparam realtime PRST_MIN = 20.0;
+  localparam realtime ARST_MIN = 40.0;
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string           test_name;
+  int unsigned     seed;
+  longint unsigned random_state;
+  int              error_count;
+  bit              checks_on;
+  longint          cycle;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return int'(random_state[31:0]);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  // Words are drawn one by one, because simulators differ in the order in
+  // which they evaluate the operands of a concatenation
+  function automatic logic [63:0] random64();
+    logic [63:0] value;
+    value[63:32] = random32();
+    value[31:0]  = random32();
+    return value;
+  endfunction
+
+  function automatic logic [127:0] random128();
+    logic [127:0] value;
+    value[127:64] = random64();
+    value[63:0]   = random64();
+    return value;
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("[%0t] ERROR %s", $time, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0t] %s", $time, message);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic cclk = 1'b0;
+  logic pclk = 1'b0;
+  logic sclk = 1'b0;
+  wire  aclk_out;
+
+  // cclk starts at a seed-dependent phase against pclk
+  initial begin : cclk_source
+    int unsigned phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    #(0.001 * ((phase_seed * 373) % 1000));
+    forever #0.5 cclk = ~cclk;
+  end
+
+  always #0.625 pclk = ~pclk;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         crst_n = 1'b1;
+  logic         prst_n = 1'b1;
+  logic         arst_n = 1'b1;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [17:0]  scan_in = '0;
+  wire  [17:0]  scan_out;
+
+  logic         ing_valid = 1'b0;
+  logic [2:0]   ing_lane = '0;
+  logic         ing_sop = 1'b0;
+  logic         ing_eop = 1'b0;
+  logic [4:0]   ing_bytes = '0;
+  logic [127:0] ing_data = '0;
+  logic [31:0]  ing_spi = '0;
+  logic [5:0]   ing_crypt_off = '0;
+  logic [7:0]   ing_ins_off = '0;
+  logic [7:0]   ing_next_hdr = '0;
+  logic         ing_vc_valid = 1'b0;
+  logic [63:0]  ing_vc = '0;
+  wire  [7:0]   ing_credit;
+  wire  [7:0]   ing_start_credit;
+  wire  [7:0]   ing_ready;
+
+  wire  [127:0] eg_tdata;
+  wire  [15:0]  eg_tkeep;
+  wire          eg_tlast;
+  wire          eg_tuser;
+  wire          eg_tvalid;
+  logic         eg_tready = 1'b0;
+
+  wire          axil_awvalid;
+  wire          axil_awready;
+  wire  [7:0]   axil_awaddr;
+  wire          axil_wvalid;
+  wire          axil_wready;
+  wire  [31:0]  axil_wdata;
+  wire  [3:0]   axil_wstrb;
+  wire          axil_bvalid;
+  wire          axil_bready;
+  wire  [1:0]   axil_bresp;
+  wire          axil_arvalid;
+  wire          axil_arready;
+  wire  [7:0]   axil_araddr;
+  wire          axil_rvalid;
+  wire          axil_rready;
+  wire  [31:0]  axil_rdata;
+  wire  [1:0]   axil_rresp;
+
+  psptx dut (
+    .cclk             (cclk),
+    .pclk             (pclk),
+    .sclk             (sclk),
+    .crst_n           (crst_n),
+    .prst_n           (prst_n),
+    .arst_n           (arst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .aclk_out         (aclk_out),
+    .ing_valid        (ing_valid),
+    .ing_lane         (ing_lane),
+    .ing_sop          (ing_sop),
+    .ing_eop          (ing_eop),
+    .ing_bytes        (ing_bytes),
+    .ing_data         (ing_data),
+    .ing_spi          (ing_spi),
+    .ing_crypt_off    (ing_crypt_off),
+    .ing_ins_off      (ing_ins_off),
+    .ing_next_hdr     (ing_next_hdr),
+    .ing_vc_valid     (ing_vc_valid),
+    .ing_vc           (ing_vc),
+    .ing_credit       (ing_credit),
+    .ing_start_credit (ing_start_credit),
+    .ing_ready        (ing_ready),
+    .eg_tdata         (eg_tdata),
+    .eg_tkeep         (eg_tkeep),
+    .eg_tlast         (eg_tlast),
+    .eg_tuser         (eg_tuser),
+    .eg_tvalid        (eg_tvalid),
+    .eg_tready        (eg_tready),
+    .axil_awvalid     (axil_awvalid),
+    .axil_awready     (axil_awready),
+    .axil_awaddr      (axil_awaddr),
+    .axil_wvalid      (axil_wvalid),
+    .axil_wready      (axil_wready),
+    .axil_wdata       (axil_wdata),
+    .axil_wstrb       (axil_wstrb),
+    .axil_bvalid      (axil_bvalid),
+    .axil_bready      (axil_bready),
+    .axil_bresp       (axil_bresp),
+    .axil_arvalid     (axil_arvalid),
+    .axil_arready     (axil_arready),
+    .axil_araddr      (axil_araddr),
+    .axil_rvalid      (axil_rvalid),
+    .axil_rready      (axil_rready),
+    .axil_rdata       (axil_rdata),
+    .axil_rresp       (axil_rresp)
+  );
+
+  psptx_tb_axil_master axil (
+    .aclk          (aclk_out),
+    .enable_checks (checks_on && arst_n),
+    .awvalid       (axil_awvalid),
+    .awready       (axil_awready),
+    .awaddr        (axil_awaddr),
+    .wvalid        (axil_wvalid),
+    .wready        (axil_wready),
+    .wdata         (axil_wdata),
+    .wstrb         (axil_wstrb),
+    .bvalid        (axil_bvalid),
+    .bready        (axil_bready),
+    .bresp         (axil_bresp),
+    .arvalid       (axil_arvalid),
+    .arready       (axil_arready),
+    .araddr        (axil_araddr),
+    .rvalid        (axil_rvalid),
+    .rready        (axil_rready),
+    .rdata         (axil_rdata),
+    .rresp         (axil_rresp)
+  );
+
+  // ==========================================================================
+  // Reference state
+  // ==========================================================================
+
+  logic [127:0] master_key [2];
+  bit           committed [2];
+  logic [63:0]  iv_model;
+  int           drops_expected;
+  int           packet_count;
+  int           key_pair_count;
+  bit           key_iv_seen [string];
+  logic [127:0] key_cache [string];
+  logic [127:0] key_history [$];
+
+  function automatic logic [127:0] model_key(logic [31:0] spi);
+    string name;
+    name = $sformatf("%032h%08h", master_key[spi[31]], spi);
+    if (!key_cache.exists(name))
+      key_cache[name] = derived_key(master_key[spi[31]], spi);
+    return key_cache[name];
+  endfunction
+
+  // ==========================================================================
+  // Scheduler model
+  // ==========================================================================
+
+  psptx_tb_packet lane_queue [8][$];
+  psptx_tb_packet lane_active [8];
+  int             lane_beat [8];
+  int             beat_credit [8];
+  int             start_credit [8];
+  bit             lane_ready [8];
+  bit             lane_hold [8];
+  bit             ready_low_seen [8];
+  int             orphan_beats [8];
+  int             orphans_after_reset [8];
+  int             beats_while_down [8];
+  bit             sop_hold;
+  int             gap_percent;
+  int             burst_mode;
+  int             next_lane;
+  int             last_lane = -1;
+  int             beats_sent;
+
+  psptx_tb_packet dispatch [$];
+  psptx_tb_packet started [$];
+
+  function automatic bit can_send(int lane);
+    if (!lane_ready[lane] || beat_credit[lane] <= 0)
+      return 1'b0;
+    if (orphan_beats[lane] > 0 || lane_active[lane] != null)
+      return 1'b1;
+    return lane_queue[lane].size() > 0 && start_credit[lane] > 0 && !sop_hold && !lane_hold[lane];
+  endfunction
+
+  function automatic void idle_ingress();
+    ing_valid     = 1'b0;
+    ing_lane      = 3'(random32());
+    ing_sop       = 1'(random32());
+    ing_eop       = 1'(random32());
+    ing_bytes     = 5'(random32());
+    ing_data      = random128();
+    ing_spi       = random32();
+    ing_crypt_off = 6'(random32());
+    ing_ins_off   = 8'(random32());
+    ing_next_hdr  = 8'(random32());
+    ing_vc_valid  = 1'(random32());
+    ing_vc        = random64();
+  endfunction
+
+  // IV, key and expected outcome are fixed when the sop beat is driven
+  function automatic void start_packet(psptx_tb_packet packet);
+    packet.iv         = iv_model;
+    packet.start_time = $realtime;
+    packet.maybe      = 1'b0;
+    packet.dropped    = 1'b0;
+    if (iv_model == IV_EXHAUSTED)
+      packet.dropped = 1'b1;
+    else
+      iv_model = iv_model + 64'd1;
+    if (!committed[packet.spi[31]])
+      packet.dropped = 1'b1;
+    packet_count++;
+    started.push_back(packet);
+    if (packet.dropped) begin
+      drops_expected++;
+      return;
+    end
+    packet.key = model_key(packet.spi);
+    if (!packet.malformed())
+      packet.build_frame();
+    dispatch.push_back(packet);
+  endfunction
+
+  function automatic void send_beat(int lane);
+    psptx_tb_packet packet;
+    int             offset;
+    int             count;
+
+    if (!lane_ready[lane] || beat_credit[lane] <= 0)
+      fail($sformatf("scheduler: beat for lane %0d without a beat credit", lane));
+    beat_credit[lane]--;
+    beats_sent++;
+    last_lane = lane;
+
+    if (orphan_beats[lane] > 0) begin
+      idle_ingress();
+      orphan_beats[lane]--;
+      ing_valid = 1'b1;
+      ing_lane  = 3'(lane);
+      ing_sop   = 1'b0;
+      ing_eop   = orphan_beats[lane] == 0;
+      ing_bytes = 5'd16;
+      return;
+    end
+
+    if (lane_active[lane] == null) begin
+      if (start_credit[lane] <= 0)
+        fail($sformatf("scheduler: packet start on lane %0d without a start credit", lane));
+      start_credit[lane]--;
+      packet = lane_queue[lane].pop_front();
+      start_packet(packet);
+      lane_active[lane] = packet;
+      lane_beat[lane]   = 0;
+    end
+
+    packet = lane_active[lane];
+    offset = lane_beat[lane] * 16;
+    count  = packet.length() - offset;
+    if (count > 16)
+      count = 16;
+
+    idle_ingress();
+    ing_valid = 1'b1;
+    ing_lane  = 3'(lane);
+    ing_sop   = lane_beat[lane] == 0;
+    ing_eop   = offset + count == packet.length();
+    ing_bytes = 5'(count);
+    for (int i = 0; i < count; i++)
+      ing_data[8*i +: 8] = packet.data[offset + i];
+    if (ing_sop) begin
+      ing_spi       = packet.spi;
+      ing_crypt_off = packet.crypt_off;
+      ing_ins_off   = packet.ins_off;
+      ing_next_hdr  = packet.next_hdr;
+      ing_vc_valid  = packet.vc_valid;
+      ing_vc        = packet.vc;
+    end
+
+    lane_beat[lane]++;
+    if (ing_eop)
+      lane_active[lane] = null;
+  endfunction
+
+  function automatic void drive_ingress();
+    int chosen;
+    int first;
+    chosen = -1;
+
+    // Beats to a lane whose ing_ready is low must be ignored, a sop included
+    for (int lane = 0; lane < 8; lane++)
+      if (!lane_ready[lane] && ready_low_seen[lane] && beats_while_down[lane] > 0 && checks_on) begin
+        idle_ingress();
+        ing_valid = 1'b1;
+        ing_lane  = 3'(lane);
+        ing_sop   = beats_while_down[lane] % 2 == 1;
+        ing_eop   = 1'b1;
+        ing_bytes = 5'd8;
+        beats_while_down[lane]--;
+        return;
+      end
+
+    if (!random_percent(gap_percent)) begin
+      if (burst_mode == 1 && last_lane >= 0 && lane_active[last_lane] != null && can_send(last_lane))
+        chosen = last_lane;
+      first = burst_mode == 2 ? random_range(0, 7) : next_lane;
+      for (int k = 0; k < 8 && chosen < 0; k++)
+        if (can_send((first + k) % 8))
+          chosen = (first + k) % 8;
+    end
+    if (chosen < 0) begin
+      idle_ingress();
+      return;
+    end
+    next_lane = (chosen + 1) % 8;
+    send_beat(chosen);
+  endfunction
+
+  // A falling ing_ready abandons the packet in progress on that lane
+  function automatic void lane_went_down(int lane);
+    if (lane_active[lane] != null) begin
+      lane_active[lane].maybe = 1'b1;
+      lane_active[lane] = null;
+    end
+    orphan_beats[lane] = 0;
+  endfunction
+
+  function automatic void sample_ingress();
+    for (int lane = 0; lane < 8; lane++) begin
+      if (ing_ready[lane] !== 1'b1) begin
+        if (lane_ready[lane])
+          lane_went_down(lane);
+        lane_ready[lane]     = 1'b0;
+        beat_credit[lane]    = 0;
+        start_credit[lane]   = 0;
+        ready_low_seen[lane] = 1'b1;
+      end else begin
+        if (!lane_ready[lane]) begin
+          lane_ready[lane]          = 1'b1;
+          orphan_beats[lane]        = orphans_after_reset[lane];
+          orphans_after_reset[lane] = 0;
+        end
+        if (ing_credit[lane] === 1'b1) begin
+          beat_credit[lane]++;
+          if (beat_credit[lane] > 16)
+            fail($sformatf("lane %0d: more than 16 beat credits returned", lane));
+        end
+        if (ing_start_credit[lane] === 1'b1) begin
+          start_credit[lane]++;
+          if (start_credit[lane] > 2)
+            fail($sformatf("lane %0d: more than 2 start credits returned", lane));
+        end
+      end
+    end
+    if (checks_on && prst_n === 1'b1 && crst_n === 1'b1 &&
+        ($isunknown(ing_ready) || $isunknown(ing_credit) || $isunknown(ing_start_credit)))
+      fail($sformatf("unknown value on ing_ready %b, ing_credit %b or ing_start_credit %b",
+                     ing_ready, ing_credit, ing_start_credit));
+  endfunction
+
+  // ==========================================================================
+  // Egress monitor
+  // ==========================================================================
+
+  byte_queue_t  egress_frame;
+  bit           egress_held;
+  logic [127:0] held_tdata;
+  logic [15:0]  held_tkeep;
+  logic         held_tlast;
+  logic         held_tuser;
+  bit           egress_reset_seen;
+  int           prst_low_samples;
+  int           egress_ready_percent = 100;
+  int           egress_stall;
+  int           frames_checked;
+  int           frames_lost;
+  int           malformed_checked;
+  realtime      frame_end_time [$];
+  int           frame_end_bytes [$];
+
+  function automatic void report_mismatch(psptx_tb_packet packet, byte_queue_t frame, bit user);
+    int first;
+    first = -1;
+    for (int i = 0; i < frame.size() && i < packet.frame.size(); i++)
+      if (frame[i] !== packet.frame[i]) begin
+        first = i;
+        break;
+      end
+    if (first < 0 && frame.size() != packet.frame.size())
+      first = frame.size() < packet.frame.size() ? frame.size() : packet.frame.size();
+    if (!user && !packet.malformed() && first >= 0 && frame.size() == packet.frame.size())
+      diagnose_key(packet, frame);
+    if (packet.malformed())
+      fail($sformatf("frame of %0d bytes without eg_tuser where malformed %s is next", frame.size(), packet.describe()));
+    else if (user)
+      fail($sformatf("frame with eg_tuser set where %s expects a good frame", packet.describe()));
+    else if (first < 0)
+      fail($sformatf("frame mismatch for %s", packet.describe()));
+    else
+      fail($sformatf("frame of %0d bytes against %0d expected for %s: first difference at byte %0d (%s), got %02h expected %02h",
+                     frame.size(), packet.frame.size(), packet.describe(), first, packet.region(first),
+                     first < frame.size() ? frame[first] : 8'hxx,
+                     first < packet.frame.size() ? packet.frame[first] : 8'hxx));
+  endfunction
+
+  // Names the master key that reproduces a frame encrypted under a wrong key
+  function automatic void diagnose_key(psptx_tb_packet packet, byte_queue_t frame);
+    byte_queue_t trial;
+    foreach (key_history[i]) begin
+      packet.build_frame_with(derived_key(key_history[i], packet.spi), trial);
+      if (trial == frame) begin
+        note($sformatf("  the frame matches the key derived from master key %0d of %0d committed in this run (%032h)",
+                       i + 1, key_history.size(), key_history[i]));
+        return;
+      end
+    end
+    packet.build_frame_with(derived_key('0, packet.spi), trial);
+    if (trial == frame) begin
+      note("  the frame matches the key derived from an all-zero master key");
+      return;
+    end
+    foreach (key_history[i]) begin
+      packet.build_frame_with(key_history[i], trial);
+      if (trial == frame) begin
+        note($sformatf("  the frame matches master key %0d used directly as the AES key", i + 1));
+        return;
+      end
+    end
+    note("  the frame matches no key derived from a master key committed in this run");
+  endfunction
+
+  function automatic void frame_done(byte_queue_t frame, bit user);
+    int             index;
+    int             blocking;
+    psptx_tb_packet packet;
+    string          pair;
+
+    index    = -1;
+    blocking = -1;
+    if (frame.size() > 2048)
+      fail($sformatf("frame of %0d bytes is longer than 2048", frame.size()));
+    for (int i = 0; i < dispatch.size(); i++) begin
+      packet = dispatch[i];
+      if (packet.malformed() ? user : (!user && frame == packet.frame)) begin
+        index = i;
+        break;
+      end
+      if (!packet.maybe) begin
+        blocking = i;
+        break;
+      end
+    end
+
+    if (index < 0) begin
+      if (blocking >= 0) begin
+        report_mismatch(dispatch[blocking], frame, user);
+        for (int i = 0; i <= blocking; i++)
+          void'(dispatch.pop_front());
+      end else begin
+        fail($sformatf("frame of %0d bytes (eg_tuser %0b) matches no packet in flight (stale or dropped)",
+                       frame.size(), user));
+        foreach (started[i])
+          if (started[i].frame == frame) begin
+            note($sformatf("  it is the frame of %s, started at %0t%s", started[i].describe(), started[i].start_time,
+                           started[i].maybe ? ", in flight at a reset" : ""));
+            break;
+          end
+        foreach (dispatch[i])
+          if (dispatch[i].frame.size() == frame.size() && !dispatch[i].malformed()) begin
+            note($sformatf("  nearest in length: %s", dispatch[i].describe()));
+            diagnose_key(dispatch[i], frame);
+            break;
+          end
+      end
+      return;
+    end
+
+    for (int i = 0; i < index; i++) begin
+      void'(dispatch.pop_front());
+      frames_lost++;
+    end
+    packet = dispatch.pop_front();
+    if (packet.malformed()) begin
+      malformed_checked++;
+      return;
+    end
+    pair = $sformatf("%032h%016h", packet.key, packet.iv);
+    if (key_iv_seen.exists(pair))
+      fail($sformatf("key and IV %016h used twice (%s)", packet.iv, packet.describe()));
+    key_iv_seen[pair] = 1'b1;
+    key_pair_count++;
+    frames_checked++;
+    frame_end_time.push_back($realtime);
+    frame_end_bytes.push_back(frame.size());
+  endfunction
+
+  function automatic void drive_egress_ready();
+    if (egress_stall > 0) begin
+      eg_tready = 1'b0;
+      egress_stall--;
+    end else begin
+      eg_tready = egress_ready_percent >= 100 ? 1'b1 : random_percent(egress_ready_percent);
+    end
+  endfunction
+
+  function automatic void sample_egress();
+    if (!checks_on)
+      return;
+
+    // Every flop of the egress is reset by prst_n, mid-frame too
+    if (prst_n !== 1'b1 || egress_reset_seen) begin
+      egress_reset_seen = 1'b0;
+      egress_frame.delete();
+      egress_held = 1'b0;
+      if (prst_n !== 1'b1)
+        prst_low_samples++;
+      if (prst_low_samples >= 2 && eg_tvalid !== 1'b0)
+        fail($sformatf("eg_tvalid %b during prst_n (%0d cycles after it fell)", eg_tvalid, prst_low_samples));
+      return;
+    end
+    prst_low_samples = 0;
+
+    if ($isunknown(eg_tvalid)) begin
+      fail("eg_tvalid unknown");
+      return;
+    end
+    if (egress_held) begin
+      if (eg_tvalid !== 1'b1)
+        fail("eg_tvalid fell before eg_tready");
+      else if (eg_tdata !== held_tdata || eg_tkeep !== held_tkeep || eg_tlast !== held_tlast || eg_tuser !== held_tuser)
+        fail("egress beat changed while eg_tready was low");
+    end
+    egress_held = eg_tvalid && !eg_tready;
+    held_tdata  = eg_tdata;
+    held_tkeep  = eg_tkeep;
+    held_tlast  = eg_tlast;
+    held_tuser  = eg_tuser;
+
+    if (eg_tvalid && eg_tready) begin
+      if ($isunknown({eg_tkeep, eg_tlast, eg_tuser}))
+        fail("unknown eg_tkeep, eg_tlast or eg_tuser on a transfer");
+      if (!eg_tlast && eg_tkeep !== 16'hffff)
+        fail($sformatf("eg_tkeep %04h on a beat that is not the last of its frame", eg_tkeep));
+      if (!eg_tlast && eg_tuser !== 1'b0)
+        fail("eg_tuser set on a beat that is not the last of its frame");
+      if (eg_tlast && (eg_tkeep == 16'h0 || ((eg_tkeep + 17'd1) & eg_tkeep) != 0))
+        fail($sformatf("eg_tkeep %04h on a last beat is not contiguous from bit 0", eg_tkeep));
+      for (int i = 0; i < 16; i++)
+        if (eg_tkeep[i])
+          egress_frame.push_back(eg_tdata[8*i +: 8]);
+      if (egress_frame.size() > 2048 && !eg_tlast) begin
+        fail("frame runs past 2048 bytes without eg_tlast");
+        egress_frame.delete();
+      end
+      if (eg_tlast) begin
+        frame_done(egress_frame, eg_tuser);
+        egress_frame.delete();
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Cycle loop
+  // ==========================================================================
+
+  // Inputs change on the falling pclk edge. Outputs are sampled 0.125 ns
+  // before the rising edge, which decides credits and egress transfers.
+  initial begin : pclk_loop
+    idle_ingress();
+    forever begin
+      @(negedge pclk);
+      drive_ingress();
+      drive_egress_ready();
+      #0.5;
+      sample_ingress();
+      sample_egress();
+      cycle++;
+    end
+  end
+
+  // aclk_out stops while prst_n and arst_n are both asserted and otherwise
+  // runs at 2.5 ns. The first edge after both resets end starts a new phase.
+  realtime both_low_since;
+  realtime last_aclk_edge;
+  realtime aclk_reported = -1.0;
+  bit      aclk_restart = 1'b1;
+
+  always @(posedge aclk_out) begin
+    if (checks_on && prst_n === 1'b0 && arst_n === 1'b0) begin
+      if ($realtime - both_low_since > 5.0 && aclk_reported != both_low_since) begin
+        fail($sformatf("aclk_out rises %0.3f ns after prst_n and arst_n were both asserted",
+                       $realtime - both_low_since));
+        aclk_reported = both_low_since;
+      end
+      aclk_restart = 1'b1;
+    end else begin
+      if (checks_on && !aclk_restart && ($realtime - last_aclk_edge < 2.499 || $realtime - last_aclk_edge > 2.501))
+        fail($sformatf("aclk_out period %0.3f ns, 2.5 ns expected", $realtime - last_aclk_edge));
+      aclk_restart = 1'b0;
+    end
+    last_aclk_edge = $realtime;
+  end
+
+  // AXI4-Lite outputs are held low while arst_n is asserted
+  int arst_low_cycles;
+
+  always @(negedge aclk_out) begin
+    #1.0;
+    if (arst_n === 1'b0)
+      arst_low_cycles++;
+    else
+      arst_low_cycles = 0;
+    if (checks_on && arst_low_cycles >= 2 &&
+        (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_bvalid !== 1'b0 ||
+         axil_arready !== 1'b0 || axil_rvalid !== 1'b0))
+      fail($sformatf("AXI4-Lite output high during arst_n: awready %b wready %b bvalid %b arready %b rvalid %b",
+                     axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid));
+  end
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Test steps are methods of one class, so that each is compiled once
+  // rather than expanded at every call.
+  class psptx_tb_runs;
+
+    // ========================================================================
+    // Traffic helpers
+    // ========================================================================
+
+    int packet_serial;
+
+    function psptx_tb_packet make_packet(int lane, int length, int ins_off, int crypt_off,
+                                         bit vc_valid, logic [31:0] spi);
+      psptx_tb_packet packet;
+      packet_serial++;
+      packet           = new(packet_serial);
+      packet.lane      = lane;
+      packet.spi       = spi;
+      packet.ins_off   = 8'(ins_off);
+      packet.crypt_off = 6'(crypt_off);
+      packet.vc_valid  = vc_valid;
+      packet.vc        = random64();
+      packet.next_hdr  = 8'(random32());
+      for (int i = 0; i < length; i++)
+        packet.data.push_back(8'(random32()));
+      return packet;
+    endfunction
+
+    // A well-formed packet of random offsets
+    function psptx_tb_packet random_packet(int lane, int min_length, int max_length,
+                                           logic [31:0] spi);
+      int length;
+      int ins_off;
+      int crypt_off;
+      length    = random_range(min_length, max_length);
+      ins_off   = random_range(0, length < 255 ? length : 255);
+      if (random_percent(40))
+        ins_off = 0;
+      crypt_off = random_range(0, (length - ins_off) / 4 < 63 ? (length - ins_off) / 4 : 63);
+      if (random_percent(40))
+        crypt_off = 0;
+      return make_packet(lane, length, ins_off, crypt_off, random_percent(50), spi);
+    endfunction
+
+    task queue_packet(psptx_tb_packet packet);
+      lane_queue[packet.lane].push_back(packet);
+    endtask
+
+    function int traffic_pending();
+      int total;
+      total = 0;
+      for (int lane = 0; lane < 8; lane++)
+        total += lane_queue[lane].size() + (lane_active[lane] != null ? 1 : 0) + orphan_beats[lane];
+      return total;
+    endfunction
+
+    function int frames_pending();
+      int total;
+      total = 0;
+      foreach (dispatch[i])
+        if (!dispatch[i].maybe)
+          total++;
+      return total;
+    endfunction
+
+    task wait_cycles(int count);
+      repeat (count) @(negedge pclk);
+    endtask
+
+    // Waits until every queued packet has left, then checks the credits
+    task drain(int timeout_cycles = 20000);
+      int waited;
+      waited = 0;
+      while ((traffic_pending() > 0 || frames_pending() > 0) && waited < timeout_cycles) begin
+        @(negedge pclk);
+        waited++;
+      end
+      if (waited >= timeout_cycles) begin
+        fail($sformatf("drain timed out: %0d packets not sent, %0d frames not seen", traffic_pending(), frames_pending()));
+        foreach (dispatch[i])
+          if (!dispatch[i].maybe && i < 4)
+            note($sformatf("  waiting for %s", dispatch[i].describe()));
+        for (int lane = 0; lane < 8; lane++)
+          if (lane_queue[lane].size() > 0 || lane_active[lane] != null)
+            note($sformatf("  lane %0d: %0d queued, ready %0b, beat credits %0d, start credits %0d",
+                           lane, lane_queue[lane].size(), lane_ready[lane], beat_credit[lane], start_credit[lane]));
+        dispatch.delete();
+        for (int lane = 0; lane < 8; lane++) begin
+          lane_queue[lane].delete();
+          lane_active[lane] = null;
+        end
+      end
+      wait_cycles(300);
+      while (dispatch.size() > 0) begin
+        void'(dispatch.pop_front());
+        frames_lost++;
+      end
+      check_credits();
+    endtask
+
+    function void check_credits();
+      for (int lane = 0; lane < 8; lane++) begin
+        if (!lane_ready[lane])
+          fail($sformatf("lane %0d: ing_ready low at rest", lane));
+        else if (beat_credit[lane] != 16 || start_credit[lane] != 2)
+          fail($sformatf("lane %0d at rest holds %0d beat credits and %0d start credits (16 and 2 expected)",
+                         lane, beat_credit[lane], start_credit[lane]));
+      end
+    endfunction
+
+    task wait_lanes_ready(int timeout_cycles = 4000);
+      int waited;
+      waited = 0;
+      forever begin
+        bit all_ready;
+        all_ready = 1'b1;
+        for (int lane = 0; lane < 8; lane++)
+          if (!lane_ready[lane] || beat_credit[lane] != 16 || start_credit[lane] != 2)
+            all_ready = 1'b0;
+        if (all_ready)
+          break;
+        if (waited >= timeout_cycles) begin
+          fail("lanes did not become ready with full credits");
+          for (int lane = 0; lane < 8; lane++)
+            note($sformatf("  lane %0d: ready %0b, beat credits %0d, start credits %0d",
+                           lane, lane_ready[lane], beat_credit[lane], start_credit[lane]));
+          break;
+        end
+        @(negedge pclk);
+        waited++;
+      end
+    endtask
+
+    // ========================================================================
+    // Register access
+    // ========================================================================
+
+    task write_check(logic [7:0] addr, logic [31:0] data, logic [1:0] expected = OKAY);
+      logic [1:0] resp;
+      axil.write(addr, data, resp);
+      if (resp !== expected)
+        fail($sformatf("write %08h to %02h answered %02b, expected %02b", data, addr, resp, expected));
+    endtask
+
+    task read_check(logic [7:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hffff_ffff,
+                    logic [1:0] expected_resp = OKAY);
+      logic [31:0] data;
+      logic [1:0]  resp;
+      axil.read(addr, data, resp);
+      if (resp !== expected_resp)
+        fail($sformatf("read of %02h answered %02b, expected %02b", addr, resp, expected_resp));
+      if ((data & mask) !== (expected & mask))
+        fail($sformatf("read of %02h returned %08h, expected %08h under mask %08h", addr, data, expected, mask));
+    endtask
+
+    task read_value(logic [7:0] addr, output logic [31:0] data);
+      logic [1:0] resp;
+      axil.read(addr, data, resp);
+      if (resp !== OKAY)
+        fail($sformatf("read of %02h answered %02b", addr, resp));
+    endtask
+
+    task stage_master_key(int slot, logic [127:0] key);
+      for (int word = 0; word < 4; word++)
+        write_check((slot == 0 ? ADDR_MK0 : ADDR_MK1) + 8'(word * 4), key[127 - 32 * word -: 32]);
+    endtask
+
+    // The response of a commit is held until the commit takes effect
+    task commit_slots(logic [1:0] mask, logic [127:0] key0, logic [127:0] key1);
+      if (mask[0])
+        stage_master_key(0, key0);
+      if (mask[1])
+        stage_master_key(1, key1);
+      write_check(ADDR_COMMIT, {30'h0, mask});
+      if (mask[0])
+        key_history.push_back(key0);
+      if (mask[1])
+        key_history.push_back(key1);
+      if (mask[0]) begin
+        master_key[0] = key0;
+        committed[0]  = 1'b1;
+      end
+      if (mask[1]) begin
+        master_key[1] = key1;
+        committed[1]  = 1'b1;
+      end
+    endtask
+
+    // STATUS[4] is set from an aclk domain reset until the full sweep ends
+    task wait_full_sweep();
+      logic [31:0] status;
+      int          polls;
+      polls = 0;
+      do begin
+        read_value(ADDR_STATUS, status);
+        polls++;
+      end while (status[4] && polls < 100);
+      if (status[4])
+        fail("full sweep still running after 100 reads of STATUS");
+    endtask
+
+    task commit_random(logic [1:0] mask = 2'b11);
+      commit_slots(mask, random128(), random128());
+    endtask
+
+    task read_iv(output logic [63:0] value);
+      logic [31:0] low;
+      logic [31:0] high;
+      read_value(ADDR_IV_LO, low);
+      read_value(ADDR_IV_HI, high);
+      value = {high, low};
+    endtask
+
+    task load_iv(logic [63:0] value, logic [1:0] expected = OKAY);
+      write_check(ADDR_IV_LO, value[31:0]);
+      write_check(ADDR_IV_HI, value[63:32]);
+      write_check(ADDR_IV_LOAD, 32'h1, expected);
+      if (expected == OKAY)
+        iv_model = value;
+    endtask
+
+    task check_iv_register(string where);
+      logic [63:0] value;
+      read_iv(value);
+      if (value !== iv_model)
+        fail($sformatf("%s: IV counter reads %016h, expected %016h", where, value, iv_model));
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    // Reference state after the assertion of a reset
+    function void reset_asserted(bit lane_reset, bit packet_reset, bit register_reset);
+      if (lane_reset || register_reset)
+        foreach (dispatch[i])
+          dispatch[i].maybe = 1'b1;
+      if (packet_reset) begin
+        dispatch.delete();
+        egress_reset_seen = 1'b1;
+      end
+      if (register_reset) begin
+        committed[0]  = 1'b0;
+        committed[1]  = 1'b0;
+        master_key[0] = '0;
+        master_key[1] = '0;
+      end
+      if (packet_reset && register_reset)
+        iv_model = '0;
+      for (int lane = 0; lane < 8; lane++)
+        if (lane_reset || packet_reset) begin
+          ready_low_seen[lane] = 1'b0;
+          lane_hold[lane]      = 1'b1;
+        end
+    endfunction
+
+    // No packet starts from three cycles before the edge until the lanes are
+    // back, so that the IV counter and the dispatch order stay exact.
+    task reset_pulse(bit lane_reset, bit packet_reset, bit register_reset,
+                     realtime crst_length, realtime prst_length, realtime arst_length,
+                     realtime phase, bit wait_recovery = 1'b1);
+      sop_hold = 1'b1;
+      repeat (3) @(negedge pclk);
+      #(phase);
+      if (lane_reset)
+        crst_n = 1'b0;
+      if (packet_reset)
+        prst_n = 1'b0;
+      if (register_reset)
+        arst_n = 1'b0;
+      lane_reset_seen   = lane_reset;
+      packet_reset_seen = packet_reset;
+      if (packet_reset && register_reset) begin
+        both_low_since = $realtime;
+        aclk_restart   = 1'b1;
+      end
+      reset_asserted(lane_reset, packet_reset, register_reset);
+
+      // Each lane is held from here until its ing_ready has fallen and risen,
+      // so packet starts resume lane by lane. With arst_n the hold stays
+      // until the commit state is known.
+      if (!register_reset)
+        sop_hold = 1'b0;
+      fork
+        begin
+          if (lane_reset) begin
+            #(crst_length);
+            crst_n = 1'b1;
+          end
+        end
+        begin
+          if (packet_reset) begin
+            #(prst_length);
+            prst_n = 1'b1;
+          end
+        end
+        begin
+          if (register_reset) begin
+            #(arst_length);
+            arst_n = 1'b1;
+          end
+        end
+      join
+      if (packet_reset && register_reset)
+        check_iv_cleared();
+      if (wait_recovery)
+        reset_recovery(lane_reset || packet_reset);
+    endtask
+
+    // Read before any packet starts; the model follows the register so that
+    // one wrong value is reported once
+    task check_iv_cleared();
+      logic [63:0] value;
+      read_iv(value);
+      if (value !== 64'h0)
+        fail($sformatf("IV counter reads %016h after prst_n and arst_n together, 0 expected", value));
+      iv_model = value;
+    endtask
+
+    bit lane_reset_seen;
+    bit packet_reset_seen;
+
+    task reset_recovery(bit lanes_affected);
+      int waited;
+      wait_cycles(8);
+      if (lanes_affected) begin
+        waited = 0;
+        forever begin
+          bit done;
+          done = 1'b1;
+          for (int lane = 0; lane < 8; lane++)
+            if (!ready_low_seen[lane] || !lane_ready[lane])
+              done = 1'b0;
+          if (done || waited > 4000)
+            break;
+          @(negedge pclk);
+          waited++;
+          for (int lane = 0; lane < 8; lane++)
+            if (ready_low_seen[lane] && lane_ready[lane])
+              lane_hold[lane] = 1'b0;
+        end
+        for (int lane = 0; lane < 8; lane++) begin
+          if (!ready_low_seen[lane])
+            fail($sformatf("ing_ready[%0d] never fell for a reset of its path (crst_n %b prst_n %b)", lane,
+                         lane_reset_seen, packet_reset_seen));
+          else if (!lane_ready[lane])
+            fail($sformatf("ing_ready[%0d] did not rise after the reset", lane));
+          lane_hold[lane] = 1'b0;
+        end
+      end
+      sop_hold = 1'b0;
+    endtask
+
+    // Power-up: all three resets fall before the first clock edge, over
+    // random register contents. A falling edge is given because asynchronous
+    // clears in the cell models act on the edge, not on a level held from time 0.
+    task power_up(realtime crst_length, realtime prst_length, realtime arst_length);
+      #0.1;
+      crst_n = 1'b0;
+      prst_n = 1'b0;
+      arst_n = 1'b0;
+      both_low_since = $realtime;
+      aclk_restart   = 1'b1;
+      fork
+        begin
+          #(crst_length);
+          crst_n = 1'b1;
+        end
+        begin
+          #(prst_length);
+          prst_n = 1'b1;
+        end
+        begin
+          #(arst_length);
+          arst_n = 1'b1;
+        end
+      join
+      iv_model     = '0;
+      committed[0] = 1'b0;
+      committed[1] = 1'b0;
+      wait_cycles(4);
+      checks_on = 1'b1;
+      wait_lanes_ready();
+    endtask
+
+    // ========================================================================
+    // Runs
+    // ========================================================================
+
+    // Guard around a commit while traffic runs: no lookup may straddle it
+    task quiet_commit(logic [1:0] mask, logic [127:0] key0, logic [127:0] key1);
+      sop_hold = 1'b1;
+      wait_cycles(12);
+      commit_slots(mask, key0, key1);
+      sop_hold = 1'b0;
+    endtask
+
+    logic [31:0] spi_pool [$];
+
+    function logic [31:0] pool_spi();
+      return spi_pool[random_range(0, spi_pool.size() - 1)];
+    endfunction
+
+    function void queue_random(int count, int min_length, int max_length);
+      for (int i = 0; i < count; i++) begin
+        int lane;
+        lane = random_range(0, 7);
+        lane_queue[lane].push_back(random_packet(lane, min_length, max_length, pool_spi()));
+      end
+    endfunction
+
+    function void default_pool();
+      spi_pool.delete();
+      spi_pool.push_back(32'h0000_1200);
+      spi_pool.push_back(32'h0000_1201);
+      spi_pool.push_back(32'h0001_1200);
+      spi_pool.push_back(32'h0abc_de42);
+      spi_pool.push_back(32'h8000_1200);
+      spi_pool.push_back(32'h8000_0105);
+      spi_pool.push_back(32'h8765_4321);
+      spi_pool.push_back(32'hffff_ffff);
+    endfunction
+
+    int fresh_spi_serial;
+
+    // An SPI never used before in the run, so its first lookup misses
+    function logic [31:0] fresh_spi(bit slot, int index = -1);
+      fresh_spi_serial++;
+      return {slot, 7'(fresh_spi_serial >> 8) ^ 7'h2a, 16'(fresh_spi_serial * 97 + 32'h3c00),
+              index < 0 ? 8'(fresh_spi_serial) : 8'(index)};
+    endfunction
+
+    task check_drop_count(int expected, string where);
+      logic [31:0] value;
+      read_value(ADDR_DROP_COUNT, value);
+      if (value !== 32'(expected))
+        fail($sformatf("%s: DROP_COUNT reads %0d, expected %0d", where, value, expected));
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Reference model checks
+    // --------------------------------------------------------------------------
+
+    function byte_queue_t hex_bytes(string text);
+      byte_queue_t result;
+      for (int i = 0; i + 1 < text.len(); i += 2)
+        result.push_back(8'(text.substr(i, i + 1).atohex()));
+      return result;
+    endfunction
+
+    // Published vectors: FIPS-197 C.1, RFC 4493 example 2, GCM test cases 2 and 4
+    task check_vectors();
+      byte_queue_t  ciphertext;
+      byte_queue_t  empty;
+      logic [127:0] tag;
+      if (psptx_ref_pkg::aes_encrypt(128'h000102030405060708090a0b0c0d0e0f, 128'h00112233445566778899aabbccddeeff)
+          !== 128'h69c4e0d86a7b0430d8cdb78070b4c55a)
+        fail("reference AES-128 differs from FIPS-197 C.1");
+      if (psptx_ref_pkg::aes_cmac(128'h2b7e151628aed2a6abf7158809cf4f3c, hex_bytes("6bc1bee22e409f96e93d7e117393172a"))
+          !== 128'h070a16b46b4d4144f79bdd9dd04a287c)
+        fail("reference AES-CMAC differs from RFC 4493 example 2");
+      psptx_ref_pkg::gcm_encrypt(128'h0, 96'h0, empty, hex_bytes("00000000000000000000000000000000"), ciphertext, tag);
+      if (ciphertext != hex_bytes("0388dace60b6a392f328c2b971b2fe78") || tag !== 128'hab6e47d42cec13bdf53a67b21257bddf)
+        fail("reference AES-GCM differs from GCM test case 2");
+      psptx_ref_pkg::gcm_encrypt(128'hfeffe9928665731c6d6a8f9467308308, 96'hcafebabefacedbaddecaf888,
+                                 hex_bytes("feedfacedeadbeeffeedfacedeadbeefabaddad2"),
+                                 hex_bytes({"d9313225f88406e5a55909c5aff5269a86a7a9531534f7da2e4c303d8a318a72",
+                                            "1c3c0c95956809532fcf0e2449a6b525b16aedf5aa0de657ba637b39"}),
+                                 ciphertext, tag);
+      if (ciphertext != hex_bytes({"42831ec2217774244b7221b784d0d49ce3aa212f2c02a4e035c17e2329aca12e",
+                                   "21d514b25466931c7d8f6a5aac84aa051ba30b396a0aac973d58e091"}) ||
+          tag !== 128'h5bc94fbc3221a5db94fae95ae7121a47)
+        fail("reference AES-GCM differs from GCM test case 4");
+    endtask
+
+    // The clear part of a reference frame must follow the frame format
+    task check_reference();
+      psptx_tb_packet packet;
+      int             header;
+      check_vectors();
+      packet     = make_packet(0, 300, 37, 5, 1'b1, 32'h8123_4567);
+      packet.iv  = 64'h0102_0304_0506_0708;
+      packet.key = random128();
+      packet.build_frame();
+      header = 37;
+      if (packet.frame.size() != 300 + 16 + 8 + 16)
+        fail($sformatf("reference frame of %0d bytes, expected %0d", packet.frame.size(), 340));
+      for (int i = 0; i < 37; i++)
+        if (packet.frame[i] !== packet.data[i])
+          fail($sformatf("reference frame: clear prefix byte %0d differs", i));
+      if (packet.frame[header] !== packet.next_hdr || packet.frame[header + 1] !== 8'd2 ||
+          packet.frame[header + 2] !== 8'd5 || packet.frame[header + 3] !== 8'h03)
+        fail("reference frame: PSP header bytes 0 to 3");
+      for (int i = 0; i < 4; i++)
+        if (packet.frame[header + 4 + i] !== packet.spi[31 - 8 * i -: 8])
+          fail("reference frame: SPI bytes");
+      for (int i = 0; i < 8; i++)
+        if (packet.frame[header + 8 + i] !== packet.iv[63 - 8 * i -: 8] ||
+            packet.frame[header + 16 + i] !== packet.vc[63 - 8 * i -: 8])
+          fail("reference frame: IV or cookie bytes");
+      for (int i = 0; i < 20; i++)
+        if (packet.frame[header + 24 + i] !== packet.data[37 + i])
+          fail("reference frame: crypt-offset bytes are not clear");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // frames: offsets, lengths, cookies, hits and misses, both slots
+    // --------------------------------------------------------------------------
+
+    task run_frames();
+      int lengths [] = '{1, 2, 15, 16, 17, 31, 32, 33, 63, 64, 65, 100, 255, 256, 257, 1000, 1500, 2007, 2008};
+      int offsets [][2] = '{'{0, 0}, '{1, 0}, '{0, 1}, '{14, 0}, '{42, 0}, '{42, 3}, '{255, 0},
+                            '{0, 63}, '{255, 63}, '{13, 7}};
+      power_up(50.0, 50.0, 50.0);
+      check_reference();
+      wait_full_sweep();
+      commit_random();
+      default_pool();
+      gap_percent = 10;
+      burst_mode  = 0;
+
+      // every length, with and without a cookie
+      foreach (lengths[i])
+        for (int vc = 0; vc < 2; vc++) begin
+          int ins_off;
+          int crypt_off;
+          ins_off   = random_range(0, lengths[i] < 64 ? lengths[i] : 64);
+          crypt_off = random_range(0, (lengths[i] - ins_off) / 4 < 8 ? (lengths[i] - ins_off) / 4 : 8);
+          queue_packet(make_packet(random_range(0, 7), lengths[i], ins_off, crypt_off, vc[0], pool_spi()));
+        end
+
+      // insertion and crypt offsets at their limits
+      foreach (offsets[i])
+        for (int vc = 0; vc < 2; vc++)
+          queue_packet(make_packet(random_range(0, 7), 600, offsets[i][0], offsets[i][1], vc[0], pool_spi()));
+      drain();
+
+      // slot 1 gets a new master key; slot 0 keeps its own
+      commit_slots(2'b10, '0, random128());
+      burst_mode = 1;
+      queue_random(24, 1, 700);
+      drain();
+      burst_mode = 2;
+      gap_percent = 30;
+      queue_random(24, 1, 300);
+      drain();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // regs: the AXI4-Lite register map
+    // --------------------------------------------------------------------------
+
+    task run_regs();
+      logic [1:0]   write_resp;
+      logic [1:0]   read_resp;
+      logic [31:0]  data;
+      logic [127:0] key0;
+      logic [127:0] key1;
+      logic [7:0]   unmapped [] = '{8'h3c, 8'h40, 8'h44, 8'h7c, 8'h80, 8'hc0, 8'hfc};
+
+      power_up(50.0, 50.0, 50.0);
+
+      // values after reset
+      read_check(ADDR_EPOCH, 32'h0);
+      read_check(ADDR_STATUS, 32'h0, 32'h0000_0023);
+      read_check(ADDR_DROP_COUNT, 32'h0);
+      check_iv_register("after power-up");
+
+      // write-only registers read 0
+      for (int addr = 0; addr < 8'h20; addr += 4) begin
+        write_check(8'(addr), random32());
+        read_check(8'(addr), 32'h0);
+      end
+      read_check(ADDR_COMMIT, 32'h0);
+      read_check(ADDR_IV_LOAD, 32'h0);
+
+      // unmapped addresses
+      foreach (unmapped[i]) begin
+        write_check(unmapped[i], random32(), SLVERR);
+        read_check(unmapped[i], 32'h0, 32'hffff_ffff, SLVERR);
+      end
+
+      // writes to read-only registers are ignored
+      write_check(ADDR_EPOCH, 32'hffff_ffff);
+      write_check(ADDR_STATUS, 32'hffff_ffff);
+      write_check(ADDR_DROP_COUNT, 32'hffff_ffff);
+      read_check(ADDR_EPOCH, 32'h0);
+      read_check(ADDR_STATUS, 32'h0, 32'h0000_0023);
+      read_check(ADDR_DROP_COUNT, 32'h0);
+
+      // IV load and read-back
+      load_iv(64'h0123_4567_89ab_cdef);
+      check_iv_register("after IV_LOAD");
+
+      // partial strobes take no effect
+      write_check(ADDR_IV_LO, 32'h1111_2222);
+      write_check(ADDR_IV_HI, 32'h3333_4444);
+      axil.write_strobe(ADDR_IV_LO, 32'hdead_beef, 4'h3, write_resp);
+      if (write_resp !== OKAY)
+        fail("partial write of IV_LO not answered OKAY");
+      axil.write_strobe(ADDR_IV_HI, 32'hdead_beef, 4'h8, write_resp);
+      if (write_resp !== OKAY)
+        fail("partial write of IV_HI not answered OKAY");
+      axil.write_strobe(ADDR_IV_LOAD, 32'h1, 4'h1, write_resp);
+      if (write_resp !== OKAY)
+        fail("partial write of IV_LOAD not answered OKAY");
+      check_iv_register("after a partial IV_LOAD");
+      write_check(ADDR_IV_LOAD, 32'h1);
+      iv_model = 64'h3333_4444_1111_2222;
+      check_iv_register("after IV_LOAD of partly overwritten staging");
+
+      // address and data channels in either order
+      axil.write_split(ADDR_IV_LO, 32'h5555_6666, 0, 3, write_resp);
+      if (write_resp !== OKAY)
+        fail("write with data after address not answered OKAY");
+      axil.write_split(ADDR_IV_HI, 32'h7777_8888, 4, 0, write_resp);
+      if (write_resp !== OKAY)
+        fail("write with address after data not answered OKAY");
+      write_check(ADDR_IV_LOAD, 32'h1);
+      iv_model = 64'h7777_8888_5555_6666;
+      check_iv_register("after writes with split channels");
+
+      // COMMIT and IV_LOAD with their bits clear do nothing; address bits [1:0] are ignored
+      write_check(ADDR_COMMIT, 32'h0);
+      read_check(ADDR_STATUS, 32'h0, 32'h0000_0003);
+      read_check(ADDR_EPOCH, 32'h0);
+      write_check(ADDR_IV_LO, 32'h0bad_0bad);
+      write_check(ADDR_IV_LOAD, 32'h0);
+      check_iv_register("after IV_LOAD written with bit 0 clear");
+      read_check(ADDR_IV_LO + 8'h3, iv_model[31:0]);
+      write_check(ADDR_IV_LO + 8'h1, 32'h1357_9bdf);
+      write_check(ADDR_IV_HI + 8'h2, 32'h0246_8ace);
+      write_check(ADDR_IV_LOAD + 8'h3, 32'h1);
+      iv_model = 64'h0246_8ace_1357_9bdf;
+      check_iv_register("after writes with address bits [1:0] set");
+
+      // a read and a write of one register in the same cycle
+      axil.write_and_read(ADDR_IV_LO, 32'h9999_aaaa, ADDR_IV_LO, write_resp, data, read_resp);
+      if (write_resp !== OKAY || read_resp !== OKAY || data !== iv_model[31:0])
+        fail($sformatf("same-cycle write and read of IV_LO: responses %02b %02b, read %08h, expected %08h",
+                       write_resp, read_resp, data, iv_model[31:0]));
+      axil.write_and_read(ADDR_IV_HI, 32'hbbbb_cccc, ADDR_IV_HI, write_resp, data, read_resp);
+      if (write_resp !== OKAY || read_resp !== OKAY || data !== iv_model[63:32])
+        fail($sformatf("same-cycle write and read of IV_HI: responses %02b %02b, read %08h, expected %08h",
+                       write_resp, read_resp, data, iv_model[63:32]));
+      write_check(ADDR_IV_LOAD, 32'h1);
+      iv_model = 64'hbbbb_cccc_9999_aaaa;
+      check_iv_register("after same-cycle writes");
+
+      // IV_LO captures the upper half for IV_HI; dropped packets advance the counter
+      load_iv(64'h0000_0001_ffff_fffe);
+      read_check(ADDR_IV_LO, 32'hffff_fffe);
+      for (int i = 0; i < 3; i++)
+        queue_packet(make_packet(i, 40, 0, 0, 1'b0, 32'h0000_0042));
+      drain();
+      read_check(ADDR_IV_HI, 32'h0000_0001);
+      read_check(ADDR_IV_LO, 32'h0000_0001);
+      read_check(ADDR_IV_HI, 32'h0000_0002);
+      check_drop_count(3, "after three packets of an uncommitted slot");
+
+      // a partial commit and a partial master-key write are ignored
+      key0 = random128();
+      stage_master_key(0, key0);
+      axil.write_strobe(ADDR_COMMIT, 32'h1, 4'h1, write_resp);
+      if (write_resp !== OKAY)
+        fail("partial write of COMMIT not answered OKAY");
+      read_check(ADDR_STATUS, 32'h0, 32'h0000_0003);
+      read_check(ADDR_EPOCH, 32'h0);
+      axil.write_strobe(ADDR_MK0 + 8'h4, 32'h0bad_0bad, 4'h7, write_resp);
+      if (write_resp !== OKAY)
+        fail("partial write of MK0_1 not answered OKAY");
+      write_check(ADDR_COMMIT, 32'h1);
+      master_key[0] = key0;
+      committed[0]  = 1'b1;
+      read_check(ADDR_STATUS, 32'h0000_0005, 32'h0000_0007);
+      read_check(ADDR_EPOCH, 32'h0000_0001, 32'h01ff_01ff);
+
+      // IV_LOAD is refused while a slot is committed
+      load_iv(64'h0000_0000_0000_0077, SLVERR);
+      check_iv_register("after a refused IV_LOAD");
+
+      // COMMIT and STATUS in the same cycle: either order is allowed
+      key1 = random128();
+      stage_master_key(1, key1);
+      axil.write_and_read(ADDR_COMMIT, 32'h2, ADDR_STATUS, write_resp, data, read_resp);
+      if (write_resp !== OKAY || read_resp !== OKAY || data[0] !== 1'b1)
+        fail($sformatf("same-cycle COMMIT and STATUS: responses %02b %02b, STATUS %08h", write_resp, read_resp, data));
+      master_key[1] = key1;
+      committed[1]  = 1'b1;
+      read_check(ADDR_STATUS, 32'h0000_0003, 32'h0000_0003);
+      read_check(ADDR_EPOCH, 32'h0001_0001, 32'h01ff_01ff);
+
+      // both slots in one write
+      commit_random(2'b11);
+      read_check(ADDR_EPOCH, 32'h0002_0002, 32'h01ff_01ff);
+      wait_cycles(1000);
+      read_check(ADDR_STATUS, 32'h0000_0003, 32'h0000_003f);
+
+      // the keys in use are the committed ones
+      default_pool();
+      queue_random(16, 1, 200);
+      drain();
+      check_drop_count(3, "at the end");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // workload: 1,500-byte packets with cookies on all eight lanes
+    // --------------------------------------------------------------------------
+
+    localparam int WORKLOAD_PER_LANE    = 9;
+    localparam int WINDOW_FIRST_FRAME   = 16;
+    localparam int WINDOW_LAST_FRAME    = 64;
+
+    task run_workload();
+      logic [31:0] lane_spi [8];
+      real         bits;
+      real         span;
+      real         gbps;
+
+      power_up(50.0, 50.0, 50.0);
+      wait_full_sweep();
+      commit_random();
+      for (int lane = 0; lane < 8; lane++)
+        lane_spi[lane] = {lane[0], 15'h0a5a, 8'h30 + 8'(lane), 8'h10 + 8'(lane)};
+
+      // warm-up fills the key cache
+      for (int lane = 0; lane < 8; lane++)
+        queue_packet(make_packet(lane, 64, 42, 0, 1'b1, lane_spi[lane]));
+      drain();
+
+      gap_percent          = 0;
+      burst_mode           = 0;
+      egress_ready_percent = 100;
+      frame_end_time.delete();
+      frame_end_bytes.delete();
+      for (int n = 0; n < WORKLOAD_PER_LANE; n++)
+        for (int lane = 0; lane < 8; lane++)
+          queue_packet(make_packet(lane, 1500, 42, 0, 1'b1, lane_spi[lane]));
+      drain(40000);
+
+      if (frame_end_time.size() < WINDOW_LAST_FRAME) begin
+        fail($sformatf("workload: %0d frames seen, %0d needed for the window", frame_end_time.size(), WINDOW_LAST_FRAME));
+        return;
+      end
+      bits = 0.0;
+      for (int i = WINDOW_FIRST_FRAME; i < WINDOW_LAST_FRAME; i++)
+        bits += real'(frame_end_bytes[i] + 20) * 8.0;
+      span = frame_end_time[WINDOW_LAST_FRAME - 1] - frame_end_time[WINDOW_FIRST_FRAME - 1];
+      gbps = bits / span;
+      note($sformatf("workload window: frames %0d to %0d, %0.1f ns to %0.1f ns",
+                     WINDOW_FIRST_FRAME + 1, WINDOW_LAST_FRAME, frame_end_time[WINDOW_FIRST_FRAME - 1],
+                     frame_end_time[WINDOW_LAST_FRAME - 1]));
+      $display("FIGURE workload_start_ns %0.1f", frame_end_time[WINDOW_FIRST_FRAME - 1]);
+      $display("FIGURE workload_end_ns %0.1f", frame_end_time[WINDOW_LAST_FRAME - 1]);
+      $display("FIGURE port_gbps %0.2f", gbps);
+      if (gbps < 100.0)
+        fail($sformatf("port load %0.2f Gb/s is below 100", gbps));
+    endtask
+
+    // --------------------------------------------------------------------------
+    // backpressure: random and long eg_tready stalls
+    // --------------------------------------------------------------------------
+
+    task run_backpressure();
+      power_up(50.0, 50.0, 50.0);
+      wait_full_sweep();
+      commit_random();
+      default_pool();
+      gap_percent = 5;
+
+      egress_ready_percent = 50;
+      queue_random(24, 1, 1600);
+      wait_cycles(1500);
+      for (int i = 0; i < 3; i++) begin
+        egress_stall = random_range(300, 700);
+        wait_cycles(egress_stall + random_range(50, 200));
+      end
+      egress_ready_percent = 15;
+      queue_random(16, 1, 200);
+      wait_cycles(1200);
+      egress_ready_percent = 80;
+      drain();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // resets: each reset alone in mid-traffic, first access after it
+    // --------------------------------------------------------------------------
+
+    task run_resets();
+      logic [1:0]  write_resp;
+      logic [1:0]  read_resp;
+      logic [31:0] data;
+      logic [31:0] drop_count;
+      int          drops_before;
+
+      power_up(50.0, 50.0, 50.0);
+      wait_full_sweep();
+      commit_random();
+      default_pool();
+      gap_percent = 15;
+
+      // crst_n alone: queued packets start as soon as the lanes are back.
+      // Beats sent to lanes 2 and 5 while their ing_ready is low are ignored.
+      queue_random(40, 16, 600);
+      wait_cycles(400);
+      beats_while_down[2] = 3;
+      beats_while_down[5] = 2;
+      reset_pulse(1'b1, 1'b0, 1'b0, 30.0, 0.0, 0.0, random_range(0, 1249) * 0.001);
+      if (beats_while_down[2] != 0 || beats_while_down[5] != 0)
+        fail("beats for lanes with ing_ready low were not sent");
+      wait_cycles(300);
+      drain();
+
+      // prst_n alone, with a register read during it
+      queue_random(40, 16, 600);
+      wait_cycles(400);
+      fork
+        reset_pulse(1'b0, 1'b1, 1'b0, 0.0, 30.0, 0.0, random_range(0, 1249) * 0.001);
+        begin
+          wait (prst_n === 1'b0);
+          read_check(ADDR_EPOCH, 32'h0001_0001, 32'h01ff_01ff);
+        end
+      join
+      wait_cycles(300);
+      drain();
+      check_iv_register("after prst_n alone");
+
+      // arst_n alone, then a write and a read in the first aclk cycle after it
+      queue_random(40, 16, 600);
+      wait_cycles(400);
+      drops_before = drops_expected;
+      reset_pulse(1'b0, 1'b0, 1'b1, 0.0, 0.0, 60.0, random_range(0, 1249) * 0.001, 1'b0);
+      fork
+        begin
+          axil.write_and_read(ADDR_IV_LO, 32'h0f0f_0f0f, ADDR_STATUS, write_resp, data, read_resp);
+          if (write_resp !== OKAY || read_resp !== OKAY)
+            fail($sformatf("first access after arst_n: responses %02b %02b", write_resp, read_resp));
+          if (data[1:0] !== 2'b00 || data[4] !== 1'b1)
+            fail($sformatf("first STATUS read after arst_n reads %08h: slots must be uncommitted and the full sweep running", data));
+        end
+        reset_recovery(1'b0);
+      join
+      wait_cycles(200);
+      quiet_commit(2'b11, random128(), random128());
+      read_value(ADDR_DROP_COUNT, drop_count);
+      if (int'(drop_count) < drops_expected - drops_before)
+        fail($sformatf("DROP_COUNT %0d after arst_n, at least %0d packets were dropped", drop_count, drops_expected - drops_before));
+      drain();
+      check_iv_register("after arst_n alone");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // reset_min: minimum lengths, alone and together, swept over 10 ns
+    // --------------------------------------------------------------------------
+
+    bit feeder_on;
+
+    task feed_traffic();
+      while (feeder_on) begin
+        for (int lane = 0; lane < 8; lane++)
+          if (lane_queue[lane].size() < 2)
+            lane_queue[lane].push_back(random_packet(lane, 16, 300, pool_spi()));
+        wait_cycles(16);
+      end
+    endtask
+
+    task run_reset_min();
+      int kinds [4] = '{1, 2, 4, 7};
+      int swap;
+      int first;
+
+      power_up(CRST_MIN, PRST_MIN, ARST_MIN);
+      wait_full_sweep();
+      commit_random();
+      default_pool();
+      gap_percent = 10;
+      for (int i = 3; i > 0; i--) begin
+        first        = random_range(0, i);
+        swap         = kinds[i];
+        kinds[i]     = kinds[first];
+        kinds[first] = swap;
+      end
+
+      feeder_on = 1'b1;
+      fork
+        feed_traffic();
+        begin
+          wait_cycles(300);
+          foreach (kinds[k])
+            for (int point = 0; point < 6; point++) begin
+              realtime phase;
+              phase = (point * 3 + (seed - 1) % 3) * (10.0 / 18.0);
+              reset_pulse(kinds[k][0], kinds[k][1], kinds[k][2], CRST_MIN, PRST_MIN, ARST_MIN, phase);
+              if (kinds[k][2]) begin
+                wait_full_sweep();
+                quiet_commit(2'b11, random128(), random128());
+              end
+              wait_cycles(random_range(40, 140));
+            end
+          feeder_on = 1'b0;
+        end
+      join
+      drain();
+      check_iv_register("after the reset sweep");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // keys: epochs, commits, arst_n and the running derivation
+    // --------------------------------------------------------------------------
+
+    task run_keys();
+      logic [31:0]    hit_spi [8];
+      logic [31:0]    cached_spi [$];
+      psptx_tb_packet packet;
+      logic [31:0]    data;
+
+      power_up(50.0, 50.0, 50.0);
+      wait_full_sweep();
+      gap_percent = 0;
+
+      // R1: two commits with no traffic, then the cached SPI
+      commit_slots(2'b10, '0, random128());
+      queue_packet(make_packet(0, 80, 0, 0, 1'b1, 32'h8000_0105));
+      drain();
+      commit_slots(2'b10, '0, random128());
+      commit_slots(2'b10, '0, random128());
+      queue_packet(make_packet(1, 80, 0, 0, 1'b1, 32'h8000_0105));
+      drain();
+      read_check(ADDR_EPOCH, 32'h0003_0000, 32'h01ff_01ff);
+
+      // R2: a miss followed by hits four cycles apart
+      commit_slots(2'b01, random128(), '0);
+      for (int lane = 1; lane < 8; lane++) begin
+        hit_spi[lane] = fresh_spi(lane[0]);
+        queue_packet(make_packet(lane, 64, 0, 0, 1'b0, hit_spi[lane]));
+      end
+      drain();
+      burst_mode = 1;
+      queue_packet(make_packet(0, 64, 0, 0, 1'b0, fresh_spi(1'b0)));
+      for (int lane = 1; lane < 8; lane++)
+        queue_packet(make_packet(lane, 64, 0, 0, 1'b0, hit_spi[lane]));
+      queue_packet(make_packet(0, 64, 0, 0, 1'b0, hit_spi[3]));
+      drain();
+      burst_mode = 0;
+
+      // parked misses whose lookups precede a commit keep the old master key
+      for (int i = 0; i < 16; i++) begin
+        cached_spi.push_back(fresh_spi(1'b0));
+        queue_packet(make_packet(i % 8, 32, 0, 0, 1'b0, cached_spi[i]));
+      end
+      while (traffic_pending() > 0)
+        wait_cycles(1);
+      wait_full_sweep();
+      commit_slots(2'b01, random128(), '0);
+      drain();
+      foreach (cached_spi[i])
+        queue_packet(make_packet(i % 8, 32, 0, 0, 1'b0, cached_spi[i]));
+      drain();
+
+      // arst_n alone with nothing in flight: packets of uncommitted slots are dropped and counted
+      reset_pulse(1'b0, 1'b0, 1'b1, 0.0, 0.0, 50.0, random_range(0, 1249) * 0.001);
+      for (int i = 0; i < 6; i++)
+        queue_packet(make_packet(i, 48, 0, 0, 1'b1, cached_spi[i] ^ {i[0], 31'h0}));
+      drain();
+      check_drop_count(6, "after arst_n and six packets of uncommitted slots");
+      read_check(ADDR_STATUS, 32'h0, 32'h0000_0003);
+      read_check(ADDR_EPOCH, 32'h0);
+      wait_full_sweep();
+      commit_random();
+      foreach (cached_spi[i])
+        queue_packet(make_packet(i % 8, 32, 0, 0, 1'b0, cached_spi[i]));
+      drain();
+
+      // R1: arst_n alone in mid-traffic, then the cached SPIs with the new master keys
+      gap_percent = 10;
+      foreach (cached_spi[i])
+        queue_packet(make_packet(i % 8, 200, 0, 0, 1'b0, cached_spi[i]));
+      wait_cycles(60);
+      reset_pulse(1'b0, 1'b0, 1'b1, 0.0, 0.0, 50.0, random_range(0, 1249) * 0.001);
+      wait_full_sweep();
+      quiet_commit(2'b11, random128(), random128());
+      drain();
+      foreach (cached_spi[i])
+        queue_packet(make_packet(i % 8, 32, 0, 0, 1'b0, cached_spi[i]));
+      drain();
+
+      // a derivation for index 0 running during arst_n alone, then a new key
+      gap_percent = 0;
+      reset_pulse(1'b0, 1'b0, 1'b1, 0.0, 0.0, 50.0, 0.0);
+      wait_full_sweep();
+      commit_slots(2'b01, random128(), '0);
+      packet = make_packet(2, 40, 0, 0, 1'b0, 32'h0000_5a00);
+      queue_packet(packet);
+      while (traffic_pending() > 0)
+        wait_cycles(1);
+      wait_cycles(3);
+      reset_pulse(1'b0, 1'b0, 1'b1, 0.0, 0.0, 50.0, 0.0);
+      for (int i = dispatch.size() - 1; i >= 0; i--)
+        if (dispatch[i] == packet)
+          dispatch.delete(i);
+      wait_cycles(20);
+      commit_slots(2'b01, random128(), '0);
+      queue_packet(make_packet(4, 40, 0, 0, 1'b0, 32'h0000_5a00));
+      drain();
+      read_value(ADDR_DROP_COUNT, data);
+      note($sformatf("DROP_COUNT %0d after the aborted derivation", data));
+    endtask
+
+    // --------------------------------------------------------------------------
+    // lanes: back-to-back starts, parked misses, orphan beats, prst_n and IVs
+    // --------------------------------------------------------------------------
+
+    task run_lanes();
+      logic [31:0] hit_spi [2];
+
+      power_up(50.0, 50.0, 50.0);
+      wait_full_sweep();
+      commit_random();
+      gap_percent = 0;
+      burst_mode  = 0;
+      hit_spi[0]  = fresh_spi(1'b0);
+      hit_spi[1]  = fresh_spi(1'b1);
+      queue_packet(make_packet(0, 16, 0, 0, 1'b0, hit_spi[0]));
+      queue_packet(make_packet(1, 16, 0, 0, 1'b0, hit_spi[1]));
+      drain();
+
+      // R3: one-byte packets in back-to-back cycles take consecutive IVs
+      for (int round = 0; round < 4; round++) begin
+        for (int i = 0; i < 16; i++)
+          queue_packet(make_packet(i % 8, 1, 0, 0, 1'(i), hit_spi[i % 2]));
+        drain();
+      end
+      check_iv_register("after back-to-back starts");
+
+      // starts to three lanes in consecutive cycles, all hits
+      next_lane = 2;
+      for (int lane = 2; lane < 5; lane++)
+        queue_packet(make_packet(lane, 100, 0, 0, 1'b1, hit_spi[lane % 2]));
+      drain();
+      next_lane = 0;
+      for (int lane = 0; lane < 8; lane++)
+        queue_packet(make_packet(lane, 100, 20, 2, 1'b1, hit_spi[lane % 2]));
+      drain();
+
+      // R9: sixteen minimum packets back to back, all misses
+      for (int i = 0; i < 16; i++)
+        queue_packet(make_packet(i % 8, 1, 0, 0, 1'b0, fresh_spi(1'(i))));
+      drain();
+      for (int i = 0; i < 16; i++)
+        queue_packet(make_packet(i % 8, 1, 0, 0, 1'b0, fresh_spi(1'b0, 32'h77)));
+      drain();
+
+      // sixteen misses parked, lane reset, then sixteen new starts
+      for (int i = 0; i < 16; i++)
+        queue_packet(make_packet(i % 8, 32, 0, 0, 1'b0, fresh_spi(1'(i))));
+      while (traffic_pending() > 0)
+        wait_cycles(1);
+      reset_pulse(1'b1, 1'b0, 1'b0, 30.0, 0.0, 0.0, random_range(0, 1249) * 0.001);
+      for (int i = 0; i < 16; i++)
+        queue_packet(make_packet(i % 8, 32, 0, 0, 1'b0, i < 8 ? hit_spi[i % 2] : fresh_spi(1'(i))));
+      drain();
+
+      // orphan beats after a lane reset, then a new packet
+      gap_percent = 10;
+      for (int i = 0; i < 24; i++)
+        queue_packet(make_packet(i % 8, 300, 0, 0, 1'b1, hit_spi[i % 2]));
+      wait_cycles(150);
+      orphans_after_reset[3] = 5;
+      orphans_after_reset[6] = 2;
+      reset_pulse(1'b1, 1'b0, 1'b0, 30.0, 0.0, 0.0, random_range(0, 1249) * 0.001);
+      queue_packet(make_packet(3, 90, 10, 1, 1'b1, hit_spi[1]));
+      queue_packet(make_packet(6, 90, 10, 1, 1'b0, hit_spi[0]));
+      drain();
+
+      // prst_n alone: the IV counter carries on
+      for (int i = 0; i < 24; i++)
+        queue_packet(make_packet(i % 8, 200, 0, 0, 1'b1, hit_spi[i % 2]));
+      wait_cycles(150);
+      reset_pulse(1'b0, 1'b1, 1'b0, 0.0, 30.0, 0.0, random_range(0, 1249) * 0.001);
+      drain();
+      check_iv_register("after prst_n alone");
+      for (int i = 0; i < 24; i++)
+        queue_packet(make_packet(i % 8, 64, 0, 0, 1'b1, hit_spi[i % 2]));
+      drain();
+      note($sformatf("%0d distinct key and IV pairs", key_pair_count));
+    endtask
+
+    // --------------------------------------------------------------------------
+    // malformed: too long, shorter than the offsets
+    // --------------------------------------------------------------------------
+
+    task run_malformed();
+      int cases [][4] = '{'{2009, 0, 0, 0}, '{2009, 42, 0, 1}, '{2100, 14, 2, 1}, '{2300, 0, 0, 0},
+                          '{40, 42, 0, 1}, '{100, 40, 16, 0}, '{1, 0, 1, 0}, '{200, 255, 0, 1}};
+      power_up(50.0, 50.0, 50.0);
+      wait_full_sweep();
+      commit_random();
+      default_pool();
+      gap_percent = 5;
+      foreach (cases[i]) begin
+        int lane;
+        lane = i % 8;
+        queue_packet(random_packet(lane, 1, 300, pool_spi()));
+        queue_packet(make_packet(lane, cases[i][0], cases[i][1], cases[i][2], cases[i][3][0], pool_spi()));
+        queue_packet(random_packet(lane, 1, 300, pool_spi()));
+        queue_packet(random_packet((lane + 3) % 8, 100, 900, pool_spi()));
+      end
+      drain();
+      if (malformed_checked != cases.size())
+        fail($sformatf("%0d malformed frames seen, %0d sent", malformed_checked, cases.size()));
+    endtask
+
+    // --------------------------------------------------------------------------
+    // iv: load, read-back, exhaustion, back-to-back uniqueness
+    // --------------------------------------------------------------------------
+
+    task run_iv();
+      power_up(50.0, 50.0, 50.0);
+      gap_percent = 0;
+      load_iv(64'h0000_0000_0000_1000);
+      check_iv_register("after IV_LOAD");
+
+      // exhaustion: two packets get IVs, two are dropped
+      load_iv(64'hffff_ffff_ffff_fffd);
+      commit_random(2'b01);
+      for (int lane = 0; lane < 4; lane++)
+        queue_packet(make_packet(lane, 64, 0, 0, 1'b1, 32'h0000_0c00 + lane));
+      drain();
+      read_check(ADDR_STATUS, 32'h0000_0020, 32'h0000_0020);
+      check_drop_count(2, "after exhaustion");
+      check_iv_register("at exhaustion");
+
+      // IV_LOAD refused while committed; packets keep being dropped
+      load_iv(64'h55, SLVERR);
+      queue_packet(make_packet(5, 64, 0, 0, 1'b1, 32'h0000_0c05));
+      drain();
+      check_drop_count(3, "after a packet at exhaustion");
+      check_iv_register("after a refused IV_LOAD");
+
+      // arst_n alone clears the commit, keeps the counter, and allows a load
+      reset_pulse(1'b0, 1'b0, 1'b1, 0.0, 0.0, 50.0, random_range(0, 1249) * 0.001);
+      check_iv_register("after arst_n alone");
+      read_check(ADDR_STATUS, 32'h0000_0020, 32'h0000_0023);
+      load_iv(64'h0000_0000_ffff_fff8);
+      read_check(ADDR_STATUS, 32'h0000_0000, 32'h0000_0020);
+      commit_random();
+
+      // back-to-back starts across the 32-bit boundary
+      for (int i = 0; i < 24; i++)
+        queue_packet(make_packet(i % 8, 1 + i, 0, 0, 1'(i >> 1), 32'h0000_0d00 + i % 3 + (i % 2) * 32'h8000_0000));
+      drain();
+      check_iv_register("after back-to-back starts");
+
+      // prst_n alone keeps the counter
+      reset_pulse(1'b0, 1'b1, 1'b0, 0.0, 30.0, 0.0, random_range(0, 1249) * 0.001);
+      check_iv_register("after prst_n alone");
+      for (int i = 0; i < 8; i++)
+        queue_packet(make_packet(i, 30, 0, 0, 1'b1, 32'h0000_0d00));
+      drain();
+      check_iv_register("at the end");
+    endtask
+
+    // ========================================================================
+    // Main
+    // ========================================================================
+
+  endclass
+
+  psptx_tb_runs runs;
+
+  function automatic void finish_run();
+    error_count += axil.error_count;
+    note($sformatf("%0d packets started, %0d frames checked, %0d malformed frames, %0d lost to resets, %0d drops, %0d beats",
+                   packet_count, frames_checked, malformed_checked, frames_lost, drops_expected, beats_sent));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endfunction
+
+  initial begin : watchdog
+    #(40000.0);
+    fail("watchdog: run did not finish in 40 us");
+    finish_run();
+  end
+
+  initial begin : main
+    $timeformat(-9, 3, " ns", 12);
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = {32'h1234_5678 ^ seed, 32'h9abc_def1 + seed * 32'h0100_0193};
+    axil.seed(seed);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "frames";
+    note($sformatf("test %s seed %0d", test_name, seed));
+
+    runs = new();
+    case (test_name)
+      "frames"       : runs.run_frames();
+      "regs"         : runs.run_regs();
+      "workload"     : runs.run_workload();
+      "backpressure" : runs.run_backpressure();
+      "resets"       : runs.run_resets();
+      "reset_min"    : runs.run_reset_min();
+      "keys"         : runs.run_keys();
+      "lanes"        : runs.run_lanes();
+      "malformed"    : runs.run_malformed();
+      "iv"           : runs.run_iv();
+      default        : fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
