@@ -652,7 +652,9 @@ Signal        Meaning
 ============  ==================================================================
 
 The lane stops sending link words within 4 cycles of its ``link_stop`` bit
-rising, and the top absorbs the words in flight.
+rising, and the top absorbs the words in flight. ``valid`` is never high in a
+cycle in which ``ready`` is low, so no word of a frame cut by a lane reset
+reaches the top after the top has seen the reset.
 
 11.4 Lane rate
 --------------
