@@ -143,6 +143,7 @@ module psptx_lane_tb;
   int other_desc_rate;
   int gap_max;
   bit stop_random;
+  bit stop_hold;
   bit junk_while_down;
   int planned_orphans;
 
@@ -688,6 +689,9 @@ module psptx_lane_tb;
         own = 1'b1;
       end
     end
+    if (stop_hold) begin
+      own = 1'b1;
+    end
     if (own && west_link_stop[lane] !== 1'b1) begin
       stop_age = 0;
     end
@@ -929,6 +933,17 @@ module psptx_lane_tb;
       add_random_packet(random_range(1, 700), 15);
     end
     wait_done(40000);
+
+    // Held link, with the frame end swept over the backed-up stages
+    stop_random = 1'b0;
+    for (int length = 200; length <= 360; length += 8) begin
+      stop_hold = 1'b1;
+      add_packet(length, 0, 0, 1'b0, 1'b0, 3, 2);
+      add_packet(random_range(16, 64), 0, 0, 1'b0, 1'b0, 3, 2);
+      wait_cycles(400);
+      stop_hold = 1'b0;
+      wait_done(4000);
+    end
   endtask
 
   task automatic run_credits();
@@ -973,6 +988,20 @@ module psptx_lane_tb;
     wait_up(200);
     wait_cycles(6);
     pulse_resets(CRST_MIN, 0.0, 0.0);
+    wait_up(200);
+    wait_done(2000);
+
+    // Tail of an interrupted packet with no packet behind it
+    add_packet(400, 0, 0, 1'b0, 1'b0, 3, 2);
+    wait_cycles(12);
+    planned_orphans = 3;
+    pulse_resets(CRST_MIN, 0.0, 0.0);
+    wait_up(200);
+    wait_done(2000);
+    add_packet(400, 0, 0, 1'b0, 1'b0, 3, 2);
+    wait_cycles(12);
+    planned_orphans = 2;
+    pulse_resets(0.0, PRST_MIN, 0.0);
     wait_up(200);
     wait_done(2000);
   endtask
@@ -1106,7 +1135,7 @@ module psptx_lane_tb;
       "frames":    begin default_lane = 3; time_limit = 16000.0; end
       "keys":      begin default_lane = 5; time_limit = 8000.0;  end
       "malformed": begin default_lane = 0; time_limit = 10000.0; end
-      "link_stop": begin default_lane = 7; time_limit = 14000.0; end
+      "link_stop": begin default_lane = 7; time_limit = 40000.0; end
       "credits":   begin default_lane = 1; time_limit = 8000.0;  end
       "resets":    begin default_lane = 2; time_limit = 14000.0; end
       "reset_min": begin default_lane = 4; time_limit = 10000.0; end
@@ -1140,6 +1169,7 @@ module psptx_lane_tb;
     other_desc_rate    = 0;
     gap_max            = 0;
     stop_random        = 1'b0;
+    stop_hold          = 1'b0;
     junk_while_down    = 1'b0;
     planned_orphans    = 0;
     packet_active      = 1'b0;
