@@ -9,20 +9,19 @@ module psptx_clock_div2 (
   output logic clk_div
 );
 
-  logic toggle_qn;
+  logic divided;
 
-  // The flop stores D and drives QN, so feeding QN back to D toggles the
-  // output every edge. SETN forces QN low, which holds clk_div low.
-  DFFASRHQNx1_ASAP7_75t_R u_flop (
-    .CLK    (clk),
-    .D      (toggle_qn),
-    .RESETN (1'b1),
-    .SETN   (arst_n),
-    .QN     (toggle_qn)
-  );
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      divided <= 1'b0;
+    end else begin
+      divided <= ~divided;
+    end
+  end
 
+  // The generated clock is defined on this buffer's output pin
   BUFx2_ASAP7_75t_R u_buf (
-    .A (toggle_qn),
+    .A (divided),
     .Y (clk_div)
   );
 

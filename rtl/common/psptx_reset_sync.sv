@@ -10,28 +10,20 @@ module psptx_reset_sync (
   output logic rst_n
 );
 
-  logic stage0_qn;
-  logic stage1_qn;
+  logic stage0;
+  logic stage1;
 
-  // The kit flop only has an inverted output, so the two stages are cleared
-  // to opposite states: stage0 QN low, stage1 QN high (reset asserted).
-  DFFASRHQNx1_ASAP7_75t_R u_stage0 (
-    .CLK    (clk),
-    .D      (1'b0),
-    .RESETN (1'b1),
-    .SETN   (arst_n),
-    .QN     (stage0_qn)
-  );
-
-  DFFASRHQNx1_ASAP7_75t_R u_stage1 (
-    .CLK    (clk),
-    .D      (stage0_qn),
-    .RESETN (arst_n),
-    .SETN   (1'b1),
-    .QN     (stage1_qn)
-  );
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage0 <= 1'b0;
+      stage1 <= 1'b0;
+    end else begin
+      stage0 <= 1'b1;
+      stage1 <= stage0;
+    end
+  end
 
   // Test bypass
-  assign rst_n = test_mode ? arst_n : ~stage1_qn;
+  assign rst_n = test_mode ? arst_n : stage1;
 
 endmodule

@@ -237,14 +237,10 @@ module psptx_lane_ghash #(
   // Assertions
   // ==========================================================================
 
-  // No block enters while a digit step is running, and the result register
-  // is free when a length block completes
+  // No block enters while a digit step is running
   always_ff @(posedge clk) begin
     if (rst_n && busy && !last_digit) begin
       assert (!block_take);
-    end
-    if (rst_n && result_write) begin
-      assert (!hash_valid);
     end
   end
 

@@ -32,8 +32,11 @@ module psptx_clocks (
   logic aclk_div;
 
   // The divider stops only while both pclk and aclk resets are asserted, so an
-  // aclk reset alone still sees aclk edges.
-  assign divider_clear_n = prst_n | arst_n;
+  // aclk reset alone still sees aclk edges. The clear is taken from the two
+  // synchronizer outputs so that it is released in step with pclk. Only the
+  // pclk synchronizer can release it, because the aclk one cannot change
+  // while aclk is stopped.
+  assign divider_clear_n = p_rst_n | a_rst_n;
 
   psptx_clock_mux u_cclk_mux (
     .clk_func    (cclk),

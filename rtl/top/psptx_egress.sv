@@ -69,6 +69,16 @@ module psptx_egress (
 
   assign cur_remaining = cur_last_beat - cur_beat;
 
+  // Checks start one cycle after the pclk domain leaves reset
+  logic checks_on;
+  logic checks_active;
+
+  always_ff @(posedge clk) begin
+    checks_on <= rst_n;
+  end
+
+  assign checks_active = rst_n & checks_on;
+
   // ===========================================================================
   // Per-lane receiver, buffer and credits
   // ===========================================================================
@@ -426,8 +436,13 @@ module psptx_egress (
     // Assertions
     // -------------------------------------------------------------------------
 
-    a_buffer_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !lane_rst_n)
-      !word_in || !buf_full[write_buf]);
+    a_buffer_no_overflow: assert property (@(posedge clk)
+      !checks_active || !lane_rst_n || !word_in || !buf_full[write_buf]);
+
+    // The lane keeps ret_valid low while its ret_ready is low, so no word is
+    // lost at the accept gate.
+    a_word_needs_ready: assert property (@(posedge clk)
+      !checks_active || !rx_valid || rx_ready);
 
   end
 
@@ -617,14 +632,14 @@ module psptx_egress (
   // Assertions
   // ===========================================================================
 
-  a_drain_in_order: assert property (@(posedge clk) disable iff (!rst_n)
-    !start_drain || (dispatch_ticket == lane_next_ticket[head_lane]));
+  a_drain_in_order: assert property (@(posedge clk)
+    !checks_active || !start_drain || (dispatch_ticket == lane_next_ticket[head_lane]));
 
-  a_skid_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(skid_push && !skid_pop && skid_count == 2'd2));
+  a_skid_no_overflow: assert property (@(posedge clk)
+    !checks_active || !(skid_push && !skid_pop && skid_count == 2'd2));
 
-  a_stream_stable: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(eg_tvalid && !eg_tready) ||
+  a_stream_stable: assert property (@(posedge clk)
+    !checks_active || !$past(eg_tvalid && !eg_tready) ||
     (eg_tvalid && eg_tdata == $past(eg_tdata) && eg_tlast == $past(eg_tlast)));
 
 endmodule

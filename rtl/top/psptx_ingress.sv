@@ -404,28 +404,39 @@ module psptx_ingress (
   // Assertions
   // ===========================================================================
 
+  // Checks start one cycle after their domain leaves reset, because the
+  // past values they compare against are power-up contents until then.
   logic [7:0] ready_seen;
+  logic       checks_on;
+  logic       iv_checks_on;
+  logic       checks_active;
+  logic       iv_checks_active;
 
   always_ff @(posedge clk) begin
-    ready_seen <= ing_ready;
+    ready_seen   <= ing_ready;
+    checks_on    <= rst_n;
+    iv_checks_on <= iv_rst_n;
   end
 
-  a_beat_needs_ready: assert property (@(posedge clk) disable iff (!rst_n)
-    !port_valid || ready_seen[beat_lane]);
+  assign checks_active    = rst_n & checks_on;
+  assign iv_checks_active = iv_rst_n & iv_checks_on & checks_active;
 
-  a_iv_advance: assert property (@(posedge clk) disable iff (!iv_rst_n)
-    !$past(start && !start_exhausted) || (iv_counter == $past(start_iv) + 64'd1));
+  a_beat_needs_ready: assert property (@(posedge clk)
+    !checks_active || !port_valid || ready_seen[beat_lane]);
 
-  a_iv_never_all_ones_used: assert property (@(posedge clk) disable iff (!iv_rst_n)
-    !(start && !lookup_drop) || (start_iv != '1));
+  a_iv_advance: assert property (@(posedge clk)
+    !iv_checks_active || !$past(start && !start_exhausted) || (iv_counter == $past(start_iv) + 64'd1));
 
-  a_iv_monotonic: assert property (@(posedge clk) disable iff (!iv_rst_n)
-    $past(load_now) || (iv_counter >= $past(iv_counter)));
+  a_iv_never_all_ones_used: assert property (@(posedge clk)
+    !iv_checks_active || !(start && !lookup_drop) || (start_iv != '1));
 
-  a_fields_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !lane_rst_n)
-    !(start && fields_full && !(fields_pop && fields_valid)));
+  a_iv_monotonic: assert property (@(posedge clk)
+    !iv_checks_active || $past(load_now) || (iv_counter >= $past(iv_counter)));
 
-  a_dispatch_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(start && count_after_remove == 6'(QUEUE_DEPTH)));
+  a_fields_no_overflow: assert property (@(posedge clk)
+    !checks_active || !lane_rst_n || !(start && fields_full && !(fields_pop && fields_valid)));
+
+  a_dispatch_no_overflow: assert property (@(posedge clk)
+    !checks_active || !(start && count_after_remove == 6'(QUEUE_DEPTH)));
 
 endmodule

@@ -609,16 +609,27 @@ module psptx_keycache (
   // Assertions
   // ===========================================================================
 
-  a_hit_latency: assert property (@(posedge clk) disable iff (!rst_n)
-    !cmp_send || (cmp_age <= 2'd2));
+  // Checks start one cycle after the pclk domain leaves reset
+  logic checks_on;
+  logic checks_active;
 
-  a_hit_never_waits: assert property (@(posedge clk) disable iff (!rst_n || !lane_rst_n)
-    !$past(cmp_send) || (desc_valid && desc_key && desc_lane == $past(cmp_lane)));
+  always_ff @(posedge clk) begin
+    checks_on <= rst_n;
+  end
 
-  a_lookup_served: assert property (@(posedge clk) disable iff (!rst_n || !lane_rst_n)
-    !skid_valid || read_valid);
+  assign checks_active = rst_n & checks_on;
 
-  a_miss_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !lane_rst_n)
-    !(cmp_miss && miss_full && !miss_pop));
+  a_hit_latency: assert property (@(posedge clk)
+    !checks_active || !cmp_send || (cmp_age <= 2'd2));
+
+  a_hit_never_waits: assert property (@(posedge clk)
+    !checks_active || !lane_rst_n || !$past(cmp_send) ||
+    (desc_valid && desc_key && desc_lane == $past(cmp_lane)));
+
+  a_lookup_served: assert property (@(posedge clk)
+    !checks_active || !lane_rst_n || !skid_valid || read_valid);
+
+  a_miss_no_overflow: assert property (@(posedge clk)
+    !checks_active || !lane_rst_n || !(cmp_miss && miss_full && !miss_pop));
 
 endmodule

@@ -99,13 +99,28 @@ module psptx_regs (
   logic [1:0] write_resp;
   logic       iv_load_refused;
 
+  logic [1:0] slot_busy;
+
   assign write_ready  = aw_held & w_held & ~b_valid;
   assign write_full   = (w_strb == 4'hf);
   assign write_mapped = (aw_word <= WORD_DROPS);
 
-  // A commit waits while a requested slot is still sweeping, and its write
-  // response is held until the commit has taken effect.
-  assign commit_wait = write_full & (aw_word == WORD_COMMIT) & |(w_data[1:0] & sweep_busy);
+  // The pclk busy flags are registered on aclk before they gate a commit.
+  // Taken straight from pclk, a flag that falls at an aclk edge is seen at
+  // that edge by the epoch flops but not by the clock gate of the key flops in
+  // a zero-delay simulation, and the epoch advances while the active key keeps
+  // its old value.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy <= 2'b11;
+    end else begin
+      slot_busy <= sweep_busy | {2{full_sweep_busy}};
+    end
+  end
+
+  // A commit waits while a requested slot or the full sweep is still running,
+  // and its write response is held until the commit has taken effect.
+  assign commit_wait = write_full & (aw_word == WORD_COMMIT) & |(w_data[1:0] & slot_busy);
 
   assign write_exec = write_ready & ~commit_wait;
 
@@ -316,5 +331,26 @@ module psptx_regs (
       end
     end
   end
+
+  // ===========================================================================
+  // Assertions
+  // ===========================================================================
+
+  // Checks start one cycle after the aclk domain leaves reset
+  logic checks_on;
+  logic checks_active;
+
+  always_ff @(posedge clk) begin
+    checks_on <= rst_n;
+  end
+
+  assign checks_active = rst_n & checks_on;
+
+  // A new epoch always comes with the staged key
+  a_commit_loads_key0: assert property (@(posedge clk)
+    !checks_active || (epoch0 == $past(epoch0)) || (active_key0 == $past(staged_keys[255:128])));
+
+  a_commit_loads_key1: assert property (@(posedge clk)
+    !checks_active || (epoch1 == $past(epoch1)) || (active_key1 == $past(staged_keys[127:0])));
 
 endmodule
