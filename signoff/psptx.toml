@@ -49,3 +49,52 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Forwarded clock and port environment
+# ------------------------------------------------------------------------------
+
+# aclk_out is aclk forwarded to the west edge, so it carries aclk's period
+# and uncertainty.
+[[timing.clock]]
+name           = "aclk_out"
+modes          = ["func"]
+period_ns      = 2.5
+uncertainty_ns = [0.010, 0.060]
+
+# In shift mode the functional ports keep the budgets of func mode, and the
+# scan ports get a fifth of the sclk period.
+[[timing.port]]
+name      = "ing_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name     = "eg_tready"
+modes    = ["shift"]
+input_ns = [0.0, 0.56]
+
+[[timing.port]]
+name      = "eg_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "axil_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Every port is driven by a BUFx4 and loaded with 5 fF of the neighbour's
+# input and wire.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
