@@ -30,13 +30,15 @@ module psptx_clocks (
 
   logic divider_clear_n;
   logic aclk_div;
+  logic pa_sync_n;
+  logic pc_sync_n;
 
   // The divider stops only while both pclk and aclk resets are asserted, so an
-  // aclk reset alone still sees aclk edges. The clear is taken from the two
-  // synchronizer outputs so that it is released in step with pclk. Only the
-  // pclk synchronizer can release it, because the aclk one cannot change
-  // while aclk is stopped.
-  assign divider_clear_n = p_rst_n | a_rst_n;
+  // aclk reset alone still sees aclk edges. The clear is taken from pclk
+  // synchronizers of both ports so that it is released in step with pclk. The
+  // aclk domain's own synchronizer is left out, because it is clocked by the
+  // divider that it would clear.
+  assign divider_clear_n = p_rst_n | pa_sync_n;
 
   psptx_clock_mux u_cclk_mux (
     .clk_func    (cclk),
@@ -87,8 +89,6 @@ module psptx_clocks (
 
   // pclk copies of the aclk and lane resets, used as events by the key cache
   // and the cleanup logic rather than as resets of the pclk flops
-  logic pa_sync_n;
-  logic pc_sync_n;
 
   psptx_reset_sync u_arst_pclk_sync (
     .clk       (pclk_int),
