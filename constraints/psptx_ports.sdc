@@ -1,0 +1,98 @@
+# ==============================================================================
+# psptx_ports.sdc
+# Top port environment, budgets and resets
+# ==============================================================================
+# The mode files set edge_clock, axil_clock and scan_clock, with the scan
+# budgets, before they source this file.
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only, so their delays take 10% either way.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ------------------------------------------------------------------------------
+# Port environment
+# ------------------------------------------------------------------------------
+
+# Every input, the clocks included, is driven by a BUFx4 of the RVT library,
+# as a neighbour block's output buffer would, and every output carries 5 fF
+# (a neighbour's input and some 20 um of wire).
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_max_transition 100 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# North edge: ingress stream and credit returns
+# ------------------------------------------------------------------------------
+
+set outside [at_mean_arrival $edge_clock]
+
+set ingress_inputs  [get_ports ing_* -filter "direction == input"]
+set ingress_outputs [get_ports ing_* -filter "direction == output"]
+set_input_delay  {*}$outside -max 500 $ingress_inputs
+set_input_delay  {*}$outside -min 0   $ingress_inputs
+set_output_delay {*}$outside -max 500 $ingress_outputs
+set_output_delay {*}$outside -min 0   $ingress_outputs
+
+# ------------------------------------------------------------------------------
+# South edge: egress AXI4-Stream
+# ------------------------------------------------------------------------------
+
+set egress_outputs [get_ports eg_* -filter "direction == output"]
+set_input_delay  {*}$outside -max 560 [get_ports eg_tready]
+set_input_delay  {*}$outside -min 0   [get_ports eg_tready]
+set_output_delay {*}$outside -max 500 $egress_outputs
+set_output_delay {*}$outside -min 0   $egress_outputs
+
+# ------------------------------------------------------------------------------
+# West edge: AXI4-Lite
+# ------------------------------------------------------------------------------
+
+# The AXI4-Lite master is clocked by aclk_out, so its budgets count from the
+# forwarded clock at that port.
+set control_outside [at_mean_arrival $axil_clock]
+
+set axil_inputs  [get_ports axil_* -filter "direction == input"]
+set axil_outputs [get_ports axil_* -filter "direction == output"]
+set_input_delay  {*}$control_outside -max 1250 $axil_inputs
+set_input_delay  {*}$control_outside -min 0    $axil_inputs
+set_output_delay {*}$control_outside -max 1250 $axil_outputs
+set_output_delay {*}$control_outside -min 0    $axil_outputs
+
+# ------------------------------------------------------------------------------
+# West edge: scan ports
+# ------------------------------------------------------------------------------
+
+set scan_outside [at_mean_arrival $scan_clock]
+
+set_input_delay  {*}$scan_outside -max $scan_arrival  [get_ports {scan_in*}]
+set_input_delay  {*}$scan_outside -min 0              [get_ports {scan_in*}]
+set_output_delay {*}$scan_outside -max $scan_required [get_ports {scan_out*}]
+set_output_delay {*}$scan_outside -min 0              [get_ports {scan_out*}]
+
+# ------------------------------------------------------------------------------
+# West edge: resets
+# ------------------------------------------------------------------------------
+
+set reset_inputs [get_ports {crst_n prst_n arst_n}]
+set reset_ends   [concat [all_registers -async_pins] [get_pins {u_lane*/crst_n u_lane*/prst_n}]]
+
+# crst_n, prst_n and arst_n assert asynchronously at the clear pins of the
+# reset synchronizers, of the aclk divider and of the lanes' synchronizers
+# behind their reset pins. Their delay to those pins is bounded to one cclk
+# period, which covers the strip from the west edge to lane 7. The bound
+# names the clear pins alone, because the test bypass behind each
+# synchronizer carries the port only while test_mode is high, and the timer
+# cannot see that through the gates that merge the bypass.
+set_max_delay 1000 -ignore_clock_latency -from $reset_inputs -to $reset_ends
+# An asynchronous assertion has no hold requirement.
+set_false_path -hold -from $reset_inputs
