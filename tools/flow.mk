@@ -1,0 +1,223 @@
+# ==============================================================================
+# flow.mk
+# Synthesis, layout and equivalence commands by level
+# ==============================================================================
+
+PD      ?= build/pd
+THREADS ?= 8
+
+GATESYN := gatesyn
+LAYPNR  := env FLOW_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit
+EQCHECK := eqcheck
+
+LANE := psptx_lane
+TOP  := psptx
+
+SDC_$(LANE) := constraints/psptx_lane_func.sdc
+SDC_$(TOP)  := constraints/psptx_func.sdc
+SDC_FILES_$(LANE) := $(wildcard constraints/psptx_lane_*.sdc)
+SDC_FILES_$(TOP)  := $(filter-out $(SDC_FILES_$(LANE)),$(wildcard constraints/*.sdc))
+
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_LANE   := $(sort $(wildcard rtl/lane/*.sv))
+RTL_TOP    := $(sort $(wildcard rtl/top/*.sv))
+
+RTL_$(LANE) = $(RTL_COMMON) $(RTL_LANE)
+RTL_$(TOP)  = $(RTL_COMMON) $(RTL_LANE) $(RTL_TOP)
+BLACKBOX_$(LANE) :=
+BLACKBOX_$(TOP)  := $(LANE)
+SYNTH_SETTINGS   := flow/settings_synth.tcl
+
+FLOW_COMMON := flow/common.tcl tools/layout_hooks.tcl
+
+STAGES := 1_floorplan 2_pins 3_power 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+SCRIPT_1_floorplan     := flow/floorplan.tcl
+SCRIPT_2_pins          := flow/pins.tcl
+SCRIPT_3_power         := flow/power.tcl
+SCRIPT_4_scan_swap     := flow/scan_swap.tcl
+SCRIPT_5_global_place  := flow/global_place.tcl
+SCRIPT_6_scan_stitch   := flow/scan_stitch.tcl
+SCRIPT_7_detail_place  := flow/detail_place.tcl
+
+# ------------------------------------------------------------------------------
+# Content-keyed stages
+# ------------------------------------------------------------------------------
+
+# A stage runs only when the hash of its inputs' contents differs from the
+# one in its stamp, or its result is missing. A stage's stamp is an input of
+# the next, so a change reruns the flow from the stage that it touches.
+content_hash = cat $(1) | sha256sum | cut -c1-32
+
+# $(call run_stage,STAMP,INPUTS,RESULT,COMMAND,LOG)
+define run_stage
+	@mkdir -p $(dir $(1))
+	@hash=$$($(call content_hash,$(2))); \
+	if [ -f $(1) ] && [ -f $(3) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+	    echo "$(notdir $(1:.stamp=)): inputs unchanged"; \
+	else \
+	    echo "$(notdir $(1:.stamp=)): running, log in $(5)"; \
+	    rm -f $(1); \
+	    if $(4) > $(5) 2>&1; then echo $$hash > $(1); \
+	    else echo "$(notdir $(1:.stamp=)): failed, see $(5)"; tail -20 $(5); exit 1; fi; \
+	fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# gatesyn writes SDC-002 for a constraint that it cannot run; any such
+# warning fails the step.
+define synth_rules
+$(PD)/$(1)/synth.stamp: FORCE
+	@mkdir -p $(PD)/$(1)/synth
+	@printf '%s\n' $$(RTL_$(1)) > $(PD)/$(1)/synth/files.txt
+	$$(call run_stage,$$@,tools/synth.tcl $$(SYNTH_SETTINGS) $$(SDC_FILES_$(1)) $$(RTL_$(1)) $(PD)/$(1)/synth/files.txt,$(PD)/$(1)/synth/$(1).v,\
+	    sh -c '$(GATESYN) tools/synth.tcl $(1) $$(SDC_$(1)) $(PD)/$(1)/synth $(PD)/$(1)/synth/files.txt \
+	    && ! grep -q "SDC-002" $(PD)/$(1)/synth/log.txt',$(PD)/$(1)/synth/log.txt)
+endef
+$(eval $(call synth_rules,$(LANE)))
+$(eval $(call synth_rules,$(TOP)))
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+$(PD)/outline.stamp: $(PD)/$(LANE)/synth.stamp FORCE
+	$(call run_stage,$@,flow/outline.tcl $(PD)/$(LANE)/synth/area.txt $(wildcard $(PD)/$(TOP)/synth/area.txt),\
+	    $(PD)/outline.tcl,tclsh flow/outline.tcl $(PD)/$(LANE)/synth $(PD)/$(TOP)/synth $(PD)/outline.tcl,$(PD)/outline.log)
+	@grep -E "^set (lane_width|lane_height|lane_margin) " $(PD)/outline.tcl > $(PD)/outline_lane.txt
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# The lane's stages read only its own part of the outline, so a new top
+# area leaves the lane alone.
+OUTLINE_$(LANE) := $(PD)/outline_lane.txt
+OUTLINE_$(TOP)  := $(PD)/outline.tcl
+ABSTRACT_$(LANE) :=
+ABSTRACT_$(TOP)  := $(PD)/$(LANE)/abstract.stamp
+
+# A constraint that names nothing is only a warning of the timer (STA-0349
+# instance, STA-0351 clock, STA-0354 library cell, STA-0361 net, STA-0363
+# pin, STA-0366 port not found), so any such line fails the stage.
+define stage_rules
+$(PD)/$(1)/$(2).stamp: $(3) $(PD)/outline.stamp $$(ABSTRACT_$(1)) FORCE
+	$$(call run_stage,$$@,$(FLOW_COMMON) flow/settings_$(1).tcl $$(SCRIPT_$(2)) $$(SDC_FILES_$(1)) $$(OUTLINE_$(1)) $(3) $$(wildcard $$(ABSTRACT_$(1))),\
+	    $(PD)/$(1)/$(2).odb,sh -c 'env FLOW_LEVEL=$(1) FLOW_RESULTS=$(PD)/$(1) $(LAYPNR) $$(SCRIPT_$(2)) \
+	    && ! grep -E "STA-03(49|51|54|61|63|66)" $(PD)/$(1)/$(2).log',$(PD)/$(1)/$(2).log)
+endef
+
+define level_rules
+$(eval $(call stage_rules,$(1),1_floorplan,$(PD)/$(1)/synth.stamp))
+$(eval $(call stage_rules,$(1),2_pins,$(PD)/$(1)/1_floorplan.stamp))
+$(eval $(call stage_rules,$(1),3_power,$(PD)/$(1)/2_pins.stamp))
+$(eval $(call stage_rules,$(1),4_scan_swap,$(PD)/$(1)/3_power.stamp))
+$(eval $(call stage_rules,$(1),5_global_place,$(PD)/$(1)/4_scan_swap.stamp))
+$(eval $(call stage_rules,$(1),6_scan_stitch,$(PD)/$(1)/5_global_place.stamp))
+$(eval $(call stage_rules,$(1),7_detail_place,$(PD)/$(1)/6_scan_stitch.stamp))
+endef
+$(eval $(call level_rules,$(LANE)))
+$(eval $(call level_rules,$(TOP)))
+
+# ------------------------------------------------------------------------------
+# Lane abstract and timing views
+# ------------------------------------------------------------------------------
+
+# One session for each corner: with several loaded, the fast view would get
+# the slow corner's clock to output.
+$(PD)/$(LANE)/abstract.stamp: $(PD)/$(LANE)/7_detail_place.stamp FORCE
+	$(call run_stage,$@,$(FLOW_COMMON) flow/settings_$(LANE).tcl flow/abstract.tcl $(SDC_FILES_$(LANE)) $(PD)/$(LANE)/7_detail_place.stamp,\
+	    $(PD)/$(LANE)/psptx_lane_ff.lib,\
+	    sh -c 'for corner in ss tt ff; do env FLOW_LEVEL=$(LANE) FLOW_RESULTS=$(PD)/$(LANE) FLOW_CORNER=$$corner $(LAYPNR) flow/abstract.tcl || exit 1; done',\
+	    $(PD)/$(LANE)/abstract.log)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the synthesized netlists
+# ------------------------------------------------------------------------------
+
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+           $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x34.lib
+comma := ,
+EQ_CLOCKS_$(LANE) := 'cclk', 'pclk'
+EQ_CLOCKS_$(TOP)  := 'cclk', 'pclk', 'sclk'
+
+# Several clocks: the guard against pulses on clocks and crossings is off,
+# so glitches and crossings are left to the crossing check. The placed
+# netlist holds scan: scan_en is held at 0 and the scan outputs are left out
+# of both sides.
+define equivalence_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(1)'
+verilog_design2_top: '$(1)'
+liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$(EQ_CLOCKS_$(1))]
+control_rule: off
+hints: ['in/stages']
+$(if $(filter placed,$(2)),constants: {scan_en: 0})
+threads: $(THREADS)
+budget_wall_s: 1800
+report_json: 'report.json'
+endef
+
+EQ_NET_synth   = synth/$(1).v
+EQ_NET_placed  = placed_functional.v
+EQ_REF_synth   :=
+EQ_REF_placed  := --remove-port scan_out
+EQ_FROM_synth   = $(PD)/$(1)/synth.stamp
+EQ_FROM_placed  = $(PD)/$(1)/placed_netlist.stamp
+
+# eqcheck refuses inputs in its working folder and paths through links, so
+# it runs in the real folder with its inputs one folder below.
+define equivalence_rules
+$(PD)/$(1)/equivalence_$(2).stamp: $$(call EQ_FROM_$(2),$(1)) FORCE
+	$$(shell mkdir -p $(PD)/$(1)/equivalence_$(2)/in)
+	$$(file >$(PD)/$(1)/equivalence_$(2)/job.yaml,$$(call equivalence_job,$(1),$(2)))
+	$$(call run_stage,$$@,$$(call EQ_FROM_$(2),$(1)) $(PD)/$(1)/synth.stamp $(PD)/$(1)/equivalence_$(2)/job.yaml,$(PD)/$(1)/equivalence_$(2)/report.json,\
+	    sh -c 'cd $$$$(realpath $(PD)/$(1)/equivalence_$(2)) && \
+	    $(GATESYN) ref --top $(1) --ignore-assertions $$(if $$(BLACKBOX_$(1)),--blackbox $$(BLACKBOX_$(1))) $$(EQ_REF_$(2)) \
+	        $$(foreach lib,$$(EQ_LIBS),--lib $$(lib)) --findings in/ref.findings -o in/ref.v $$(abspath $$(RTL_$(1))) && \
+	    cp $$(abspath $(PD)/$(1)/$$(call EQ_NET_$(2),$(1))) in/net.v && \
+	    rm -rf in/stages && cp -r $$(abspath $(PD)/$(1)/synth/stages) in/stages && \
+	    $(EQCHECK) --config job.yaml',$(PD)/$(1)/equivalence_$(2)/log.txt)
+endef
+
+define placed_netlist_rules
+$(PD)/$(1)/placed_netlist.stamp: $(PD)/$(1)/7_detail_place.stamp FORCE
+	$$(call run_stage,$$@,$(FLOW_COMMON) flow/netlist.tcl $(PD)/$(1)/7_detail_place.stamp,$(PD)/$(1)/placed_functional.v,\
+	    env FLOW_LEVEL=$(1) FLOW_RESULTS=$(PD)/$(1) $(LAYPNR) flow/netlist.tcl,$(PD)/$(1)/netlist.log)
+endef
+
+$(foreach level,$(LANE) $(TOP),$(eval $(call placed_netlist_rules,$(level))))
+$(foreach level,$(LANE) $(TOP),$(foreach kind,synth placed,$(eval $(call equivalence_rules,$(level),$(kind)))))
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: synth-lane synth-top outline lane-place top-place lane-abstract \
+        equivalence-lane equivalence-top equivalence-lane-placed equivalence-top-placed
+synth-lane:       $(PD)/$(LANE)/synth.stamp
+synth-top:        $(PD)/$(TOP)/synth.stamp
+outline:          $(PD)/outline.stamp
+lane-place:       $(PD)/$(LANE)/7_detail_place.stamp
+lane-abstract:    $(PD)/$(LANE)/abstract.stamp
+top-place:        $(PD)/$(TOP)/7_detail_place.stamp
+equivalence-lane:        $(PD)/$(LANE)/equivalence_synth.stamp
+equivalence-top:         $(PD)/$(TOP)/equivalence_synth.stamp
+equivalence-lane-placed: $(PD)/$(LANE)/equivalence_placed.stamp
+equivalence-top-placed:  $(PD)/$(TOP)/equivalence_placed.stamp

@@ -1,0 +1,19 @@
+# ==============================================================================
+# layout_hooks.tcl
+# laypnr commands that the layout scripts call as hooks
+# ==============================================================================
+
+# After the constraints of a stage are read: every step and report aims at
+# what sign-off will read, and estimates follow the kit's extraction rules.
+proc hook_constraints_read {} {
+    global platform
+    set_signoff_aim
+    set_extraction_rules_file $platform/rcx_patterns.rules
+}
+
+# After the reports of detailed placement: where the time of each failing
+# register goes.
+proc hook_placement_reports {} {
+    global results
+    report_failing_paths -format tsv -max_count 40 -file $results/detail_place_failing.tsv
+}
