@@ -92,6 +92,21 @@ modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# In shift mode aclk_out forwards sclk.
+[[timing.clock]]
+name           = "aclk_out"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.060]
+
+# In func mode the scan ports are held quiet; they get a fifth of the pclk
+# period, as the SDC writes.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
 # Every port is driven by a BUFx4 and loaded with 5 fF of the neighbour's
 # input and wire.
 [[timing.port]]
