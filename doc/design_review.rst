@@ -15,7 +15,8 @@ working concrete cases through it and recomputing its budgets. Rows R1 to R9
 come from that review, rows S1 to S6 from a second review of the plan, and
 rows N1 to N3 from the writing of the PSPTX Specification, whose failing cases
 are worked in section 2. The rows are listed in the following table with the
-test or run that covers it. A cover marked "planned" has not been run yet. Top
+test or run that covers it. Every named run passes at the commit that the README
+gives; a cover marked "planned" has not been run yet. Top
 testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
 
 .. list-table::
@@ -36,7 +37,7 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - The tag holds SPI[31:8], a 9-bit epoch and the valid bit. A commit
        sweeps the slot's stale entries and the next commit waits for the
        sweep. An aclk reset sweeps all entries, and lookups miss until then.
-     - planned: keycache, resets_alone, make model
+     - keys (three commits of slot 1, ``arst_n`` in mid-traffic), make model
    * - R2
      - Lookups served in order behind a miss. SPI A misses in cycle 0 and a
        hit for SPI B arrives in cycle 4, and B's key reaches its lane near
@@ -45,14 +46,15 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - Fields go to the lane at once and the key follows as its own message
        with a sequence number. Hits pass parked misses, which wait in a
        16-entry queue.
-     - planned: keycache (latency check on each hit), make model
+     - keys (a miss followed by hits four cycles apart), the RTL's hit-latency
+       assertion in every top run, make model
    * - R3
      - An IV counter in the aclk domain gives two packets started in one aclk
        period the same IV, so GCM repeats a nonce under one key.
      - high
      - A live pclk counter at the packet start, advanced once per start, that
        stops with a status flag rather than wrap.
-     - planned: iv, frames
+     - iv, lanes (back-to-back starts)
    * - R4
      - AXI4-Lite budgets counted from an internal pclk / 2 whose phase follows
        the last reset. A fabric in the other phase leaves about -100 ps of
@@ -60,16 +62,16 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - high
      - aclk is forwarded after its mux to ``aclk_out`` as a generated clock,
        and the budgets count from it.
-     - planned: registers (master on ``aclk_out``), func-mode port timing in
-       sign-off
+     - every top run (the AXI4-Lite master is clocked from ``aclk_out``),
+       regs; planned: func-mode port timing in the routed sign-off run
    * - R5
      - GHASH placed before the keystream XOR hashes the plaintext, so all
        tags fail at the receiver.
      - medium
      - The crypt unit XORs the keystream first and feeds the ciphertext to
        GHASH and to the output.
-     - planned: frames (reference model and published GCM vectors),
-       psptx_lane_tb
+     - frames, psptx_lane_tb, the reference model's checks against published
+       GCM vectors
    * - R6
      - Each FIFO half reset by its domain only. Lane 3's egress FIFO holds
        5 beats (write pointer 9, read pointer 4) when ``crst_n`` pulses, and
@@ -77,7 +79,7 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - high
      - A two-way reset handshake clears both halves of each crossing FIFO on
        a reset of either domain, and each minimum reset length covers it.
-     - planned: resets_alone, resets_min
+     - resets, reset_min, psptx_lane_tb (resets, reset_min)
    * - R7
      - The scheduler spends 8 of its 10 credits for lane 2 during an 8-cycle
        ``prst_n``. Granting nothing afterwards starves the lane, and granting
@@ -86,7 +88,7 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - ``ing_ready`` is low while any reset affects a lane. The scheduler
        clears its counts while it is low and the lane grants its full counts
        after it rises.
-     - planned: resets_alone, backpressure
+     - resets, the scheduler model of every top run
    * - R8
      - A 220 um hub with 2 um halos left the top near 26% in an
        830 x 138 um strip, and 5 um halos did not fit.
@@ -94,7 +96,7 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - Top utilization is defined without the SRAMs and halos, and the strip
        is sized from both levels. The 180 um hub of this fix does not hold the
        SRAM row (N3).
-     - planned: floorplan check in CI
+     - floorplan check in CI (reports the top's start at 33.6%, see N3)
    * - R9
      - A lookup queue holding all packet starts that the beat credits allow
        (128 entries of about 114 bits) needs about 29,000 cells, more than the
@@ -102,8 +104,8 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - medium
      - Fields go to the lane at arrival, only SPI, lane and sequence number
        wait for a miss, and 2 start credits per lane bound the queue to 16.
-     - planned: first synthesis cell-count record in runs/, keycache (no
-       overflow under back-to-back minimum packets)
+     - runs/2026-12-25-psptx-place (31,207 cells of the top's own), lanes
+       (16 misses back to back), the RTL's queue-bound assertions
    * - S1
      - ``prst_n`` alone returns the IV counter to 0 while the committed master
        keys and cached keys survive, so the next packets repeat IVs under
@@ -111,27 +113,27 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - high
      - The IV counter is reset only when ``prst_n`` and ``arst_n`` are both
        asserted.
-     - planned: resets_alone, iv
+     - lanes (``prst_n`` alone, every key and IV pair unique), iv
    * - S2
      - After an aclk reset, packets are encrypted with keys derived from the
        cleared (zero) master key.
      - high
      - A committed flag per slot. Packets of an uncommitted slot are dropped.
-     - planned: resets_alone, keycache, make model
+     - keys (six packets dropped after ``arst_n``), resets, make model
    * - S3
      - Misses parked before a lane reset stay in the queue while the lanes
        get new start credits, and the queue overflows its 16 entries.
      - high
      - A lane reset removes all parked misses and suppresses the key of the
        running derivation, and ``ing_ready`` rises only after that.
-     - planned: resets_alone, resets_min, make model
+     - lanes (16 misses parked across ``crst_n``), make model
    * - S4
      - A key message overtakes its own fields on the descriptor bus, because
        keys have priority, and the lane has no entry to put it in.
      - high
      - The lane stores fields and keys by sequence number and starts a packet
        only when both are present.
-     - planned: descbus, psptx_lane_tb
+     - lanes (starts in consecutive cycles), psptx_lane_tb (keys)
    * - S5
      - The rest of a packet cut by a lane reset reaches the lane, which has
        no descriptor for it and blocks.
@@ -139,7 +141,7 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - The scheduler abandons the packet when ``ing_ready`` falls, and the
        lane discards beats without sop after a reset and returns their
        credits.
-     - planned: resets_alone, resets_min, psptx_lane_tb
+     - lanes (orphan beats after ``crst_n``), psptx_lane_tb (credits)
    * - S6
      - A derivation running during an aclk reset fills an entry with a key of
        the old master key, which hits after the next commit brings the epoch
@@ -147,7 +149,7 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - high
      - An aclk reset aborts the running derivation, discards its fill and
        drops its packet.
-     - planned: resets_alone, keycache, make model
+     - keys (derivation of SPI 0x0000_5A00 cut by ``arst_n``), make model
    * - N1
      - After a lane reset, fields messages of lost packets still waiting in
        the fields queue reach lanes that are out of reset and are paired with
@@ -156,8 +158,7 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - A lane reset also removes the queued fields messages and the key
        messages of the lookup pipeline and restarts the sequence numbers at 0,
        before ``ing_ready`` rises.
-     - planned: resets_alone (back-to-back one-beat packets), descbus,
-       make model
+     - lanes, resets, make model
    * - N2
      - A miss parked across a commit of its slot cannot use the old master
        key, which the commit has overwritten. The rule that a packet looked
@@ -166,17 +167,18 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - A derivation uses the master key of the epoch stored with its miss.
        The top keeps the previous master key of each slot, and a commit also
        waits until no miss of the older epoch remains.
-     - planned: keycache (commit with misses parked), make model
+     - keys (parked misses across a commit), make model
    * - N3
      - The 180 um hub cannot hold the SRAM row of 199.41 um. At the width the
        row needs, the top starts near 25% rather than 52%.
      - medium
-     - The hub is held to the row, about 200 um, and the outline is
-       822 x 137 um (planned). No fix
-       reaches 52% at the top with a one-row hub of full strip height. The
-       figure is reported against the requirement.
-     - planned: floorplan check in CI, first synthesis cell-count record in
-       runs/
+     - The hub is held to the row (199.68 um) and the outline is
+       834.432 x 139.050 um, from the first synthesis. No fix reaches 52% at
+       the top with a one-row hub of full strip height: the placed top starts
+       at 33.6% (run 2026-12-25-psptx-place). The figure is reported against
+       the requirement and stays open.
+     - floorplan check in CI, runs/2026-12-25-psptx-place; open, listed in
+       signoff/pending
 
 2 Worked cases of the added rows
 ================================
