@@ -22,7 +22,7 @@ ci-model:
 
 ci-function:
 	signoff run signoff/psptx_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_lane_function
-	signoff run signoff/psptx.toml --only lock,design,bench --out $(CI_OUT)/ci_top_function
+	signoff run signoff/psptx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_function
 
 # ------------------------------------------------------------------------------
 # Lane flow through placement and its equivalence with the RTL
@@ -44,5 +44,5 @@ ci-early: lane-place synth-top
 # Floorplan and scan targets
 # ------------------------------------------------------------------------------
 
-ci-floorplan: lane-place
+ci-floorplan: lane-place lane-abstract
 	$(PYTHON) scripts/check_floorplan.py --build $(PD) --level psptx_lane
