@@ -300,15 +300,18 @@ Once ``eg_tvalid`` is high, it stays high with all other outputs stable until
 Frames leave in dispatch order, which is the order in which the sop beats of
 their packets were taken at the ingress port, over all lanes. A dropped packet
 and a packet lost to a reset give no frame and are removed from the dispatch
-order, so later frames do not wait for them. The beats of a frame leave in
-consecutive cycles while ``eg_tready`` is high. When the next frame in
-dispatch order is complete in its buffer, its first beat follows the last beat
-of the previous frame in the next cycle.
+order at once, wherever they stand in it, so later frames do not wait for them
+and drops cannot fill the dispatch order behind a frame that waits for
+``eg_tready``. The beats of a frame leave in consecutive cycles while
+``eg_tready`` is high. When the next frame in dispatch order is complete in its
+buffer, its first beat follows the last beat of the previous frame in the next
+cycle.
 
 The workload run of the top testbench sends packets as in section 3.3 on all
 eight lanes and holds ``eg_tready`` high. It reports ``port_gbps``, the egress
 load computed as (frame bytes + 20) x 8 bits per nanosecond over its measuring
-window, which must be at least 100.
+window, which must be at least 100. The run measured 102.93, which is the
+limit that the egress port sets for this frame, 1,560 x 8 bits in 97 cycles.
 
 5 Drops and malformed packets
 =============================
@@ -321,14 +324,16 @@ Case                                                       Decided
 Its master-key slot (SPI[31]) is not committed             at its lookup
 The IV counter is exhausted (section 6)                    at its lookup
 Its key was being derived when the aclk domain was reset   at the reset
-Its miss was parked when the aclk domain was reset         when it is served
+Its miss was parked when the aclk domain was reset         at the reset
 =========================================================  =================
 
 A dropped packet gives no frame. It is removed from the dispatch order, its
 beats are consumed, its beat credits and its start credit are returned, and
-``DROP_COUNT`` is incremented (saturating at 0xFFFF). A drop that takes place
-while the aclk domain is held in reset is not counted. Packets lost to a reset
-(section 10) are not drops and are not counted.
+``DROP_COUNT`` is incremented (saturating at 0xFFFF) when its drop is sent to
+the lane. A packet dropped at its lookup while the aclk domain is held in reset
+is not counted. The packets of the aborted derivation and of the parked misses
+are sent their drops after the reset has ended, and are counted. Packets lost
+to a reset (section 10) are not drops and are not counted.
 
 A packet is malformed when N > 2008 or N < I + C4. Its frame is emitted with
 ``eg_tuser`` = 1 on the last beat. The frame has at most 2048 bytes, it keeps
@@ -397,12 +402,17 @@ On a hit, the key message of the packet reaches the ``west_desc`` inputs of its
 lane (section 11) within 5 cycles. If the sop beat is taken in cycle 0, the key
 message is on the bus in cycle 5 or earlier. A hit never waits for a miss.
 
+A packet dropped at its lookup (section 5) gets its drop message within the
+same 5 cycles.
+
 A miss is parked in a miss queue of 16 entries with its SPI, lane, sequence
 number and the current epoch of its slot. The derivation unit serves the queue
-in order. A derivation belongs to the epoch stored with its miss and uses that
-epoch's master key. Its key is delivered to its packet. Its fill writes the tag
-and the key of the entry in one cycle, tagged with that epoch, and writes
-nothing when the epoch is no longer current.
+in order, and a miss leaves the queue when its derivation starts. A derivation
+belongs to the epoch stored with its miss and uses that epoch's master key, the
+active key if the epoch is current and the previous key otherwise. Its key is
+delivered to its packet. Its fill writes the tag and the key of the entry in
+one cycle, tagged with the epoch carried by the request, and writes nothing
+when that epoch is no longer current or a full sweep is running.
 
 7.3 Commit and sweeps
 ---------------------
@@ -415,27 +425,31 @@ which the cache SRAMs are idle to invalidate every entry of the slot whose
 epoch is not current.
 
 A commit of slot s waits until any sweep of slot s has ended, including the
-full sweep after an aclk reset and the sweep after a pclk reset. It also waits
-until no parked miss or running derivation of slot s belongs to an older
-epoch. Its write response is sent only after it has taken effect. When
-both bits are set, each slot takes effect on its own and the response follows
-the later one.
+full sweep after an aclk reset and the sweeps after a pclk reset. It also waits
+until no parked miss or running derivation of slot s belongs to the previous
+epoch. The wait is bounded, because every miss parked after a commit carries
+the new epoch, and only the misses parked before it have to be served. Its
+write response is sent only after it has taken effect. When both bits are set,
+the commit waits until both slots are free, and both take effect in the same
+cycle.
 
 Because a commit waits for the sweep of its slot, an epoch value is never
-reused while an entry still holds it. The sweep bits of ``STATUS`` show the
-sweeps that are running.
+reused while an entry still holds it. The bits [3:2] of ``STATUS`` show, for
+each slot, that a commit would wait, because its sweep is running or a miss of
+its previous epoch remains.
 
 7.4 Master key of a packet
 --------------------------
 
 A packet uses the master key that was active for its slot at its lookup. For a
 parked miss this holds even when its slot is committed again before the miss
-is served, because the top keeps the previous master key of each slot until no
-miss of the older epoch remains. Seen at the ports, a packet whose sop beat is
-taken more than 4 cycles before the ``COMMIT`` write completes its handshake
-(the later of the AW and W transfers) uses the old master key. A packet whose
-sop beat is taken after ``axil_bvalid`` rises for that write uses the new one.
-A packet in between may use either.
+is served, because the top keeps the previous master key of each slot, and the
+next commit of the slot waits until no miss of the previous epoch remains.
+Seen at the ports, a packet whose sop beat is taken more than 4 cycles before
+the ``COMMIT`` write completes its handshake (the later of the AW and W
+transfers) uses the old master key. A packet whose sop beat is taken after
+``axil_bvalid`` rises for that write uses the new one. A packet in between may
+use either.
 
 8 Registers
 ===========
@@ -465,15 +479,18 @@ Address    Name            Access  Reset        Contents
                                                 the captured bits [63:32]
 0x30       ``IV_LOAD``     W                    Bit 0 loads the staged value into the counter
 0x34       ``STATUS``      R       0x0000_0010  [0] slot 0 committed, [1] slot 1 committed,
-                                                [2] sweep of slot 0 running, [3] sweep of slot 1
-                                                running, [4] full sweep running, [5] IV_EXHAUSTED
+                                                [2] slot 0 busy, [3] slot 1 busy (section 7.3),
+                                                [4] full sweep running, [5] IV_EXHAUSTED
 0x38       ``DROP_COUNT``  R       0            [15:0] dropped packets, saturating
 =========  ==============  ======  ===========  ==================================================
 
 Write-only registers and unused bits read as 0. The IV staging and the
 captured bits are cleared by the aclk domain reset, and the live counter is
-not (section 6). ``STATUS`` reads 0x0000_0010 after an aclk domain reset until
-the full sweep ends, with bit 5 showing the live counter.
+not (section 6). After an aclk domain reset ``STATUS`` has bit 4 set until the
+full sweep ends and bits 0 and 1 clear, with bit 5 showing the live counter.
+Bits 2 and 3 can be set as well, because an epoch that the reset returns to 0
+restarts the sweep of its slot, and a miss parked before the reset keeps its
+slot busy until it is served.
 
 8.2 Access rules
 ----------------
@@ -531,18 +548,22 @@ PSPTX Specification, section 3.
      - ``ing_ready`` is low for all lanes. All packets in flight are lost.
        ``eg_tvalid`` falls at once, even in mid-frame.
      - Master keys, epochs, the IV counter and the key cache contents are
-       kept. Stale-epoch sweeps of both slots follow the reset. The
-       AXI4-Lite port keeps working (section 8.2).
+       kept. Stale-epoch sweeps of both slots follow the reset, and a full
+       sweep that was running is replaced by them. The AXI4-Lite port keeps
+       working (section 8.2).
    * - ``arst_n`` alone
      - Packets continue to flow. Packets are dropped as in section 5 until
        their slot is committed again.
-     - Staged and active master keys, committed flags, epochs,
+     - Staged, active and previous master keys, committed flags, epochs,
        ``DROP_COUNT`` and the IV staging are cleared. The AXI4-Lite port
        accepts nothing and drives its ready and valid outputs low. A full
-       sweep follows. The IV counter is kept.
+       sweep follows. Every parked miss is dropped and the running
+       derivation is aborted (section 5). The IV counter is kept.
    * - All three
      - As above.
-     - As above, and the IV counter returns to 0.
+     - As above, and the IV counter returns to 0. If ``prst_n`` is
+       released after ``arst_n``, no full sweep runs and the stale-epoch
+       sweeps of both slots take its place.
 
 A transfer on the AXI4-Lite port that is in progress when ``arst_n`` is
 asserted is lost, and the master must be reset with it. After each reset, the
@@ -662,7 +683,8 @@ reaches the top after the top has seen the reset.
 A lane produces one output frame block per 10 cclk cycles or better, plus at
 most 20 cclk cycles per packet. For the workload packet of section 3.3, a lane
 must take at most 980 cclk cycles per frame in steady state. The lane
-testbench (``psptx_lane_tb``) checks this figure.
+testbench (``psptx_lane_tb``) checks this figure, and its workload run measured
+945 cclk cycles.
 
 12 Ordering and conflicts
 =========================
@@ -679,17 +701,18 @@ is free, the frames at the egress port are the same either way.
      - Outcome
    * - Lookup and fill on the cache SRAMs
      - The fill takes the port first and the lookup follows one cycle later.
-       A lookup in that cycle therefore sees the filled entry. A lookup of
-       the same index made before the fill misses, and its derivation
-       later writes the entry again with the same key.
+       A lookup in that cycle therefore sees the filled entry. A packet start
+       in that cycle waits in a skid register, and a fill takes the port only
+       while the skid register is empty. A lookup of the same index made
+       before the fill misses, and its derivation later writes the entry
+       again with the same key.
    * - Lookup and sweep on the cache SRAMs
      - The lookup goes first. The sweep uses only cycles without a lookup or
        a fill. An entry that the sweep has still to reach has a stale epoch
        and misses, so the order is free.
    * - Fill and sweep on one index
-     - The order is free. If the sweep read the index before the fill and
-       writes it after, the new entry can be invalidated, and its next lookup
-       misses and derives the same key again.
+     - A fill to the index that the sweep is checking cancels the sweep's
+       write, so the new entry, which holds the current epoch, is kept.
    * - Lookup during the full sweep
      - Misses. No slot is committed while the full sweep runs, and the
        packet is dropped.
@@ -701,7 +724,8 @@ is free, the frames at the egress port are the same either way.
    * - Commit and a running derivation of the slot
      - The derivation completes with the master key of its epoch and its
        key is delivered. Its fill writes no entry, because its epoch is no
-       longer current.
+       longer current. The next commit of the slot waits until it and every
+       parked miss of that epoch have been served.
    * - Commit and a running sweep of the slot
      - The commit waits until the sweep ends, and its write response is held
        (section 7.3).
@@ -720,30 +744,36 @@ is free, the frames at the egress port are the same either way.
    * - Key message and fields message in the same cycle
      - The key message is sent first. Among key messages, those of the
        lookup pipeline (hits and drops at lookup) go before those of the miss
-       path (fills and drops of parked misses). The lane pairs the messages by
+       path (fills and drops of parked misses). A lookup that misses also
+       holds the bus in its compare cycle. The lane pairs the messages by
        sequence number.
    * - Second miss on an index with a parked miss
      - It is parked behind the first and served after it. Both keys are
        delivered, and the later fill owns the entry.
    * - ``crst_n`` and the descriptor bus, miss queue and derivation
      - The top removes the parked misses, the queued fields messages and
-       the key messages in its lookup pipeline, suppresses the key of the
-       running derivation and restarts the sequence numbers of all lanes at
-       0. ``ing_ready`` rises only after this and after the lanes are ready.
+       the key messages in its lookup pipeline, suppresses the key message
+       of the running derivation and restarts the sequence numbers of all
+       lanes at 0. The fill of that derivation is still written when its
+       epoch is current. ``ing_ready`` rises only after this and after the
+       lanes are ready.
    * - ``crst_n`` and the egress buffers
      - Partial frames are discarded and their dispatch entries removed.
        Complete frames drain in order.
+   * - Frame end or drop record and the dispatch order
+     - The link carries no packet number. A frame end or drop record belongs
+       to the oldest open dispatch entry of its lane.
    * - ``prst_n`` and a cache SRAM write
      - A fill writes tag and key in one cycle, so an entry is written whole
        or not at all. The rest of the pclk state is cleared.
    * - ``prst_n`` and a held ``COMMIT`` or ``IV_LOAD``
      - The write takes effect after the pclk domain leaves reset (a commit
-       after the sweep that follows), and then its response is sent.
+       after the sweeps that follow), and then its response is sent.
    * - ``arst_n`` and a running derivation or parked misses
      - The running derivation is aborted, its fill is discarded and its packet
-       is dropped. Parked misses are dropped when they are served. They are
-       all served before the full sweep ends, before any new commit can
-       take effect.
+       is dropped. Every parked miss is marked as dropped at the reset and is
+       served without a derivation, so a commit made after the full sweep
+       cannot give it the new master key.
    * - ``arst_n`` and an AXI4-Lite transfer, ``COMMIT`` or ``IV_LOAD``
      - The transfer is lost and gives no response.
    * - Any reset and packet starts

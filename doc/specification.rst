@@ -18,24 +18,47 @@ writes the frame into an egress buffer of its own in the top, and the top drains
 buffers to the MAC in dispatch order. What is seen at the ports and registers
 is specified in the PSPTX Interface Specification.
 
-The planned sizes are given in the following table. They are estimates until
-the first synthesis, whose cell-count record in runs/ replaces them.
+The sizes after synthesis are given in the following table, with the planned
+cell counts beside them. The lane count is from run 2026-12-25-psptx_lane-place
+and the top count from run 2026-12-25-psptx-place, both of the flow's flat
+synthesis on RVT cells.
 
-==============  =========  =====================  ==========================================
-Level           Instances  Cells (planned)        Macros
-==============  =========  =====================  ==========================================
-``psptx_lane``  8          28,000 each            none
-``psptx``       1          19,000 of its own      9 x ``fakeram_256x128``, 1 x ``fakeram7_256x34``
-Whole block                243,000                10 SRAMs
-==============  =========  =====================  ==========================================
+==============  =========  =================  =====================  ==========================================
+Level           Instances  Cells (planned)    Cells after synthesis  Macros
+==============  =========  =================  =====================  ==========================================
+``psptx_lane``  8          28,000 each        31,241 each            none
+``psptx``       1          19,000 of its own  31,207 of its own      9 x ``fakeram_256x128``, 1 x ``fakeram7_256x34``
+Whole block                243,000            281,135                10 SRAMs
+==============  =========  =================  =====================  ==========================================
 
 The sizing parameter is ``GHASH_DIGIT``, the digit width of the lane's GHASH
 multiplier. It is a parameter of ``psptx_lane_ghash`` whose default is set in
-``psptx_lane``, and the top instantiates the lanes without overriding it. It is
-planned at 16 bits and may be set from 16 to 32 after the first synthesis, to
-bring the lane nearest 28,000 cells. A 128-bit block takes 128 / GHASH_DIGIT
-cycles (8 at 16 bits, 4 at 32), which is always inside the 10-cycle block time
-of the AES core. The block rate does not depend on it.
+``psptx_lane``, and the top instantiates the lanes without overriding it. The
+allowed values are 16 to 32. A 128-bit block takes 128 / GHASH_DIGIT cycles
+(8 at 16 bits, 4 at 32), which is always inside the 10-cycle block time of the
+AES core, so the block rate does not depend on it.
+
+``GHASH_DIGIT`` is 16, the smallest allowed value, because the lane is
+already above the planned 28,000 cells at that value. The trial synthesis by
+unit (run 2026-12-25-first-synthesis) gave the counts in the following table.
+
+============================================  ============
+Unit                                          Cells at 16
+============================================  ============
+``psptx_lane_aes``                            9,772
+``psptx_lane_ghash``                          5,192
+``psptx_lane_framer``                         2,681
+``psptx_lane_tag``                            2,266
+``psptx_lane_queue`` (record queue)           1,019
+``psptx_lane_crypt``                          961
+``psptx_lane_rx`` with its FIFO and resets    about 5,550
+``psptx_lane_tx`` with its FIFO               about 3,890
+``psptx_lane`` (partition top)                635
+Total                                         32,056
+============================================  ============
+
+The same run gave a lane of 34,074 cells at a digit of 24 and 35,965 at 32.
+Nearly all of the difference is in the GHASH unit.
 
 2 Clocks and modes
 ==================
@@ -124,9 +147,10 @@ table. No port accepts a transfer while the logic behind it is in reset.
        not been written. Complete frames still drain. ``ing_ready`` stays low
        until the lanes are ready and the top has removed the parked misses,
        the queued fields messages and the key messages of its lookup
-       pipeline, suppressed the key of the running derivation and restarted
-       the sequence numbers at 0. Full credits follow the rise.
-     - Contents kept
+       pipeline, suppressed the key message of the running derivation and
+       restarted the sequence numbers at 0. Full credits follow the rise.
+     - Contents kept. The fill of the running derivation is still written
+       when its epoch is current.
      - Kept
      - Kept
    * - ``prst_n``
@@ -135,26 +159,29 @@ table. No port accepts a transfer while the logic behind it is in reset.
        queue, the dispatch queue and the running derivation are lost. The
        egress port goes idle at once. Full credits follow the rise of
        ``ing_ready``.
-     - SRAM contents kept. Stale-epoch sweeps of both slots follow, and a
-       full sweep that was running starts again.
+     - SRAM contents kept. Stale-epoch sweeps of both slots follow over all
+       256 entries. A full sweep that was running is not resumed
+       (section 6.8).
      - Kept
      - Kept
    * - ``arst_n``
      - Packets continue. The running derivation is aborted and its packet
-       dropped. Parked misses are dropped when served. Packets of an
-       uncommitted slot are dropped at lookup. Credits are not affected.
+       dropped. Every parked miss is marked as dropped at the reset. Packets
+       of an uncommitted slot are dropped at lookup. Credits are not
+       affected.
      - Full sweep. Lookups miss until it ends.
      - Staged, active and previous master keys, committed flags and epochs
        cleared. ``DROP_COUNT`` and the IV staging cleared.
      - Kept
    * - All three
      - As for ``crst_n`` and ``prst_n``
-     - Full sweep
+     - Full sweep, or the stale-epoch sweeps alone if ``prst_n`` is
+       released after ``arst_n``
      - Cleared
      - Reset to 0
    * - ``prst_n`` and ``arst_n``
      - As for ``prst_n``
-     - Full sweep
+     - As for all three
      - Cleared
      - Reset to 0
 
@@ -260,15 +287,16 @@ Unit                    Clock    Function
 ======================  =======  ==============================================================
 ``psptx_clocks``        all      Clock muxes, aclk divider and reset synchronizers, behind
                                  wrappers
-``psptx_regs``          aclk     AXI4-Lite slave, master-key slots, epochs, committed flags, IV
-                                 staging, status and ``DROP_COUNT``
+``psptx_regs``          aclk     AXI4-Lite slave, staged, active and previous master keys,
+                                 epochs, committed flags, IV staging and status
 ``psptx_ingress``       pclk     Port registers, lane decode, beat bus, live IV counter,
                                  dispatch queue (32 entries), fields queue (16 entries) and
                                  lookup requests
 ``psptx_keycache``      pclk     Lookup pipeline on the 256x34 tag SRAM and the 256x128 key
-                                 SRAM, miss queue (16 entries), fill, sweeps, previous master
-                                 keys and the descriptor bus register
-``psptx_cmac``          pclk     AES-CMAC key derivation with an iterative AES-128 core
+                                 SRAM, skid register, miss queue (16 entries), fill, sweeps,
+                                 commit hold, ``DROP_COUNT`` and the descriptor bus register
+``psptx_cmac``          pclk     AES-CMAC key derivation with an iterative AES-128 core, from
+                                 the active or previous master key by the request's epoch
 ``psptx_egress``        pclk     Eight link receivers, eight egress buffers (256x128, two 2 KB
                                  slots each), slot state, dispatch-order drain and the
                                  AXI4-Stream master
@@ -277,23 +305,52 @@ Unit                    Clock    Function
 At each packet start the ingress sends the packet fields (SPI, IV, offsets and
 cookie) to the lane on the descriptor bus at once, through the fields queue.
 The key follows as its own message, tagged with the lane and sequence number.
-Key messages have priority, and among them those of the lookup pipeline go
-before those of the miss path.
+The bus carries one message per cycle in the order of priority: the key
+message of the compare stage (a hit or a drop decided at lookup), then the key
+of a finished derivation, then one fields message. Every lookup holds the bus
+in its compare cycle, hit or miss, so the hit decision reaches only the valid
+bit of the bus register. A drop decided at lookup meets the same 5-cycle limit
+as a hit (section 6.5).
 
 A tag word holds {valid, epoch[8:0], SPI[31:8]}, and the key SRAM holds the
 128-bit key at the same index. A miss is parked with its SPI, lane, sequence
-number and the epoch of its lookup. A derivation uses the master key of that
-epoch. The key cache keeps the previous master key of each slot for this,
-because a slot can be committed again while a miss of the older epoch is still
-parked. The fill is tagged with the same epoch and writes nothing when that
-epoch is no longer current. A parked miss whose slot is not committed when it
-reaches the head of the queue, or that was parked before an aclk reset, is
-dropped at once without a derivation.
+number and the epoch of its lookup. It leaves the miss queue when its
+derivation starts, so the derivation unit holds the one request that is
+running. The key cache follows the rules below.
+
+* A parked miss is derived with the master key of its own epoch, the active
+  key if that epoch is current and otherwise the previous key. The previous
+  master key of each slot is kept for this, because a slot can be committed
+  again while a miss of the older epoch is still parked.
+* A fill is tagged with the epoch carried by its request from its lookup. It
+  writes nothing when that epoch is no longer current or a full sweep is
+  running, but its key is still delivered.
+* A commit of a slot, and its write response, are held until the slot's
+  sweep and any full sweep have ended and no parked miss or running
+  derivation of the slot carries the previous epoch. The wait is bounded,
+  because every miss parked after the commit carries the new epoch, and only
+  the misses already parked have to drain.
+* An aclk reset marks every parked miss as dropped at the reset, and each is
+  then served in turn without a derivation. It also aborts the running
+  derivation, whose fill is discarded and whose packet is dropped.
+* After a lane reset the fill of the suppressed derivation is still written
+  when its epoch is current, and only its key message is not sent.
+* A parked miss whose slot is not committed when it is served is dropped
+  without a derivation.
 
 Each egress buffer is a single-port SRAM of 256 words of 128 bits, which is two
 slots of 128 words (2048 bytes, one frame each). Drain reads have priority over
 link writes. A slot drains only when its frame is complete, and the drain moves
 from one buffer to the next without an idle cycle.
+
+The dispatch queue holds the lane and a per-lane ticket of each packet in the
+order of the sop beats. The entry of a dropped packet leaves the queue as soon
+as its drop is sent on the descriptor bus, and the entry of a packet lost to a
+lane reset as soon as the cleanup after the reset finds it. Such entries are
+removed from wherever they stand, one per cycle ahead of the drain, and never
+wait for the head. Drops therefore cannot fill the queue behind a frame that
+is stalled by ``eg_tready``. The link carries no packet number, so a frame end
+or drop record belongs to the oldest open dispatch entry of its lane.
 
 6 Sizes and margins
 ===================
@@ -324,9 +381,8 @@ The round trip is about 14 cycles, so 16 entries let the scheduler fill one
 lane at a beat per cycle with 2 entries to spare, and the credit loop does not
 limit it. In steady state a lane consumes one beat per 10 cclk cycles (8 pclk
 cycles), so a full FIFO also holds about 128 cycles of work, which absorbs the
-scheduler's arbitration among the eight lanes. The cycle counts are planned
-and will be replaced by the figure that the backpressure run of the top
-testbench measures.
+scheduler's arbitration among the eight lanes. The cycle counts are planned.
+No run measures the loop yet.
 
 6.2 Start credits and queue sizes
 ---------------------------------
@@ -346,17 +402,17 @@ these queues. A lane could then hold as many one-beat packets as its 16 beat
 credits allow, and the queues would need about 8 x 20 entries.
 
 The start-credit loop (frame end written, pulse, next sop, lookup, key at the
-lane) is about 12 cycles, or 15 ns, against a frame time of 980 ns. Two
-credits therefore keep the lane busy.
+lane) is planned at about 12 cycles, or 15 ns, against a frame time of
+980 ns. Two credits therefore keep the lane busy.
 
 6.3 Fields queue
 ----------------
 
 Each packet start gives one fields message and one key message, and the bus
 carries one message per cycle with key messages first. A fields message waits
-only while key messages hold the bus. Both kinds belong to packets that hold a
-start credit, of which there are at most 16. At most 16 fields messages can
-wait, and the fields queue has 16 entries. Under the workload the bus carries
+only while a lookup in its compare cycle or a derived key holds the bus. Both
+belong to packets that hold a start credit, of which there are at most 16. At
+most 16 fields messages can wait, and the fields queue has 16 entries. Under the workload the bus carries
 2 messages per packet, or 16 messages in 784 cycles (2% load).
 
 6.4 Egress FIFO
@@ -391,10 +447,17 @@ Cycle    Step
 5        Spare
 =======  ==================================================================
 
-A fill takes the port ahead of a lookup for one cycle only, because fills are
-at least one derivation apart. Lookup-pipeline key messages go before miss-path
-key messages, and a hit never waits for a miss. The spare cycle is held for
-timing closure of the key bus, which crosses the strip in one cycle.
+A fill takes the port ahead of a lookup for one cycle only. The displaced
+lookup waits one cycle, and a packet start in that cycle waits in a single
+skid register. A fill takes the port only while the skid register is empty,
+and otherwise waits until the run of back-to-back packet starts ends, so no
+lookup is delayed by more than one cycle whatever the number of fills. A run
+is at most 16 starts (the start credits), so the wait of a fill is bounded,
+and with a derivation of about 22 cycles at most one fill falls into a run.
+Lookup-pipeline key messages go before miss-path key messages, and
+a hit never waits for a miss. Drops decided at lookup take the same path as
+hits and meet the same limit. The spare cycle is held for timing closure of
+the key bus, which crosses the strip in one cycle.
 
 6.6 Frame time
 --------------
@@ -414,25 +477,32 @@ not exceed 998 cycles for 100 Gb/s. The target of 980 cycles leaves 1.8% for
 the start of the measuring window, the credit loops and the alignment of the
 drains.
 
+The workload run of the lane testbench measured 945 cclk cycles per frame in
+steady state, inside the target of 980.
+
 6.7 Throughput and bus loads
 ----------------------------
 
-The loads at the plan's frame time and at the lane target are given in the
-following table.
+The loads at the plan's frame time, at the lane target and at the measured
+port load are given in the following table. The last column takes its rate
+from the 102.93 Gb/s that the workload run of the top testbench measured,
+which corresponds to T = 970 ns.
 
-=====================================  ===============================  ============  ============
-Item                                   Formula                          T = 990 ns    T = 980 ns
-=====================================  ===============================  ============  ============
-Frame rate of the block                8 / T                            8.08 M/s      8.16 M/s
-Port load                              (1,540 + 20) x 8 x rate          100.8 Gb/s    101.9 Gb/s
-Ingress bus load                       94 beats x 1.25 ns x rate        95.0%         95.9%
-Egress bus load                        97 beats x 1.25 ns x rate        98.0%         99.0%
-Lane link load (32-bit words)          388 words x 1.25 ns / T          49.0%         49.5%
-Descriptor bus load                    2 messages x 1.25 ns x rate      2.0%          2.0%
-=====================================  ===============================  ============  ============
+=================================  ===========================  ==========  ==========  ==========
+Item                               Formula                      T = 990 ns  T = 980 ns  Measured
+=================================  ===========================  ==========  ==========  ==========
+Frame rate of the block            8 / T                        8.08 M/s    8.16 M/s    8.25 M/s
+Port load                          (1,540 + 20) x 8 x rate      100.8 Gb/s  101.9 Gb/s  102.93 Gb/s
+Ingress bus load                   94 beats x 1.25 ns x rate    95.0%       95.9%       96.9%
+Egress bus load                    97 beats x 1.25 ns x rate    98.0%       99.0%       100.0%
+Lane link load (32-bit words)      388 words x 1.25 ns / T      49.0%       49.5%       50.0%
+Descriptor bus load                2 messages x 1.25 ns x rate  2.0%        2.0%        2.1%
+=================================  ===========================  ==========  ==========  ==========
 
 The egress bus bounds the port at (1,540 + 20) x 8 bits per 97 cycles, or
-102.9 Gb/s, for this packet size.
+102.93 Gb/s, for this packet size. The measured port load is this bound,
+because the lanes at 945 cclk cycles a frame outrun the egress bus, so the
+egress bus and not the lanes sets the port rate of the workload.
 
 6.8 Epoch width and sweeps
 --------------------------
@@ -441,32 +511,44 @@ The tag word of 34 bits holds the valid bit and SPI[31:8], which leaves 9 bits
 for the epoch. A commit advances the slot's epoch, so the entries of the older
 epoch miss at once, and its sweep invalidates those entries. The next commit
 of the slot waits until the sweep has ended and until no parked miss or running
-derivation of the older epoch remains. The valid entries of a slot therefore
-hold only its current epoch or the one before it, and only one previous master
-key per slot has to be kept. With this rule an epoch value cannot alias, and
-the nine bits are margin.
+derivation of the older epoch remains (section 5). The valid entries of a slot
+therefore hold only its current epoch or the one before it, and only one
+previous master key per slot has to be kept. With this rule an epoch value
+cannot alias, and the nine bits are margin.
 
 The full sweep after an aclk reset invalidates all entries whatever their epoch,
 because the epochs restart at 0 and old entries can hold any value. No slot is
-committed until the full sweep ends. The stale-epoch sweeps after a pclk reset
-finish the sweeps that the reset cut short, and a commit waits for them too. A
-full sweep cut short by a pclk reset is run again from entry 0.
+committed until the full sweep ends. A pclk reset restarts the stale-epoch
+sweeps of both slots over all 256 entries, and a commit waits for them too.
 
-A sweep visits the 256 entries in cycles in which the SRAMs are idle and
-takes at least 256 cycles. Under the workload a lookup comes about once in 98
-cycles, and a sweep ends in about 260 cycles.
+A full sweep that a pclk reset cuts short is not resumed, and the stale-epoch
+sweeps take its place. This is enough, because no slot can have been committed
+since the aclk reset. Both epochs are still 0, so the slot sweeps clear every
+valid entry whose epoch is not 0 before any commit can take effect. The entries
+of epoch 0 that remain miss after the first commit, whose sweep clears them.
+For the same reason only the slot sweeps run when ``prst_n`` and ``arst_n``
+overlap and ``prst_n`` is released after ``arst_n``.
 
-Parked misses that were parked before an aclk reset are dropped without a
-derivation, one per cycle on the miss path. The lookup-pipeline messages
-before them are limited by the 16 start credits, so the queue empties in well
-under 256 cycles, before the full sweep ends and any commit can take effect.
+A sweep visits the 256 entries in turn. It reads an entry in a cycle in which
+the SRAMs are idle, checks it in the next cycle and, when it is stale, clears
+it in a later idle cycle. A fill to the entry under check cancels the clear,
+because the new entry holds the current epoch. A slot sweep therefore takes at
+least 512 cycles, and the full sweep, which clears every entry, at least 768.
+Under the workload a lookup comes about once in 98 cycles and delays a sweep
+by a few cycles only.
+
+Parked misses that were parked before an aclk reset are marked as dropped at
+the reset. Each is then served in turn without a derivation on the miss
+path, and sends its drop message once the reset has ended. The mark does not
+depend on the slot's state when the miss is served, so a commit made soon
+after the full sweep cannot give such a miss the new master key.
 
 7 Clock structure
 =================
 
 The clock targets and their split between the levels are given in the
-following table. Each is measured at the slow corner by the project's
-scripts.
+following table. Each is to be measured at the slow corner by the project's
+scripts once the clock trees are built.
 
 .. list-table::
    :header-rows: 1
@@ -509,21 +591,24 @@ latches (section 10) cover those hops.
 
 The hub at the west end of the strip holds the ten SRAMs upright in one row,
 all in R0. A ``fakeram_256x128`` is 16.72 x 84 um and a ``fakeram7_256x34`` is
-8.93 x 42 um. The row is derived in the following table.
+8.93 x 42 um. Each macro has a halo of 2 um, and neighbors share a gap of
+2.016 um. The least hub width is derived in the following table.
 
 =============================================  ===========
 Item                                           Width (um)
 =============================================  ===========
 9 x 16.72 + 8.93 (macros)                      159.41
-Halos of 2 um on both sides of each macro      40.00
-Row                                            199.41
+9 gaps of 2.016 between neighbors              18.14
+Row                                            177.55
+Escape room at the west end                    6.05
+Escape room at the east end                    10.18
+Least hub width                                193.78
 =============================================  ===========
 
-A hub of 180 um does not hold the row. Even with neighbors sharing a single
-2 um gap the row needs 181.41 um. The hub is therefore planned at 200 um, and
-the floorplan run holds it to no less than the width of its SRAM row. The row is
-88 um high with its halos (46 um at the tag SRAM), which leaves about 24 um of
-rows north and south of it in a strip of 137 um.
+The floorplan run holds the hub to no less than this width. The row is 88 um
+high with its halos (46 um at the tag SRAM) and is centered in the strip,
+which leaves about 25.5 um of rows north and south of it in run
+2026-12-25-psptx-place.
 
 The tag and key SRAMs are nearest the west edge, beside ``psptx_regs`` and
 ``psptx_cmac``, and the eight egress buffers follow in lane order. The SRAM
@@ -537,59 +622,119 @@ above the egress pins.
 -----------
 
 The lanes stand in one row east of the hub, lane 0 next to it, with channels of
-4 um between the hub and lane 0 and between neighboring lanes. A band of 5 um
-along the north edge of the lane row carries the clock spines, resets, test
-controls and scan wires to pins on each lane's north edge.
+4.032 um between the hub and lane 0 and between neighboring lanes, and a margin
+of 8.064 um east of lane 7. A band of 5.13 um along the north edge of the lane
+row carries the clock spines, resets, test controls and scan wires to pins on
+each lane's north edge. Lane edges lie on a grid of 1.728 um in x and 1.08 um
+in y, so that lane tracks and top tracks line up.
 
-The first estimate of 810 x 135 um, with a 180 um hub, gives a lane of
-74.75 x 130 um (9,718 um2). At 52% and 28,000 cells this means an average cell
-of 0.180 um2. Keeping that lane area with the 200 um hub and a 6:1 ratio gives
-the planned figures in the following table. The first synthesis replaces the
-cell area, and the floorplan run recomputes the outline from it.
+The outline is computed from the synthesized cell areas. The lane is sized for
+52% of its core, which is inset 0.54 um from its edges, the lane is as tall as
+the strip less the band, and the strip is 6:1. The strip height at which the
+top would start at 52% gives a hub narrower than its SRAM row, so the strip is
+made taller until the hub holds the row. The figures of run
+2026-12-25-psptx-place, whose lane is that of run 2026-12-25-psptx_lane-place,
+are given in the following table.
 
-==================================  ==========================  ===========
-Item                                Planned value               Utilization
-==================================  ==========================  ===========
-Outline                             822 x 137 um (6:1)
-Hub                                 200 x 137 um
-Lane                                73.75 x 132 um              52%
-Channels                            8 x 4 um
-North band                          5 um over the lane row
-Top free area                       27,400 - 17,005 + 3,110 =
-                                    13,505 um2 (hub less SRAMs
-                                    and halos, plus the band)
-Top                                 3,429 um2 of cells          25%
-==================================  ==========================  ===========
+==================================  ==========================  ===========  ===========
+Item                                Value                       Start        Placed
+==================================  ==========================  ===========  ===========
+Outline                             834.432 x 139.050 um (6:1)
+Hub                                 199.680 x 139.050 um
+Lane                                74.304 x 133.920 um         52.0%        59.7%
+Lane cell area after synthesis      5,061 um2
+Channels                            8 x 4.032 um
+North band                          5.13 um over the lane row
+Top free area                       15,045 um2 (outline less
+                                    lanes, channels, east
+                                    margin, SRAMs and halos)
+Top cell area after synthesis       5,057 um2                   33.6%        40.4%
+==================================  ==========================  ===========  ===========
 
-Top utilization is the top's cell area over the outline less the lanes, their
-channels, the SRAMs and their halos. The top cannot start at 52% with a
-full-height hub that holds the row, since 52% would need a hub of 148 um at
-this height. The figure is reported against the 52% requirement by
-the floorplan check in CI and is listed in the PSPTX Design Review.
+Top utilization is the top's cell area over the top free area. The top starts
+at 33.6% against its target of 52%, because the hub cannot be narrower than its
+SRAM row. At 52% the top's cells would fill 9,725 um2, and at this height that
+needs a hub of about 161 um, well below the 193.78 um of the row. The strip's
+height is set by the lanes at 52% and the 6:1 ratio, so the free area is about
+one and a half times what 52% would give. The figure is reported against the
+52% requirement by the floorplan check in CI and is listed in the PSPTX Design
+Review.
 
 8.3 Pins
 --------
 
-The pins are placed by interface as shown in the following table.
+The pins are placed by interface as shown in the following table. The top's
+pins on the north and south edges are kept to the hub, 2 um in from each of its
+ends.
 
-==========================  ======  ======  ===============================================
-Pins                        Edge    Count   Spacing
-==========================  ======  ======  ===============================================
-Ingress and credit returns  north   282     over the hub's 200 um, 0.71 um per pin
-Egress                      south   148     over the hub's 200 um, 1.35 um per pin
-Clocks, resets, test, AXI   west    143     over 137 um, 0.96 um per pin
-Lane west edge              west    657     over 132 um on M4 and M6
-Lane east edge              east    617     over 132 um on M4 and M6, facing the next lane
-Lane control and scan       north   13      under the north band
-==========================  ======  ======  ===============================================
+==========================  ======  ======  =====  ==========================================
+Pins                        Edge    Count   Layer  Placement
+==========================  ======  ======  =====  ==========================================
+Ingress and credit returns  north   282     M5     over 195.68 um of the hub
+Egress                      south   148     M5     over 195.68 um of the hub
+Clocks, resets, test, AXI   west    143     M4     over the 139.05 um edge
+Lane west edge              west    657     M4     0.144 um pitch
+Lane east edge              east    617     M4     on the slots of the matching west pins
+Lane control and scan       north   13      M5     0.96 um pitch, in the middle of the edge
+==========================  ======  ======  =====  ==========================================
 
 The top-level signals cross the lane row as buffered feedthroughs, because the
 lanes own M1 to M6 and M7 is vertical. The beat bus and the descriptor bus
 enter each lane at its west edge and leave at its east edge, and each lane
 captures what carries its ``lane_id``. The links and credits return westward
-as a rotated bundle, so the east pins of one lane face the west pins of the
-next on the same tracks and all eight links reach the hub in lane order. The
-``lane_id`` straps come from tie cells in the top.
+as a rotated bundle. Each slot holds a west pin and its east pin at one height,
+so the east pins of one lane face the west pins of the next on the same tracks,
+and inside the lane each return position steps one slot as it moves from east
+position p to west position p + 1. All eight links reach the hub in lane order.
+The ``lane_id`` straps come from tie cells in the top.
+
+8.4 Lane port budgets
+---------------------
+
+The beat bus, the descriptor bus and ``link_stop`` leave the hub's pclk
+registers and pass every lane as feedthroughs, so lane 7 captures them after
+seven lanes. The return bundle runs the other way, and lane 7's link word
+crosses lanes 6 to 0 before the hub captures it. Both paths close in one pclk
+cycle. The budgets of the lane ports are derived from the figures in the
+following table.
+
+======================================================  ========
+Item                                                    Budget
+======================================================  ========
+pclk period                                             1,250 ps
+Setup uncertainty                                       30 ps
+Hub register to the west pin of lane 0                  150 ps
+West pin of lane 0 to the hub register, with setup      150 ps
+One lane and its channel (feedthrough)                  90 ps
+======================================================  ========
+
+The lane constraints that follow from them are given in the following table.
+Every minimum delay is 0.
+
+=============================================  ======  ========  ======================  ====================
+Ports                                          Delay   Value     Derivation              Left in the lane
+=============================================  ======  ========  ======================  ====================
+``west_beat_*``, ``west_desc_*``,              input   780 ps    150 + 7 x 90            440 ps to capture
+``west_link_stop``, ``lane_id``
+``west_ret_*``                                 output  780 ps    7 x 90 + 150            440 ps from launch
+``east_beat_*``, ``east_desc_*``,              output  350 ps    1,250 - 30 - 780 - 90   90 ps feedthrough
+``east_link_stop``
+``east_ret_*``                                 input   350 ps    1,250 - 30 - 780 - 90   90 ps feedthrough
+=============================================  ======  ========  ======================  ====================
+
+Every lane input is driven by a ``BUFx4`` of the RVT library, which stands for
+the feedthrough buffer of the neighbor lane or the hub, and every output carries
+2 fF with a transition of at most 100 ps. The delay of ``crst_n`` and
+``prst_n`` to the clear pins of the lane's reset synchronizers is bounded to
+1,000 ps.
+
+The feedthrough budget is 90 ps because a buffered 74 um feedthrough takes 86
+to 92 ps at SS. At 80 ps every placed beat and descriptor feedthrough missed by
+about 9 ps (run 2026-12-25-psptx_lane-place). That run ends with a worst pclk
+slack of -1.7 ps, on a beat-bus feedthrough, and +156.0 ps on cclk. Through
+the lanes' views, run 2026-12-25-psptx-place closes the descriptor bus from
+the hub to lane 7 with +43.8 ps, the beat bus with +182.1 ps and lane 7's link
+word to the hub with +335.6 ps (SS, ideal clocks).
 
 9 Routing and power
 ===================
@@ -636,7 +781,8 @@ the project's script after global placement, in location order, so
 Both levels are signed off separately, ``psptx_lane`` as a hardened
 partition and ``psptx`` with the lane abstract. The corners are ASAP7 SS
 (0.63 V, 100 C), TT and FF (0.77 V, 0 C), with 5% OCV. The targets are given in
-the following table. Port budgets are given in the PSPTX Integration Notes.
+the following table. The budgets of the top's ports are given in the PSPTX
+Integration Notes, and those of the lane in section 8.4.
 
 ============================================  ==================  ==================
 Target                                        ``psptx_lane``      ``psptx``
@@ -658,33 +804,110 @@ Key-cache hit to lane port                                        5 pclk cycles
 Each sign-off run reports hold buffers per level, with count and area by cause
 (domain crossing, macro pin and scan chain).
 
+The targets that a run has measured so far are given in the following table.
+Both runs record setup slack with ideal clocks only (section 8.4).
+Hold, IR drop, skew and insertion have not been measured, because no run has
+yet built the clock tree or routed either level.
+
+=====================================  ===============  ===============  ======================================
+Target                                 ``psptx_lane``   ``psptx``        Run
+=====================================  ===============  ===============  ======================================
+Cells after synthesis                  31,241           31,207 own       2026-12-25-psptx_lane-place and
+                                                                         2026-12-25-psptx-place
+SLVT cells after placement             4.3%             5.4%             the same
+Frame time of the workload packet      945 cclk cycles                   lane testbench, run ``workload``
+``bench_port_gbps``                                     102.93           top testbench, run ``workload``
+=====================================  ===============  ===============  ======================================
+
 12 Protocol model
 =================
 
 The key cache, the descriptor bus, the credits and the dispatch order are
-checked by a Murphi model of their messages, run by ``make model`` outside CI.
-It takes two lanes, two master-key slots, two epochs, three SPIs on two cache
-indexes and a miss queue of four entries, the smallest sizes at which a hit, a
-miss, a fill, a sweep and a commit can meet on one index. It checks that a
-hitting entry holds the key of the current master key, that each packet gets
-the key of the master key current at its lookup or is dropped for a stated
-cause, that no IV repeats under a live master key, that no queue overflows,
-that frames leave in dispatch order, and that every packet leaves once resets
-stop.
+checked by two Murphi models, run by ``make model`` outside CI with rumur in
+exhaustive search. The message model follows every packet as messages between
+the ingress, the key cache, the derivation, the lanes and the egress, with
+each rule one atomic step. The pipeline model steps the lookup pipeline one
+pclk cycle at a time with its tag and key tables, its miss queue, the fill and
+the sweeps. Master keys are not values in the models. Each key is named
+relative to its slot's active key (current, previous, older or cleared), so
+the number of commits is unbounded.
 
-The model holds the decisions of sections 3.2, 5 and 6.8, which its writing
-required:
+The model sizes are given in the following table. The message model runs in
+two configurations, because one configuration with two lanes of two credits
+did not finish within the 300 s limit.
 
-* A derivation uses the master key of the epoch stored with its miss, and the
+==========================  ========  ===============  ===============  ========
+Item                        Design    Messages, two    Messages, one    Pipeline
+                                      lanes            lane
+==========================  ========  ===============  ===============  ========
+Lanes                       8         2                1                none
+Start credits per lane      2         1                2                4 total
+Egress slots per lane       2         1                1                none
+SPIs                        any       2                3                2
+Cache indexes               256       1                2                1
+Master-key slots            2         1                2                1
+Epoch width                 9 bits    1 bit            1 bit            1 bit
+Miss queue                  16        2                2                4
+Fields queue                16        2                2                4
+Derivation time (pclk)      about 22  one step         one step         5
+Packet starts back to back  16        any              any              4
+==========================  ========  ===============  ===============  ========
+
+A 1-bit epoch is the smallest width that wraps, and every epoch test compares
+with the current epoch, so a wider epoch only delays the reuse. The pipeline
+model keeps the design's ratio between a run of back-to-back packet starts and
+the derivation time (4 starts against 5 cycles, as 16 against about 22), so
+that at most one fill falls into a run.
+
+The models check that every entry that can hit holds the key of the current
+master key, that each derivation uses the master key current at its packet's
+lookup and no key comes from a cleared or older master key, that no IV repeats
+under a live master key, that no queue or register overflows, that frame ends,
+drop records and the drain follow the dispatch order, that the message model
+cannot deadlock, and that a hit or lookup drop reaches the lane port within 5
+cycles, with misses parked and after commits and aclk resets. The real models
+gave the results in the following table (one run each, 2 threads).
+
+=====================  ==========  ===========  ======  ============
+Run                    States      Rules fired  Time    State size
+=====================  ==========  ===========  ======  ============
+Messages, two lanes    4,635,554   41,362,148   104 s   211 bits
+Messages, one lane     7,595,016   72,271,196   141 s   170 bits
+Pipeline               26,741      168,777      0.2 s   124 bits
+=====================  ==========  ===========  ======  ============
+
+The 21 fault variants, which each break one rule or one size, were all caught
+in less than a second. The rules of sections 3.2, 5 and 6.8 were decided while
+the models were written, and where a variant breaks one of them the models
+report an error. They are the following:
+
+* A parked miss is derived with the master key of its own epoch, and the
   previous master key of each slot is kept for it.
-* A commit waits for the sweep of its slot, for a full sweep, and for the
-  misses of the older epoch.
-* A lane reset clears the fields queue as well as the miss queue, and the
-  key of the running derivation is suppressed.
-* An aclk reset marks the parked misses as dropped.
-* A dispatch entry that is retired leaves the queue at once, and the oldest
-  open entry of a lane takes the lane's next frame end or drop record, because
-  the link carries no packet number.
+* A fill is tagged with the epoch carried by its request.
+* A commit waits for the sweep of its slot, for a full sweep, and for every
+  parked miss and running derivation of the previous epoch.
+* An aclk reset marks every parked miss as dropped and aborts the running
+  derivation. A lane reset only suppresses the key message of the running
+  derivation, and clears the miss queue and the fields queue.
+* A pclk reset restarts the sweeps of both slots, and a commit waits for them.
+* A retired dispatch entry leaves the queue at once, and a frame end or drop
+  record belongs to the oldest open entry of its lane.
+* A miss leaves the miss queue when its derivation starts.
+* The descriptor bus serves the compare-stage key first, then the fill key,
+  then one fields message, and a lookup drop meets the 5-cycle limit of a hit.
+* A lookup displaced by a fill waits one cycle, and the next packet start
+  waits in one skid register.
 
-The message model has no notion of cycles. The hit latency, the SRAM port
-arbitration and the reset lengths are left to the testbench.
+The models leave out beats, beat credits, packet lengths and byte contents,
+the AES and CMAC values, the AXI4-Lite port, reset lengths, the reset
+handshake and ``ing_ready`` timing, ``eg_tready`` and the AXI4-Stream beats,
+``link_stop``, ``DROP_COUNT`` and the value of the IV counter. The message
+model takes a slot sweep as one step, so it never sees a half-swept table. The
+pipeline model has no lanes, sequence numbers, lane resets or pclk resets, and
+places no drop message of a served miss on the bus. The reset lengths, the
+reset handshake and the lookup pipeline across lane and pclk resets are left
+to the testbenches.
+
+The model of the pclk reset restarts a running full sweep. The design instead
+lets the stale-epoch sweeps of both slots take its place (section 6.8), and
+this variant has not been run in the models.
