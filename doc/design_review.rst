@@ -235,6 +235,9 @@ on both sides of each macro the row is 199.41 um, and with neighbors sharing a
 single 2 um gap it is 181.41 um. Both exceed 180 um. With a 200 um hub at the
 planned strip height of 137 um, the SRAMs and halos take 17,005 um2 of the
 27,400 um2 hub. With the north band of the lane row (3,110 um2) this leaves
-13,505 um2 for 3,429 um2 of top cells (25%). Reaching 52% would take a hub of
-148 um, narrower than the row. The derivation is in
-PSPTX Specification, section 8.
+13,505 um2 for 3,429 um2 of planned top cells (25%). Reaching 52% would take
+a hub of 148 um, narrower than the row. As built, the flow shares 2.016 um gaps
+between the SRAMs, the hub is 199.68 um wide and the top's own logic came to
+5,081 um2 of cells, which start at 33.6% of the free area (run
+2026-12-25-psptx-place). The derivation is in PSPTX Specification,
+section 8.
