@@ -1,0 +1,199 @@
+# ==============================================================================
+# clock_tree.tcl
+# Insertion delay, skew and clock-path slew of a level
+# ==============================================================================
+
+source [file join [file dirname [info script]] inputs.tcl]
+
+set level  [input CHECK_LEVEL]
+set corner [input CHECK_CORNER ss]
+if {$level ni {psptx psptx_lane}} {
+    fail_input input/CHECK_LEVEL "unknown level $level"
+}
+
+read_design
+read_timing
+read_mode
+set mode [mode_name]
+
+# Insertion delay and skew are targets at the slow corner. Other corners
+# and the shift clock are reported without a limit.
+set insertion_limits {cclk 600 pclk 600 aclk 700}
+set skew_limits      {psptx_lane 80}
+set timed [expr {$corner eq "ss"}]
+
+# ------------------------------------------------------------------------------
+# Clock-path slew limit of the SDC
+# ------------------------------------------------------------------------------
+
+# The limit is read from the mode's SDC and from every SDC file that it
+# names, since the timer gives no query for it. The tightest value counts.
+proc sdc_clock_slew_limit {sdc} {
+    set files [list $sdc]
+    set limit ""
+    for {set index 0} {$index < [llength $files]} {incr index} {
+        set file [lindex $files $index]
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        foreach name [regexp -all -inline {[A-Za-z0-9_./-]+\.sdc} $text] {
+            set path [file join [file dirname $file] [file tail $name]]
+            if {[file isfile $path] && $path ni $files} { lappend files $path }
+        }
+        foreach line [split $text \n] {
+            set line [string trim $line]
+            if {[string match #* $line]} continue
+            if {![string match set_max_transition* $line]} continue
+            if {[string first -clock_path $line] < 0} continue
+            set value [lindex [regexp -inline {\s([0-9]+\.?[0-9]*)(\s|$)} $line] 1]
+            if {$value eq ""} {
+                fail_input clock_tree/sdc "unparsed line: $line"
+            }
+            if {$limit eq "" || $value < $limit} { set limit $value }
+        }
+    }
+    return $limit
+}
+set slew_limit [sdc_clock_slew_limit [input CHECK_SDC]]
+
+# ------------------------------------------------------------------------------
+# Tree pins
+# ------------------------------------------------------------------------------
+
+proc cell_kind {cell} {
+    set name [get_property $cell ref_name]
+    if {[regexp {^ICG} $name]} { return gate }
+    if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $name]} { return register }
+    if {[regexp {^(fakeram|psptx_lane)} $name]} { return macro }
+    return logic
+}
+
+# Every pin from the clock source to the clock pins of registers, macros
+# and lanes: buffer, inverter, clock gate and clock mux pins included.
+proc tree_pins {source} {
+    set pins {}
+    set seen {}
+    set drivers [list $source]
+    while {[llength $drivers]} {
+        set driver [lindex $drivers 0]
+        set drivers [lrange $drivers 1 end]
+        # OpenROAD returns no net for a port by -of_objects, so the port's
+        # net is found by its name instead.
+        set nets [get_nets -quiet -of_objects $driver]
+        if {$nets eq "NULL" || ![llength $nets]} { set nets [get_nets -quiet [get_full_name $driver]] }
+        foreach net $nets {
+            if {[dict exists $seen [get_full_name $net]]} continue
+            dict set seen [get_full_name $net] 1
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                lappend pins $load
+                set cell [get_cells -of_objects $load]
+                set kind [cell_kind $cell]
+                if {$kind eq "logic" || ($kind eq "gate" && [get_property $load lib_pin_name] eq "CLK")} {
+                    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                        lappend pins $output
+                        lappend drivers $output
+                    }
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+set clocks [all_clocks]
+if {![llength $clocks]} {
+    fail_input clock_tree/$level/$mode "the SDC defines no clock"
+}
+
+set worst_slew  0.0
+set worst_pin   none
+set tree_count  0
+
+foreach clock $clocks {
+    set name [get_name $clock]
+    set sources [get_property $clock sources]
+    if {![llength $sources]} continue
+
+    # Register clock pins, macros and lanes left out
+    set sinks {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+        if {[cell_kind [get_cells -of_objects $pin]] eq "register"} { lappend sinks $pin }
+    }
+
+    # A forwarded clock on a port has no registers of its own, and cclk at
+    # the top reaches only the lanes, whose trees flat timing measures.
+    set item clock_tree/$level/$mode/$corner/$name
+    set pins {}
+    foreach source $sources { lappend pins {*}[tree_pins $source] }
+    if {![llength $sinks]} {
+        if {[get_property $clock is_generated] && [llength [get_ports -quiet [get_full_name [lindex $sources 0]]]]} continue
+        if {![llength $pins]} {
+            fail_input $item "no clock pins reached"
+        }
+        info_line $item/insertion "no registers at this level"
+    }
+
+    if {[llength $sinks]} {
+        set latest   ""
+        set earliest ""
+        set earliest_early ""
+        foreach pin $sinks {
+            set arrival [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            if {![string is double -strict $arrival] || ![string is double -strict $early]} {
+                fail_input $item "no arrival at [get_full_name $pin]"
+            }
+            if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+            if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+            if {$earliest_early eq "" || $early < $earliest_early} { set earliest_early $early }
+        }
+        set skew [expr {$latest - $earliest}]
+        set figure_insertion [format "%.1f ps (%d pins)" $latest [llength $sinks]]
+        set figure_skew [format "%.1f ps" $skew]
+
+        # Insertion delay
+        if {$timed && [dict exists $insertion_limits $name]} {
+            set limit [dict get $insertion_limits $name]
+            result $item/insertion $figure_insertion "<= $limit ps" [expr {$latest <= $limit}]
+        } else {
+            info_line $item/insertion $figure_insertion
+        }
+
+        # Skew
+        if {$timed && [dict exists $skew_limits $level] && [dict exists $insertion_limits $name]} {
+            set limit [dict get $skew_limits $level]
+            result $item/skew $figure_skew "<= $limit ps" [expr {$skew <= $limit}]
+        } else {
+            info_line $item/skew $figure_skew
+        }
+
+        # The same spread with the early derate on the earliest pin
+        info_line $item/skew_with_derates [format "%.1f ps" [expr {$latest - $earliest_early}]]
+    }
+
+    # Slew along the tree
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            fail_input $item/slew "no slew at [get_full_name $pin]"
+        }
+        incr tree_count
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+}
+
+set item clock_tree/$level/$mode/$corner/slew
+set figure [format "%.1f ps (%d pins)" $worst_slew $tree_count]
+if {$slew_limit eq ""} {
+    result $item "$figure at $worst_pin" "not applicable, the SDC sets no clock-path limit" 1
+} else {
+    result $item "$figure at $worst_pin" "<= $slew_limit ps" [expr {$worst_slew <= $slew_limit}]
+}
+finish
