@@ -1,0 +1,76 @@
+# ==============================================================================
+# checks.mk
+# Command lines of the project's own target checks
+# ==============================================================================
+
+CHECK_DIR   ?= build/checks
+CHECK_TOOL  := $(LAYPNR)
+CHECK_SIM   := poppy sim
+CORNERS     := ss tt ff
+MODES       := func shift
+
+.PHONY: own-checks check-unknown check-slvt check-clock-tree check-hold check-flat check-scan-shift
+
+own-checks: check-unknown check-slvt check-clock-tree check-hold check-flat check-scan-shift
+
+# ------------------------------------------------------------------------------
+# Unknown control outputs after reset (RTL, four states)
+# ------------------------------------------------------------------------------
+
+check-unknown: $(SRAM_MODELS)
+	$(CHECK_SIM) -f checks/xcheck_psptx.f $(KIT_CELLS) $(SRAM_MODELS) --top xcheck_psptx_tb --seed 1
+	$(CHECK_SIM) -f checks/xcheck_lane.f $(KIT_CELLS) --top xcheck_lane_tb --seed 1
+
+# ------------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------------
+
+check-slvt:
+	$(PYTHON) checks/slvt_share.py psptx_lane $(PD)/psptx_lane/final.def
+	$(PYTHON) checks/slvt_share.py psptx $(PD)/psptx/final.def
+
+# ------------------------------------------------------------------------------
+# Clock trees, hold buffers and flat timing on the final layouts
+# ------------------------------------------------------------------------------
+
+LANE_CHECK = CHECK_LEVEL=psptx_lane CHECK_DB=$(PD)/psptx_lane/final.def CHECK_SPEF=$(PD)/psptx_lane/final.spef
+TOP_CHECK  = CHECK_LEVEL=psptx CHECK_DB=$(PD)/psptx/final.def CHECK_LEFS=$(PD)/psptx_lane/psptx_lane.lef \
+             CHECK_SPEF=$(PD)/psptx/final.spef
+
+check-clock-tree:
+	@failed=0; for c in $(CORNERS); do for m in $(MODES); do \
+	  env $(LANE_CHECK) CHECK_CORNER=$$c CHECK_SDC=constraints/psptx_lane_$$m.sdc $(CHECK_TOOL) checks/clock_tree.tcl || failed=1; \
+	  env $(TOP_CHECK) CHECK_LIBS=$(PD)/psptx_lane/psptx_lane_$$c.lib CHECK_CORNER=$$c CHECK_SDC=constraints/psptx_$$m.sdc \
+	      $(CHECK_TOOL) checks/clock_tree.tcl || failed=1; \
+	done; done; exit $$failed
+
+check-hold:
+	env $(LANE_CHECK) CHECK_CORNER=ff CHECK_SDC=constraints/psptx_lane_func.sdc $(CHECK_TOOL) checks/hold_buffers.tcl
+	env $(TOP_CHECK) CHECK_LIBS=$(PD)/psptx_lane/psptx_lane_ff.lib CHECK_CORNER=ff CHECK_SDC=constraints/psptx_func.sdc \
+	    $(CHECK_TOOL) checks/hold_buffers.tcl
+
+# Flat functional timing adds the lanes' own cclk to pclk bound; shift mode
+# has sclk alone.
+FLAT_SDC_func  := constraints/psptx_flat_func.sdc
+FLAT_SDC_shift := constraints/psptx_shift.sdc
+
+FLAT_CHECK = CHECK_TOP_NETLIST=$(PD)/psptx/final.v CHECK_LANE_NETLIST=$(PD)/psptx_lane/final.v \
+             CHECK_TOP_SPEF=$(PD)/psptx/final.spef CHECK_LANE_SPEF=$(PD)/psptx_lane/final.spef
+
+check-flat:
+	@failed=0; for c in $(CORNERS); do for m in $(MODES); do \
+	  env $(FLAT_CHECK) CHECK_CORNER=$$c CHECK_SDC=$$(if [ $$m = func ]; then echo $(FLAT_SDC_func); else echo $(FLAT_SDC_shift); fi) \
+	      $(CHECK_TOOL) checks/flat_timing.tcl || failed=1; \
+	done; done; exit $$failed
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain of the final netlists
+# ------------------------------------------------------------------------------
+
+check-scan-shift:
+	$(PYTHON) checks/cell_models.py $(CHECK_DIR)/models
+	$(CHECK_SIM) -f $(CHECK_DIR)/models/cells.f $(PD)/psptx_lane/final.v checks/scan_shift_tb.sv -DSCAN_LANE \
+	    --top scan_shift_tb -G MAX_LENGTH=5000 $$($(PYTHON) checks/scan_lengths.py $(PD)/psptx_lane/scan_chains.txt) --seed 1
+	$(CHECK_SIM) -f $(CHECK_DIR)/models/cells.f $(PD)/psptx_lane/final.v $(PD)/psptx/final.v $(SRAM_MODELS) \
+	    checks/scan_shift_tb.sv --top scan_shift_tb -G CHAINS=18 -G MAX_LENGTH=5000 \
+	    $$($(PYTHON) checks/scan_lengths.py $(PD)/psptx/scan_chains.txt $(PD)/psptx_lane/scan_chains.txt) --seed 1
