@@ -7,6 +7,7 @@ PD ?= build/pd
 
 -include tools/flow.mk
 -include tools/sim.mk
+-include tools/checks.mk
 -include formal/model.mk
 -include ci.mk
 
