@@ -40,7 +40,9 @@ Inputs change on the falling edge of their clock. Outputs are sampled 0.125 ns
 before the rising pclk edge and 0.25 ns before the rising ``aclk_out`` edge, so
 a handshake is decided on the values that the design samples. cclk starts at a
 seed-dependent phase against pclk. Idle inputs, bytes beyond ``ing_bytes`` and
-sideband fields on beats other than the first carry random values.
+sideband fields on beats other than the first carry random values. sclk runs
+at 10 ns in every run while ``test_mode`` and ``scan_en`` stay low, because
+the specification does not hold it still in functional mode.
 
 1.1 Expected frames
 -------------------
@@ -116,7 +118,8 @@ The power-up reset falls 0.1 ns after time 0, before the first clock edge.
 Most runs poll ``STATUS`` after the power-up reset and after every ``arst_n``
 until the full sweep has ended, and commit only then. A commit while the full
 sweep runs is allowed (the commit waits for the sweep), and it is made by
-``iv`` after the power-up reset and by ``resets`` after ``arst_n`` alone.
+``iv`` after the power-up reset and by ``resets`` and ``keys`` after
+``arst_n`` alone.
 
 2 Runs
 ======
@@ -175,6 +178,15 @@ Run               Checks and numbers                                            
                   Seeds 1, 2 and 3 take different points.
 ``keys``          Design review R1 and R2, the parked misses across a commit,    sections 5, 7
                   cases 2 and 6 of section 4 below. Epoch after three commits.
+                  Eight pairs of SPIs with equal SPI[31:8] whose cache indexes
+                  differ in one bit, bit 0 to bit 7, each pair cached and then
+                  used alternately. 16 misses parked at ``arst_n`` and a
+                  ``COMMIT`` written at once after it, which must be answered
+                  no sooner than 256 cycles (320 ns) after the release. Every
+                  parked packet leaves as a frame or is counted in
+                  ``DROP_COUNT``, a packet started before the commit is
+                  dropped, and an SPI cached before the reset then uses the
+                  new master key.
 ``lanes``         Design review R3 and R9, cases 1, 3, 4 and 5 of section 4      sections 2, 6
                   below. 64 one-byte packets in back-to-back cycles.
 ``malformed``     Lengths 2009 (with and without cookie), 2100 and 2300, and     section 5

@@ -105,6 +105,9 @@ module psptx_tb;
 
   always #0.625 pclk = ~pclk;
 
+  // sclk is left running in functional mode, where no clock may follow it
+  always #5.0 sclk = ~sclk;
+
   // ==========================================================================
   // Design under test
   // ==========================================================================
@@ -1637,8 +1640,12 @@ module psptx_tb;
     task run_keys();
       logic [31:0]    hit_spi [8];
       logic [31:0]    cached_spi [$];
+      logic [31:0]    pair_spi [8][2];
       psptx_tb_packet packet;
       logic [31:0]    data;
+      int             frames_before;
+      realtime        released;
+      realtime        committed_at;
 
       power_up(50.0, 50.0, 50.0);
       wait_full_sweep();
@@ -1730,6 +1737,57 @@ module psptx_tb;
       drain();
       read_value(ADDR_DROP_COUNT, data);
       note($sformatf("DROP_COUNT %0d after the aborted derivation", data));
+
+      // cached SPIs whose indexes differ in one bit
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        pair_spi[bit_index][0] = {8'h00, 8'h6c, 8'(bit_index * 29), 8'(8'h5a + bit_index * 8'h33) & ~(8'd1 << bit_index)};
+        pair_spi[bit_index][1] = pair_spi[bit_index][0] | (32'd1 << bit_index);
+      end
+      for (int side = 0; side < 2; side++) begin
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+          queue_packet(make_packet(bit_index, 40, 0, 0, 1'b0, pair_spi[bit_index][side]));
+        drain();
+      end
+      for (int round = 0; round < 2; round++)
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+          for (int side = 0; side < 2; side++)
+            queue_packet(make_packet((bit_index + 4 * side) % 8, 40, 0, 0, 1'b0, pair_spi[bit_index][side]));
+      drain();
+
+      // misses parked at arst_n, then a commit at once
+      frames_before = frames_checked;
+      for (int i = 0; i < 16; i++)
+        queue_packet(make_packet(i % 8, 32, 0, 0, 1'b0, fresh_spi(1'b0)));
+      while (traffic_pending() > 0)
+        wait_cycles(1);
+      reset_pulse(1'b0, 1'b0, 1'b1, 0.0, 0.0, 50.0, random_range(0, 1249) * 0.001, 1'b0);
+      released = $realtime;
+      fork
+        begin
+          commit_slots(2'b01, random128(), '0);
+          committed_at = $realtime;
+        end
+        begin
+          reset_recovery(1'b0);
+          queue_packet(make_packet(5, 48, 0, 0, 1'b0, pair_spi[2][1]));
+          while (traffic_pending() > 0)
+            wait_cycles(1);
+        end
+      join
+      if (committed_at - released < 256 * 1.25)
+        fail($sformatf("COMMIT answered %0.1f ns after arst_n, before a full sweep of 256 cycles could end",
+                       committed_at - released));
+      read_check(ADDR_STATUS, 32'h0000_0001, 32'h0000_0013);
+      drain();
+      read_value(ADDR_DROP_COUNT, data);
+      note($sformatf("arst_n over 16 parked misses: %0d frames, DROP_COUNT %0d, COMMIT answered after %0.1f ns",
+                     frames_checked - frames_before, data, committed_at - released));
+      if (int'(data) + frames_checked - frames_before != 17)
+        fail($sformatf("%0d parked packets left as frames and DROP_COUNT reads %0d, 17 packets in all expected",
+                       frames_checked - frames_before, data));
+      for (int side = 0; side < 2; side++)
+        queue_packet(make_packet(6, 48, 0, 0, 1'b0, pair_spi[2][side]));
+      drain();
     endtask
 
     // --------------------------------------------------------------------------
