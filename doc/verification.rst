@@ -281,7 +281,34 @@ it. ``DFFASRHQNx1_ASAP7_75t_R`` is replaced by a plain model, because the
 kit's table model changes its output in the same step as the clock edge, and
 a two-flop reset synchronizer made of it then loses a stage in Verilator.
 
-6 Not checked
+6 Mutants
+=========
+
+The sign-off command draws mutants from the RTL and runs both benches on each.
+Both levels meet its bars (run ``signoff run --only coverage,mutants`` of
+2026-12-25; the lane caught 96.7% of its draw and all of its control draw,
+with 99.6% of lines and 98.9% of branches covered). The mutants that survive
+are listed in the following table with the reason that no test was added.
+Each reason rests on the specification and on monitors in scratch runs, not
+on a proof.
+
+==================================================  ==================================================
+Survivor                                            Reason
+==================================================  ==================================================
+Lane: E(K, J0) result handed to the keystream       The J0 queue never fills under two start credits,
+buffer's ready (``aes_ready``)                      so the only effect is a cycle of delay that the
+                                                    specification's rate limits do not bound.
+Top: clear of ``miss_flagged`` stuck                A flagged miss is dropped anyway, because its slot
+(``psptx_keycache.sv``)                             is uncommitted until the full sweep ends, and
+                                                    every parked miss is served before that.
+Top: ``full_busy`` stuck at 0                       Both of its uses also need a committed slot, and
+(``psptx_keycache.sv``)                             no slot is committed while the full sweep runs.
+Top: beat-buffer write enable and ticket of one     They matter only if a full beat buffer waits while
+lane (``psptx_egress.sv``)                          three or more link words arrive, and at most three
+                                                    words follow a link stop.
+==================================================  ==================================================
+
+7 Not checked
 =============
 
 The following are not checked by the bench:
