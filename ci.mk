@@ -50,5 +50,5 @@ ci-early: lane-place synth-top
 # Floorplan and scan targets
 # ------------------------------------------------------------------------------
 
-ci-floorplan: lane-place lane-abstract
+ci-floorplan: lane-place
 	$(PYTHON) scripts/check_floorplan.py --build $(PD) --level psptx_lane

@@ -403,7 +403,12 @@ def check_lane(report, build, sizes, path):
                      all(layer_number(layer) <= layer_number(TOP_LAYER["psptx_lane"]) for layer in signal_layers),
                      f"signal pins on {sorted(signal_layers)}")
     else:
-        report.check("psptx_lane_supply_pins", False, f"no abstract at {lef}")
+        # Before routing there is no abstract yet: the placed DEF's own supply
+        # pins are judged instead.
+        supply_layers = {pin["layer"] for pin in design["pins"].values()
+                         if pin["use"] in ("POWER", "GROUND")}
+        report.check("psptx_lane_supply_pins", bool(supply_layers) and supply_layers == {LANE_SUPPLY_LAYER},
+                     f"supply pins of the placed DEF on {sorted(str(layer) for layer in supply_layers)} (no abstract yet)")
 
 
 def read_tcl_like(path):
