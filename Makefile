@@ -22,8 +22,84 @@ PICTURE := env QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 $(PD)/%/placed.png: $(PD)/%/7_detail_place.stamp
 	env PICTURE_LEVEL=$* PICTURE_RESULTS=$(PD)/$* $(PICTURE) flow/picture.tcl > $(PD)/$*/picture.log 2>&1
 
-.PHONY: pictures check-floorplan early-lane early-top ci-layout
+# The routed level is drawn by the same script from a folder beside the
+# level's own, which holds a link to the final DEF under the name that the
+# script reads.
+$(PD)/%/routed.png: $(PD)/%/final.gds
+	mkdir -p $(PD)/routed_$* && ln -sf ../$*/final.def $(PD)/routed_$*/placed.def
+	env PICTURE_LEVEL=$* PICTURE_RESULTS=$(PD)/routed_$* $(PICTURE) flow/picture.tcl > $(PD)/$*/routed_picture.log 2>&1
+	mv $(PD)/routed_$*/placed.png $@
+
+.PHONY: pictures routed-pictures check-floorplan early-lane early-top ci-layout
 pictures: $(PD)/psptx_lane/placed.png $(PD)/psptx/placed.png
+routed-pictures: $(PD)/psptx_lane/routed.png $(PD)/psptx/routed.png
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# KLayout streams the final DEF and merges the cells' GDS. Its technology
+# file names the LEFs relative to the DEF's folder, so each level gets its
+# own copy there; streamed from elsewhere, the GDS would lose its vias. The
+# SRAMs have no GDS in the kit and stay empty cells.
+ASAP7     := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+             $(foreach tag,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CELL_GDS  := $(foreach tag,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+SRAM_LEFS := $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_256x34.lef
+
+GDS_LEFS_psptx_lane := $(CELL_LEFS)
+GDS_LEFS_psptx      := $(CELL_LEFS) $(SRAM_LEFS) $(PD)/psptx_lane/psptx_lane.lef
+GDS_IN_psptx_lane   := $(CELL_GDS)
+GDS_IN_psptx        := $(CELL_GDS) $(PD)/psptx_lane/final.gds
+
+$(PD)/%/final.gds: $(PD)/%/11_finish.stamp
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	    --output $(PD)/$*/klayout.lyt --reference-dir $(PD)/$* --lef-files $(GDS_LEFS_$*)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=$(PD)/$*/final.def -rd in_files="$(GDS_IN_$*)" \
+	    -rd seal_file="" -rd layer_map="" -rd tech_file=$(PD)/$*/klayout.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(PD)/$*/gds.log 2>&1 || { tail -20 $(PD)/$*/gds.log; rm -f $@; exit 1; }
+
+.PHONY: lane-gds top-gds
+lane-gds: $(PD)/psptx_lane/final.gds
+top-gds:  $(PD)/psptx/final.gds
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# Each level's layout, abstract, timing views, netlist, parasitics and
+# constraints, under the level's name. The SDC sources the sign-off helper
+# for its port budgets, which the receiver needs as well.
+HANDOFF := build/handoff
+
+HANDOFF_psptx_lane := $(PD)/psptx_lane/final.gds $(PD)/psptx_lane/abstract.stamp \
+                      $(PD)/psptx_lane/final.v $(PD)/psptx_lane/final.spef \
+                      constraints/psptx_lane_func.sdc constraints/psptx_lane_shift.sdc \
+                      constraints/psptx_lane_ports.sdc
+HANDOFF_psptx      := $(PD)/psptx/final.gds $(PD)/psptx/abstract.stamp \
+                      $(PD)/psptx/final.v $(PD)/psptx/final.spef \
+                      constraints/psptx_func.sdc constraints/psptx_shift.sdc \
+                      constraints/psptx_ports.sdc
+
+$(PD)/%/final.v $(PD)/%/final.spef: $(PD)/%/11_finish.stamp ;
+
+define handoff_rules
+.PHONY: handoff-$(1)
+handoff-$(1): $$(HANDOFF_$(1))
+	mkdir -p $(HANDOFF)/$(1)
+	for file in $$(filter-out %.stamp,$$^) $(PD)/$(1)/$(1).lef $(PD)/$(1)/$(1)_ss.lib \
+	        $(PD)/$(1)/$(1)_tt.lib $(PD)/$(1)/$(1)_ff.lib; do \
+	    name=$$$$(basename $$$$file); \
+	    case $$$$name in final.*) name=$(1).$$$${name#final.};; esac; \
+	    cp $$$$file $(HANDOFF)/$(1)/$$$$name; \
+	done
+endef
+$(eval $(call handoff_rules,psptx_lane))
+$(eval $(call handoff_rules,psptx))
+
+.PHONY: handoff
+handoff: handoff-psptx_lane handoff-psptx
 
 # ------------------------------------------------------------------------------
 # Checks of the placed design

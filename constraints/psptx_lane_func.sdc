@@ -50,8 +50,11 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks cclk]
 # ------------------------------------------------------------------------------
 
 # In functional mode the scan ports are given the strip budget of the lane's
-# edge, because the last flop of a chain drives scan_out.
+# edge, because the last flop of a chain drives scan_out. Both chains start
+# on cclk flops and end on pclk flops, so scan_in counts from cclk and
+# scan_out from pclk, as the top's crossing from pclk to cclk assumes.
 set edge_clock    pclk
+set scan_in_clock cclk
 set scan_clock    pclk
 set scan_arrival  780
 set scan_required 780

@@ -2,8 +2,8 @@
 # psptx_lane_ports.sdc
 # Lane port environment, strip budgets and resets
 # ==============================================================================
-# The mode files set edge_clock, scan_clock, scan_arrival and scan_required
-# before they source this file.
+# The mode files set edge_clock, scan_in_clock, scan_clock, scan_arrival and
+# scan_required before they source this file.
 
 # ------------------------------------------------------------------------------
 # Derates
@@ -69,43 +69,48 @@ set west_required [expr {$lane_hops * $lane_feedthrough + $hub_capture}]
 set east_required [expr {$strip_period - $strip_uncertainty - $west_arrival - $lane_feedthrough}]
 set east_arrival  [expr {$strip_period - $strip_uncertainty - $west_required - $lane_feedthrough}]
 
-set outside [at_mean_arrival $edge_clock]
+# Each delay counts from the mean arrival of its clock at the lane's
+# registers, which is added as a number. A reference register would bring
+# its own clock path, with the 5% derates, into both ends of a port path, so
+# that a feedthrough lost some 35 ps at SS to a tree that its two ends share.
+# The layout times all its modes and corners in one session, with one timing
+# mode for each pair, and names that pair's scene in port_corner.
+proc edge_mean {clock} {
+    if {[info exists ::port_corner]} { return [mean_clock_arrival $clock $::port_corner] }
+    return [mean_clock_arrival $clock]
+}
+
+proc budget_inputs {clock budget ports} {
+    set mean [edge_mean $clock]
+    set_input_delay -clock $clock -max [expr {$budget + $mean}] $ports
+    set_input_delay -clock $clock -min $mean $ports
+}
+
+proc budget_outputs {clock budget ports} {
+    set mean [edge_mean $clock]
+    set_output_delay -clock $clock -max [expr {$budget - $mean}] $ports
+    set_output_delay -clock $clock -min [expr {-$mean}] $ports
+}
 
 # Ingress beat bus, descriptor bus and link_stop
-set west_inputs [get_ports {west_beat_* west_desc_* west_link_stop*}]
-set_input_delay  {*}$outside -max $west_arrival  $west_inputs
-set_input_delay  {*}$outside -min 0              $west_inputs
-
-set east_outputs [get_ports {east_beat_* east_desc_* east_link_stop*}]
-set_output_delay {*}$outside -max $east_required $east_outputs
-set_output_delay {*}$outside -min 0              $east_outputs
+budget_inputs  $edge_clock $west_arrival  [get_ports {west_beat_* west_desc_* west_link_stop*}]
+budget_outputs $edge_clock $east_required [get_ports {east_beat_* east_desc_* east_link_stop*}]
 
 # Return bundle
-set return_inputs [get_ports {east_ret_*}]
-set_input_delay  {*}$outside -max $east_arrival  $return_inputs
-set_input_delay  {*}$outside -min 0              $return_inputs
-
-set return_outputs [get_ports {west_ret_*}]
-set_output_delay {*}$outside -max $west_required $return_outputs
-set_output_delay {*}$outside -min 0              $return_outputs
+budget_inputs  $edge_clock $east_arrival  [get_ports {east_ret_*}]
+budget_outputs $edge_clock $west_required [get_ports {west_ret_*}]
 
 # Lane number straps
 # The top ties lane_id, so it is given the west budget like the buses that
 # it is compared with.
-set strap_inputs [get_ports {lane_id*}]
-set_input_delay  {*}$outside -max $west_arrival  $strap_inputs
-set_input_delay  {*}$outside -min 0              $strap_inputs
+budget_inputs  $edge_clock $west_arrival  [get_ports {lane_id*}]
 
 # ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
 
-set scan_outside [at_mean_arrival $scan_clock]
-
-set_input_delay  {*}$scan_outside -max $scan_arrival  [get_ports {scan_in*}]
-set_input_delay  {*}$scan_outside -min 0              [get_ports {scan_in*}]
-set_output_delay {*}$scan_outside -max $scan_required [get_ports {scan_out*}]
-set_output_delay {*}$scan_outside -min 0              [get_ports {scan_out*}]
+budget_inputs  $scan_in_clock $scan_arrival  [get_ports {scan_in*}]
+budget_outputs $scan_clock    $scan_required [get_ports {scan_out*}]
 
 # ------------------------------------------------------------------------------
 # Resets

@@ -34,6 +34,7 @@ set_case_analysis 1 [get_ports scan_en]
 # The chains of a lane reach the top's scan ports across the strip: 2000 ps
 # of tester budget at the top and up to 500 ps of strip wire.
 set edge_clock    sclk
+set scan_in_clock sclk
 set scan_clock    sclk
 set scan_arrival  2500
 set scan_required 2500

@@ -1,20 +1,24 @@
 # ==============================================================================
 # abstract.tcl
-# Lane abstract and timing view of one corner
+# Abstract and timing view of one corner
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 
 set corner $::env(FLOW_CORNER)
 
-# The view's SDC leaves out the port drivers (see the lane port file), since
-# the top counts its own driver into every arc.
+# The views come from the routed level with its extracted wires and built
+# tree. The lane's SDC leaves out the port drivers (see the lane port file),
+# since the top counts its own driver into every arc, and only one corner
+# is loaded, so that the fast view keeps the fast clock to output.
 set ::timing_view 1
-read_stage 7_detail_place $corner
+set ::clock_tree_built 1
+read_stage final $corner
+read_spef $results/final.spef
+read_sdc $root_dir/$sdc_file
 
-estimate_parasitics -placement
-write_timing_model -library_name psptx_lane_$corner -cell_name psptx_lane $results/psptx_lane_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
 
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $results/psptx_lane.lef
+    write_abstract_lef -bloat_occupied_layers $results/$level.lef
 }

@@ -55,3 +55,36 @@ set scan_en_fanout  24
 set buffer_cell     BUFx4_ASAP7_75t_R
 set scan_out_cell   BUFx2_ASAP7_75t_R
 set lockup_cell     DLLx1_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+# The top repairs in functional mode at the slow and the fast corner. Its
+# clock muxes pass sclk only with test_mode high, so the shift paths are
+# left to sign-off's shift mode.
+set flow_sdc_file   constraints/psptx_func.sdc
+set repair_corners  {ss ff}
+set repair_modes    {func constraints/psptx_func.sdc}
+set cts_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_max_skew    60
+set cts_max_slew    50
+set cts_cluster     30
+set port_buffer_cell BUFx4f_ASAP7_75t_SL
+set clock_ports     {cclk pclk sclk}
+set setup_margin    10
+set hold_margin     2
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_iterations 64
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+set filler_cells    {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}

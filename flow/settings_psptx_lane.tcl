@@ -50,3 +50,41 @@ set scan_en_fanout  24
 set buffer_cell     BUFx4_ASAP7_75t_R
 set scan_out_cell   BUFx2_ASAP7_75t_R
 set lockup_cell     DLLx1_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+# From the tree on, the flow reads the SDC with the test controls free and
+# the shift mode's SDC, and repairs both at the slow and the fast corner
+# together. Shift mode adds hold between the cclk and pclk trees, which
+# sclk drives together.
+set flow_sdc_file   constraints/psptx_lane_flow.sdc
+set repair_corners  {ss ff}
+set repair_modes    {func constraints/psptx_lane_flow.sdc shift constraints/psptx_lane_shift.sdc}
+set cts_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set port_buffer_cell BUFx4f_ASAP7_75t_SL
+set clock_ports     {cclk pclk}
+set cts_max_skew    60
+set cts_max_slew    50
+set cts_cluster     30
+set setup_margin    10
+set hold_margin     2
+
+# The hold cells and the smallest sizes are barred from repair, as from
+# synthesis, because one HB1xp67 adds 65 ps at SS where a feedthrough needs
+# 5 ps at FF and has little more than that of setup slack.
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_iterations 64
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+set filler_cells    {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}

@@ -50,6 +50,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each chain crosses from the aclk flops to the pclk flops through one lockup latch, which holds the shifted bit for half a cycle so that the two trees' skew cannot take it"
+
 # ------------------------------------------------------------------------------
 # Forwarded clock and port environment
 # ------------------------------------------------------------------------------

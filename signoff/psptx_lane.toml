@@ -34,6 +34,47 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # ------------------------------------------------------------------------------
+# Crossings between cclk and pclk
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx.u_beat_fifo.wr_gray", "u_rx.u_beat_fifo.rd_gray",
+          "u_tx.u_egress_fifo.wr_gray", "u_tx.u_egress_fifo.rd_gray",
+          "u_rx.desc_push_gray"]
+gated_by = ["u_rx.u_reset_handshake.a_hold_rst_n", "u_rx.u_reset_handshake.b_hold_rst_n"]
+reason = "Gray-coded FIFO and descriptor pointers, each bit into its own two-stage psptx_sync, bounded to one cclk period so that the bits arrive within one update; the stages' synchronous reset is the handshake's held reset of their own side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx.u_reset_handshake.a_request", "u_rx.u_reset_handshake.a_request_taken",
+          "u_rx.u_reset_handshake.b_request", "u_rx.u_reset_handshake.b_request_taken",
+          "u_rx.u_reset_handshake.a_hold_rst_n"]
+gated_by = ["u_rx.u_reset_handshake.a_hold_rst_n", "u_rx.u_reset_handshake.b_hold_rst_n"]
+reason = "single-bit flags of the two-way reset handshake and the held reset that the ready synchronizer samples, each into a two-stage psptx_sync, whose synchronous reset is the held reset of its own side"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["crst_n", "prst_n"]
+reason = "asynchronous reset inputs, asserted at the clear pins of the two-stage reset synchronizers and released synchronously"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx.gen_entry[*].key", "u_rx.gen_entry[*].drop", "u_rx.gen_entry[*].fields",
+          "u_rx.u_beat_fifo.gen_word[*].word", "u_tx.u_egress_fifo.gen_word[*].word"]
+reason = "descriptor entries and FIFO words are written before the Gray pointer that covers them moves, and read only once that pointer has passed its synchronizer"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each chain crosses from the cclk flops to the pclk flops through one lockup latch, which holds the shifted bit for half a cycle so that the two trees' skew cannot take it"
+
+# ------------------------------------------------------------------------------
 # Port budgets of the partition
 # ------------------------------------------------------------------------------
 

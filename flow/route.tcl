@@ -1,0 +1,101 @@
+# ==============================================================================
+# route.tcl
+# Global routing with repair, then detailed routing
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scenes.tcl]
+
+set sdc_file $flow_sdc_file
+set ::clock_tree_built 1
+
+if {$::env(FLOW_STAGE) eq "9_global_route"} {
+
+    read_stage_scenes 8_clock_tree
+    estimate_parasitics -placement
+    read_port_budgets
+
+    # --------------------------------------------------------------------------
+    # Global route
+    # --------------------------------------------------------------------------
+
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route -congestion_report_file $results/global_route_congestion.rpt
+
+    # --------------------------------------------------------------------------
+    # Repair on the routes
+    # --------------------------------------------------------------------------
+
+    estimate_parasitics -global_routing
+    read_port_budgets
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+
+    detailed_placement
+    global_route -end_incremental
+    check_placement
+
+    estimate_parasitics -global_routing
+    check_constraints $results/global_route_constraints.txt
+    report_clock_skew -digits 1 > $results/global_route_skew.txt
+    foreach {scene sdc corner} [repair_scenes] {
+        report_checks -scenes $scene -path_delay max -group_path_count 3 -digits 1 > $results/global_route_setup_$scene.txt
+        report_checks -scenes $scene -path_delay min -group_path_count 3 -digits 1 > $results/global_route_hold_$scene.txt
+    }
+    report_worst_slack -max -digits 1 >  $results/global_route_slack.txt
+    report_worst_slack -min -digits 1 >> $results/global_route_slack.txt
+    report_tns -digits 1 >> $results/global_route_slack.txt
+    report_design_area > $results/global_route_area.txt
+
+    write_guides $results/9_global_route.guide
+    write_stage 9_global_route
+
+} else {
+
+    read_stage_scenes 9_global_route
+    estimate_parasitics -global_routing
+    read_port_budgets
+
+    # --------------------------------------------------------------------------
+    # Detailed route
+    # --------------------------------------------------------------------------
+
+    # The database keeps the guides of the global route stage.
+    detailed_route -droute_end_iter $route_iterations -output_drc $results/detail_route_drc.rpt -verbose 1
+    flow_hook routed_repair
+
+    # --------------------------------------------------------------------------
+    # Port buffers
+    # --------------------------------------------------------------------------
+
+    # Every input that switches meets a buffer first. This is done once the
+    # repairs have put their hold buffers ahead of the capture flops, which
+    # leaves few ports, and the feedthroughs keep their single buffer. Clock
+    # ports get theirs from the tree.
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        set logic 0
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+        }
+        if {$logic} {
+            insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+                -buffer_name port_buffer -net_name port_net
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -droute_end_iter $route_iterations -output_drc $results/detail_route_drc.rpt -verbose 1
+
+    # ASAP7 has no antenna rules, so the check is only a record.
+    check_antennas -report_file $results/detail_route_antenna.rpt
+
+    report_design_area > $results/detail_route_area.txt
+
+    write_stage 10_detail_route
+}

@@ -1,0 +1,58 @@
+.. ============================================================================
+.. table.rst
+.. Layout runs of both levels at a glance
+.. ============================================================================
+
+Layout runs
+===========
+
+1 Runs
+------
+
+Each layout run that decided something is listed in the following table,
+with the record that describes it. Slacks of placed runs are the flow's own
+at SS with ideal clocks. Slacks of routed runs are sign-off's, at the worst
+mode and corner. TNS is the sum of the misses of the worst setup check.
+Area is the cell area without taps and fillers.
+
+====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
+Run   Level        Record              Stage reached    WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC   Area (um2)
+====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
+P1    psptx_lane   psptx_lane-place    placement        -1.7       -1.7       not rep.   not run   n/r   5,847
+P2    psptx        psptx-place         placement        +52.3      0          not rep.   not run   n/r   n/r
+R1    psptx_lane   psptx_lane-route    final DEF, GDS   -81.9      -228       -54.8      0         0     n/r
+R2    psptx_lane   psptx_lane-route    final DEF, GDS   -76.8      -151       -9.5       0         0     n/r
+R3    psptx_lane   psptx_lane-route    sign-off PASS    +0.3       0          +9.8       0         0     7,081
+T1    psptx        psptx-route         detailed route   -669       -176,416   +1.1       2 gcells  48    101,619
+====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
+
+R1 timed the port budgets against a reference register, R2 as numbers, and
+R3 added the shift scenes and the port buffers. The DRC count of R1, R2 and
+T1 is the router's own, and that of R3 is sign-off's deck. T1's figures are
+the flow's own at global route (the area is the placement tool's design
+area, with the lanes), since its sign-off was not run. P1's area is the
+placement tool's design area too. Not recorded (n/r) means that the run's
+report was overwritten by a later one.
+
+2 Sign-off excerpts
+-------------------
+
+R3's layout was signed off three times, while only the configuration
+changed. The first full run ended as follows::
+
+    PASS  slack        36 of 36 items passed, 124 s
+    PASS  drc          3 of 3 items passed, 304 s
+    PASS  routing      6 of 6 items passed, 220 s
+    FAIL  structure    5 of 6 items passed, 32 s
+    FAIL  crossings    1 of 2 items passed, 84 s
+    SIGNOFF FAIL psptx_lane (not signed off): 24 passed; failed: structure, crossings, record
+
+The second, with ``--record``, failed crossings alone, because the
+synchronizers' own resets had not been listed under ``gated_by``. The third
+ended as follows::
+
+    PASS  crossings    6 of 6 items passed, 93 s
+    PASS  slack        36 of 36 items passed, 131 s
+    PASS  drc          3 of 3 items passed, 329 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS psptx_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
