@@ -28,9 +28,10 @@ BLACKBOX_$(LANE) :=
 BLACKBOX_$(TOP)  := $(LANE)
 SYNTH_SETTINGS   := flow/settings_synth.tcl
 
-FLOW_COMMON := flow/common.tcl tools/layout_hooks.tcl
+FLOW_COMMON := flow/common.tcl flow/scenes.tcl tools/layout_hooks.tcl
 
-STAGES := 1_floorplan 2_pins 3_power 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+STAGES := 1_floorplan 2_pins 3_power 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place \
+          8_clock_tree 9_global_route 10_detail_route 11_finish
 SCRIPT_1_floorplan     := flow/floorplan.tcl
 SCRIPT_2_pins          := flow/pins.tcl
 SCRIPT_3_power         := flow/power.tcl
@@ -38,6 +39,10 @@ SCRIPT_4_scan_swap     := flow/scan_swap.tcl
 SCRIPT_5_global_place  := flow/global_place.tcl
 SCRIPT_6_scan_stitch   := flow/scan_stitch.tcl
 SCRIPT_7_detail_place  := flow/detail_place.tcl
+SCRIPT_8_clock_tree    := flow/cts.tcl
+SCRIPT_9_global_route  := flow/route.tcl
+SCRIPT_10_detail_route := flow/route.tcl
+SCRIPT_11_finish       := flow/finish.tcl
 
 # ------------------------------------------------------------------------------
 # Content-keyed stages
@@ -48,7 +53,10 @@ SCRIPT_7_detail_place  := flow/detail_place.tcl
 # the next, so a change reruns the flow from the stage that it touches.
 content_hash = cat $(1) | sha256sum | cut -c1-32
 
-# $(call run_stage,STAMP,INPUTS,RESULT,COMMAND,LOG)
+# A stage also fails when its log holds a line that matches FAULTS. The log
+# is searched only once the command has ended, because a search inside the
+# command would read the file that it writes.
+# $(call run_stage,STAMP,INPUTS,RESULT,COMMAND,LOG[,FAULTS])
 define run_stage
 	@mkdir -p $(dir $(1))
 	@hash=$$($(call content_hash,$(2))); \
@@ -57,7 +65,7 @@ define run_stage
 	else \
 	    echo "$(notdir $(1:.stamp=)): running, log in $(5)"; \
 	    rm -f $(1); \
-	    if $(4) > $(5) 2>&1; then echo $$hash > $(1); \
+	    if $(4) > $(5) 2>&1 $(if $(6),&& ! grep -E '$(6)' $(5)); then echo $$hash > $(1); \
 	    else echo "$(notdir $(1:.stamp=)): failed, see $(5)"; tail -20 $(5); exit 1; fi; \
 	fi
 endef
@@ -76,8 +84,7 @@ $(PD)/$(1)/synth.stamp: FORCE
 	@mkdir -p $(PD)/$(1)/synth
 	@printf '%s\n' $$(RTL_$(1)) > $(PD)/$(1)/synth/files.txt
 	$$(call run_stage,$$@,tools/synth.tcl $$(SYNTH_SETTINGS) $$(SDC_FILES_$(1)) $$(RTL_$(1)) $(PD)/$(1)/synth/files.txt,$(PD)/$(1)/synth/$(1).v,\
-	    sh -c '$(GATESYN) tools/synth.tcl $(1) $$(SDC_$(1)) $(PD)/$(1)/synth $(PD)/$(1)/synth/files.txt \
-	    && ! grep -q "SDC-002" $(PD)/$(1)/synth/log.txt',$(PD)/$(1)/synth/log.txt)
+	    $(GATESYN) tools/synth.tcl $(1) $$(SDC_$(1)) $(PD)/$(1)/synth $(PD)/$(1)/synth/files.txt,$(PD)/$(1)/synth/log.txt,SDC-002)
 endef
 $(eval $(call synth_rules,$(LANE)))
 $(eval $(call synth_rules,$(TOP)))
@@ -108,8 +115,8 @@ ABSTRACT_$(TOP)  := $(PD)/$(LANE)/abstract.stamp
 define stage_rules
 $(PD)/$(1)/$(2).stamp: $(3) $(PD)/outline.stamp $$(ABSTRACT_$(1)) FORCE
 	$$(call run_stage,$$@,$(FLOW_COMMON) flow/settings_$(1).tcl $$(SCRIPT_$(2)) $$(SDC_FILES_$(1)) $$(OUTLINE_$(1)) $(3) $$(wildcard $$(ABSTRACT_$(1))),\
-	    $(PD)/$(1)/$(2).odb,sh -c 'env FLOW_LEVEL=$(1) FLOW_RESULTS=$(PD)/$(1) $(LAYPNR) $$(SCRIPT_$(2)) \
-	    && ! grep -E "STA-03(49|51|54|61|63|66)" $(PD)/$(1)/$(2).log',$(PD)/$(1)/$(2).log)
+	    $(PD)/$(1)/$(2).odb,env FLOW_LEVEL=$(1) FLOW_RESULTS=$(PD)/$(1) FLOW_STAGE=$(2) $(LAYPNR) $$(SCRIPT_$(2)),\
+	    $(PD)/$(1)/$(2).log,STA-03(49|51|54|61|63|66))
 endef
 
 define level_rules
@@ -120,6 +127,10 @@ $(eval $(call stage_rules,$(1),4_scan_swap,$(PD)/$(1)/3_power.stamp))
 $(eval $(call stage_rules,$(1),5_global_place,$(PD)/$(1)/4_scan_swap.stamp))
 $(eval $(call stage_rules,$(1),6_scan_stitch,$(PD)/$(1)/5_global_place.stamp))
 $(eval $(call stage_rules,$(1),7_detail_place,$(PD)/$(1)/6_scan_stitch.stamp))
+$(eval $(call stage_rules,$(1),8_clock_tree,$(PD)/$(1)/7_detail_place.stamp))
+$(eval $(call stage_rules,$(1),9_global_route,$(PD)/$(1)/8_clock_tree.stamp))
+$(eval $(call stage_rules,$(1),10_detail_route,$(PD)/$(1)/9_global_route.stamp))
+$(eval $(call stage_rules,$(1),11_finish,$(PD)/$(1)/10_detail_route.stamp))
 endef
 $(eval $(call level_rules,$(LANE)))
 $(eval $(call level_rules,$(TOP)))
@@ -130,11 +141,18 @@ $(eval $(call level_rules,$(TOP)))
 
 # One session for each corner: with several loaded, the fast view would get
 # the slow corner's clock to output.
-$(PD)/$(LANE)/abstract.stamp: $(PD)/$(LANE)/7_detail_place.stamp FORCE
-	$(call run_stage,$@,$(FLOW_COMMON) flow/settings_$(LANE).tcl flow/abstract.tcl $(SDC_FILES_$(LANE)) $(PD)/$(LANE)/7_detail_place.stamp,\
+$(PD)/$(LANE)/abstract.stamp: $(PD)/$(LANE)/11_finish.stamp FORCE
+	$(call run_stage,$@,$(FLOW_COMMON) flow/settings_$(LANE).tcl flow/abstract.tcl $(SDC_FILES_$(LANE)) $(PD)/$(LANE)/11_finish.stamp,\
 	    $(PD)/$(LANE)/psptx_lane_ff.lib,\
 	    sh -c 'for corner in ss tt ff; do env FLOW_LEVEL=$(LANE) FLOW_RESULTS=$(PD)/$(LANE) FLOW_CORNER=$$corner $(LAYPNR) flow/abstract.tcl || exit 1; done',\
 	    $(PD)/$(LANE)/abstract.log)
+
+# The top's views are for hand-off only.
+$(PD)/$(TOP)/abstract.stamp: $(PD)/$(TOP)/11_finish.stamp FORCE
+	$(call run_stage,$@,$(FLOW_COMMON) flow/settings_$(TOP).tcl flow/abstract.tcl $(SDC_FILES_$(TOP)) $(PD)/$(TOP)/11_finish.stamp,\
+	    $(PD)/$(TOP)/psptx_ff.lib,\
+	    sh -c 'for corner in ss tt ff; do env FLOW_LEVEL=$(TOP) FLOW_RESULTS=$(PD)/$(TOP) FLOW_CORNER=$$corner $(LAYPNR) flow/abstract.tcl || exit 1; done',\
+	    $(PD)/$(TOP)/abstract.log)
 
 # ------------------------------------------------------------------------------
 # Equivalence of the synthesized netlists
@@ -209,13 +227,21 @@ $(foreach level,$(LANE) $(TOP),$(foreach kind,synth placed,$(eval $(call equival
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth-lane synth-top outline lane-place top-place lane-abstract \
+.PHONY: synth-lane synth-top outline lane-place top-place lane-abstract top-abstract \
+        lane-cts lane-route lane-finish top-cts top-route top-finish \
         equivalence-lane equivalence-top equivalence-lane-placed equivalence-top-placed
 synth-lane:       $(PD)/$(LANE)/synth.stamp
 synth-top:        $(PD)/$(TOP)/synth.stamp
 outline:          $(PD)/outline.stamp
 lane-place:       $(PD)/$(LANE)/7_detail_place.stamp
+lane-cts:         $(PD)/$(LANE)/8_clock_tree.stamp
+lane-route:       $(PD)/$(LANE)/10_detail_route.stamp
+lane-finish:      $(PD)/$(LANE)/11_finish.stamp
+top-cts:          $(PD)/$(TOP)/8_clock_tree.stamp
+top-route:        $(PD)/$(TOP)/10_detail_route.stamp
+top-finish:       $(PD)/$(TOP)/11_finish.stamp
 lane-abstract:    $(PD)/$(LANE)/abstract.stamp
+top-abstract:     $(PD)/$(TOP)/abstract.stamp
 top-place:        $(PD)/$(TOP)/7_detail_place.stamp
 equivalence-lane:        $(PD)/$(LANE)/equivalence_synth.stamp
 equivalence-top:         $(PD)/$(TOP)/equivalence_synth.stamp

@@ -17,3 +17,11 @@ proc hook_placement_reports {} {
     global results
     report_failing_paths -format tsv -max_count 40 -file $results/detail_place_failing.tsv
 }
+
+# After detailed routing: repair on extracted wires at the margins of the
+# settings, routing and extracting again after each round.
+proc hook_routed_repair {} {
+    global platform setup_margin hold_margin
+    repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+}
