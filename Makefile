@@ -124,3 +124,20 @@ ci-layout: equivalence-lane-placed equivalence-top-placed
 	$(MAKE) check-floorplan
 	$(MAKE) early-lane
 	$(MAKE) early-top
+
+# ------------------------------------------------------------------------------
+# Sign-off of every level
+# ------------------------------------------------------------------------------
+
+# Each level is built to GDS and signed off whole, the lane first, then the
+# project's own checks run. A failed step does not stop the later ones, and
+# any failure fails the target.
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	$(MAKE) lane-gds lane-abstract || failed=1; \
+	signoff run signoff/psptx_lane.toml || failed=1; \
+	$(MAKE) top-gds || failed=1; \
+	signoff run signoff/psptx.toml || failed=1; \
+	$(MAKE) own-checks || failed=1; \
+	exit $$failed
