@@ -8,6 +8,108 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage 6_scan_stitch
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# At a level that the top places in a row, every port meets a buffer at its
+# pin: an input pin then loads the neighbour with one buffer input, not with
+# the wire across the lane, and an output pin is driven by a known buffer,
+# as the lane's port environment assumes. A feedthrough keeps one buffer, at
+# its input pin, which drives the wire across the lane to the output pin, so
+# that a lane adds one buffer to the strip's paths. The buffers stand at
+# their pins, just inside the core, and keep their cell and place. This is
+# done ahead of the incremental placement, whose timing-driven buffering
+# would hide a feedthrough behind a new buffer.
+proc net_driver_name {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    return ""
+}
+
+if {[info exists port_in_cell]} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set core  [$block getCoreArea]
+    set inset [expr {round(0.5 * $dbu)}]
+    set added 0
+    # Inputs first, so that a feedthrough's output pin is seen to hang on an
+    # input's buffer.
+    set bterms [lsort -command {apply {{a b} {
+        expr {([$a getIoType] eq "INPUT" ? 0 : 1) - ([$b getIoType] eq "INPUT" ? 0 : 1)}}}} [$block getBTerms]]
+    foreach bterm $bterms {
+        set name [$bterm getName]
+        set net  [$bterm getNet]
+        if {$name in $clock_ports || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set iterms [$net getITerms]
+        if {![llength $iterms]} continue
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            # A feedthrough's output hangs on the input's buffer, directly or
+            # through a chain of single buffers that synthesis and the first
+            # placement put between the two ports, which is taken out.
+            set chain {}
+            set driver [net_driver_name $net]
+            set from $net
+            while {![string match port_in* $driver]} {
+                set inst [$block findInst $driver]
+                if {$inst eq "NULL" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+                # The port's net holds the buffer and the pin alone, a net
+                # inside the chain the two buffers alone.
+                set first [expr {![llength $chain]}]
+                if {[llength [$from getITerms]] != 2 - $first || [llength [$from getBTerms]] != $first} break
+                lappend chain $driver
+                set from   [[$inst findITerm A] getNet]
+                set driver [net_driver_name $from]
+            }
+            if {[string match port_in* $driver]} {
+                lappend feedthroughs [list $name [$from getName] $chain]
+                continue
+            }
+            if {[llength $iterms] == 1 && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+        }
+        # Place just inside the core beside the pin's middle.
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - 2 * $inset)}]
+        set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - 2 * $inset)}]
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        if {[$bterm getIoType] eq "INPUT"} {
+            set buffer [insert_buffer -buffer_cell $port_in_cell -net [$net getName] -location $location \
+                            -buffer_name port_in -net_name port_in_net]
+        } else {
+            set buffer [insert_buffer -buffer_cell $port_out_cell -location $location \
+                            -load_pins [list [sta::get_port_pin [get_ports $name]]] \
+                            -buffer_name port_out -net_name port_out_net]
+        }
+        set_dont_touch $buffer
+        incr added
+    }
+    puts "detail_place: $added port buffers at their pins"
+    # The repair commands keep a buffer between two ports, so the output
+    # pin is moved onto the input buffer's net by hand.
+    set removed 0
+    foreach feedthrough [expr {[info exists feedthroughs] ? $feedthroughs : {}}] {
+        lassign $feedthrough name net_name chain
+        [$block findBTerm $name] connect [$block findNet $net_name]
+        foreach buffer $chain {
+            set inst [$block findInst $buffer]
+            set out  [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            if {![llength [$out getITerms]] && ![llength [$out getBTerms]]} { odb::dbNet_destroy $out }
+            incr removed
+        }
+    }
+    puts "detail_place: $removed feedthrough buffers of synthesis taken out"
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[string match port_in* [$inst getName]] || [string match port_out* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 

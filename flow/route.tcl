@@ -31,7 +31,9 @@ if {$::env(FLOW_STAGE) eq "9_global_route"} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
+    unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+    set_dont_use $hold_cells
 
     detailed_placement
     global_route -end_incremental

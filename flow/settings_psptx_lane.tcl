@@ -62,9 +62,17 @@ set lockup_cell     DLLx1_ASAP7_75t_R
 set flow_sdc_file   constraints/psptx_lane_flow.sdc
 set repair_corners  {ss ff}
 set repair_modes    {func constraints/psptx_lane_flow.sdc shift constraints/psptx_lane_shift.sdc}
-set cts_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set cts_root_buffer BUFx12_ASAP7_75t_R
+# The lane's tree is built of LVT buffers, so that it stays within its
+# 200 ps share of the insertion target (specification, clock structure).
+set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
 set port_buffer_cell BUFx4f_ASAP7_75t_SL
+
+# Port buffers at the pins (detail_place.tcl): an input's buffer drives the
+# feedthrough wire across the lane and the capture logic, an output's buffer
+# the neighbour's input buffer across the channel.
+set port_in_cell    BUFx6f_ASAP7_75t_SL
+set port_out_cell   BUFx4f_ASAP7_75t_SL
 set clock_ports     {cclk pclk}
 set cts_max_skew    60
 set cts_max_slew    50
@@ -72,10 +80,12 @@ set cts_cluster     30
 set setup_margin    10
 set hold_margin     2
 
-# The hold cells and the smallest sizes are barred from repair, as from
-# synthesis, because one HB1xp67 adds 65 ps at SS where a feedthrough needs
-# 5 ps at FF and has little more than that of setup slack.
+# The smallest sizes are barred from repair, as from synthesis. The hold
+# cells are freed for hold repair alone, which weighs their setup cost; the
+# feedthroughs need none, since their two port buffers give them more delay
+# at FF than their hold needs.
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set hold_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ------------------------------------------------------------------------------
 # Routing
