@@ -89,6 +89,75 @@ if {$level eq "psptx_lane"} {
     set_io_pin_constraint -pin_names [port_names eg_*]  -region bottom:2.0-$hub_edge
     set_io_pin_constraint -pin_names $west_pins         -region left:*
     place_pins -hor_layers $side_pin_layer -ver_layers $north_pin_layer -corner_avoidance 2.0
+
+    # --------------------------------------------------------------------------
+    # Top: north and south pins off the M5 strap pairs
+    # --------------------------------------------------------------------------
+
+    # The M5 strap pairs of the power grid run to the north and south edges,
+    # as the top's rows have no margin in y. A pin in a pair or within the
+    # keep-out of it leaves shorts and end-of-line markers, so it moves to
+    # the next free track outside, two tracks from its neighbours.
+    set dbu       [$block getDefUnits]
+    set die_top   [[$block getDieArea] yMax]
+    set step      [[[ord::get_db_tech] findLayer $north_pin_layer] getPitchX]
+    set keepout   [expr {round($strap_pin_keepout * $dbu)}]
+    set m5_width  [expr {round([dict get $strap_m5 width] * $dbu)}]
+    set m5_pitch  [expr {round([dict get $strap_m5 pitch] * $dbu)}]
+    set pair_low  [expr {[[$block getCoreArea] xMin] + round([dict get $strap_m5 offset] * $dbu) - $m5_width / 2 - $keepout}]
+    set pair_span [expr {2 * $m5_width + round([dict get $strap_m5 spacing] * $dbu) + 2 * $keepout}]
+    set x_low     [expr {round(2.0 * $dbu)}]
+    set x_high    [expr {round($hub_edge * $dbu)}]
+
+    proc on_strap {x half} {
+        upvar pair_low pair_low pair_span pair_span m5_pitch m5_pitch
+        expr {($x + $half - $pair_low) % $m5_pitch < $pair_span + 2 * $half}
+    }
+
+    foreach edge {top bottom} {
+        set pins {}
+        foreach bterm [$block getBTerms] {
+            if {![string match {[ie]*g_*} [$bterm getName]]} continue
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            if {($edge eq "top") != ([$box yMax] == $die_top)} continue
+            lappend pins [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+                               [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}]]
+        }
+        # Left to right, a pin moves only off a pair or away from the pin
+        # that it follows; right to left, a crowd at the end of the range
+        # moves back.
+        set pins [lsort -integer -index 1 $pins]
+        set last [expr {$x_low - 2 * $step}]
+        set places {}
+        foreach pin $pins {
+            lassign $pin name x w
+            set new [expr {max($x, $last + 2 * $step)}]
+            while {[on_strap $new [expr {$w / 2}]]} { incr new $step }
+            lappend places $new
+            set last $new
+        }
+        set next [expr {$x_high + 2 * $step}]
+        for {set i [expr {[llength $pins] - 1}]} {$i >= 0} {incr i -1} {
+            set w [lindex $pins $i 2]
+            set new [expr {min([lindex $places $i], $next - 2 * $step)}]
+            while {[on_strap $new [expr {$w / 2}]]} { incr new -$step }
+            lset places $i $new
+            set next $new
+        }
+
+        set moved 0
+        foreach pin $pins new $places {
+            lassign $pin name x w h
+            if {$new == $x} continue
+            if {$new < $x_low} { error "pins: no free track for $name on the $edge edge" }
+            set y [expr {$edge eq "top" ? $die_top : 0}]
+            place_pin -pin_name $name -layer $north_pin_layer \
+                -location [list [expr {double($new) / $dbu}] [expr {double($y) / $dbu}]] \
+                -pin_size [list [expr {double($w) / $dbu}] [expr {double($h) / $dbu}]] -force_to_die_boundary
+            incr moved
+        }
+        puts "pins: $moved pins on the $edge edge moved off the M5 strap pairs"
+    }
 }
 
 # ------------------------------------------------------------------------------
