@@ -63,12 +63,14 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks cclk]
 # ------------------------------------------------------------------------------
 
 # The scan ports carry no data in functional mode, where the last flop of
-# each chain still drives scan_out. They get a fifth of the cycle outside,
-# which leaves the wire to lane 7 and the lane's own scan budget inside.
+# each chain still drives scan_out. They get 100 ps outside, which leaves
+# 900 ps of the one-cycle bound for the 800 um along the band to lane 7 and
+# the lane's own setup; with a fifth of the pclk cycle outside, the placed
+# trial layouts of the top missed that bound on lane 7's scan inputs.
 set edge_clock    pclk
 set axil_clock    aclk_out
 set scan_clock    pclk
-set scan_arrival  250
-set scan_required 250
+set scan_arrival  100
+set scan_required 100
 
 source [file join [file dirname [info script]] psptx_ports.sdc]

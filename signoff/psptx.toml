@@ -104,13 +104,13 @@ modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.060]
 
-# In func mode the scan ports are held quiet; they get a fifth of the pclk
-# period, as the SDC writes.
+# In func mode the scan ports are held quiet; they get 100 ps outside, as
+# the SDC writes.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # Every port is driven by a BUFx4 and loaded with 5 fF of the neighbour's
 # input and wire.
