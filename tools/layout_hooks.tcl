@@ -25,3 +25,12 @@ proc hook_routed_repair {} {
     repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 }
+
+# Before a partition's timing view is written: the view holds the plain
+# tables of the routed wires. With the factors that aim at sign-off, the
+# lane's port checks came out up to about 220 ps higher (setup of
+# west_beat_data[62] at SS: 661 ps against 438 ps), and the top's hold
+# repair then padded the feedthrough buses between the lanes.
+proc hook_timing_view {} {
+    set_signoff_aim -off
+}
