@@ -17,8 +17,19 @@ read_stage final $corner
 read_spef $results/final.spef
 read_sdc $root_dir/$sdc_file
 
+flow_hook timing_view
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
 
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $results/$level.lef
 }
+
+# The mean insertion of each clock at this corner, to which the top matches
+# its own trees.
+set out [open $results/${level}_$corner.insertion w]
+puts $out "# clock, mean insertion in ps at $corner, from the routed layout and its parasitics"
+foreach clock $clock_ports {
+    if {![llength [get_clocks -quiet $clock]]} continue
+    puts $out [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+}
+close $out

@@ -34,6 +34,9 @@ set macro_halo      2.0
 set side_pin_layer  M4
 set north_pin_layer M5
 
+# North and south pins stay this far from the M5 strap pairs.
+set strap_pin_keepout 0.200
+
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
@@ -66,8 +69,33 @@ set lockup_cell     DLLx1_ASAP7_75t_R
 set flow_sdc_file   constraints/psptx_func.sdc
 set repair_corners  {ss ff}
 set repair_modes    {func constraints/psptx_func.sdc}
-set cts_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set cts_root_buffer BUFx12_ASAP7_75t_R
+# The hub's trees are built of LVT buffers, as the lanes' are, so that the
+# hub's registers can meet the lanes' arrival within the insertion target.
+set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# The planned tree (spines.tcl): cclk and pclk reach the lanes by spines of
+# SLVT buffers along the north band, each on its own line, given as a share
+# of the band's height from its south edge, with a repeater at most every
+# spine_step um. The hub's trees are delayed by buffers of delay_buffer_cell,
+# of some delay_step ps each at SS, to the lanes' mean pclk arrival, and the
+# aclk tree, which grows from the aclk mux, to the hub's. The SRAM clock
+# pins join the register tree after it is built. The cclk and pclk muxes
+# stand beside the clock pins; the divider and the aclk mux stay in the hub
+# by the synchronizers that clear the divider, whose recovery path would
+# otherwise cross the hub from the late end of the pclk tree to the root.
+set spine_clocks      {cclk pclk}
+set spine_master      psptx_lane
+set spine_lines       {cclk 0.7 pclk 0.3}
+set spine_buffer_cell BUFx16f_ASAP7_75t_SL
+set spine_step        80.0
+set delay_buffer_cell BUFx2_ASAP7_75t_R
+set delay_step        20.0
+set delayed_clocks    {aclk u_clocks.u_aclk_mux.u_cell}
+set clock_root_cells  {u_clocks.u_cclk_mux.* u_clocks.u_pclk_mux.*}
+set clock_root_port   pclk
+set sram_masters      fakeram*
+set sram_clock_pin    clk
+set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_max_skew    60
 set cts_max_slew    50
 set cts_cluster     30
@@ -76,6 +104,8 @@ set clock_ports     {cclk pclk sclk}
 set setup_margin    10
 set hold_margin     2
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+# The hold cells are freed for hold repair alone.
+set hold_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ------------------------------------------------------------------------------
 # Routing

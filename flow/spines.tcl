@@ -1,0 +1,344 @@
+# ==============================================================================
+# spines.tcl
+# The top's planned clock tree: lane spines in the north band, hub trees
+# delayed to the lanes' arrival, and the SRAM clock pins on the register tree
+# ==============================================================================
+# The clock structure section of the specification gives the plan: a spine
+# from the west edge to the middle of the lane row and a balanced binary tree
+# along the north band to the eight lanes for cclk and pclk, the hub's pclk
+# tree and the aclk tree delayed to the lanes' arrival, and the SRAM clock
+# pins joined to the register tree once it is built. The tree builder would
+# take the lanes and SRAMs as sinks of one tree with the hub's registers, so
+# their clock pins leave the nets while it runs.
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Instance terminals {iterm ...} of the named pins of the instances whose
+# master matches the pattern.
+proc clock_iterms {master_pattern pin_names} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $master_pattern [[$inst getMaster] getName]]} continue
+        foreach name $pin_names {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend found $iterm }
+        }
+    }
+    return $found
+}
+
+# Disconnects the terminals and returns {iterm net_name ...}.
+proc detach_iterms {iterms} {
+    set detached {}
+    foreach iterm $iterms {
+        lappend detached $iterm [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+    return $detached
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Middle of a terminal's shapes, in microns.
+proc iterm_xy {iterm} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { error "spines: [iterm_name $iterm] has no shape" }
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# ------------------------------------------------------------------------------
+# Spines
+# ------------------------------------------------------------------------------
+
+# One spine buffer that drives the given load pins, at {x y} in microns;
+# returns its input pin.
+proc spine_buffer {loads x y prefix} {
+    global spine_buffer_cell
+    set inst [insert_buffer -buffer_cell $spine_buffer_cell -load_pins $loads \
+                  -location [list $x $y] -buffer_name $prefix -net_name ${prefix}_net]
+    set name [get_full_name $inst]
+    lappend ::spine_instances $name
+    return [get_pins $name/A]
+}
+
+# Repeaters from a load at x_from toward x_to: count of them at even steps,
+# the first nearest the load; returns the input pin of the last.
+proc spine_repeaters {pin x_from x_to y count prefix} {
+    for {set k 1} {$k <= $count} {incr k} {
+        set x [expr {$x_from + ($x_to - $x_from) * $k / ($count + 1.0)}]
+        set pin [spine_buffer [list $pin] $x $y $prefix]
+    }
+    return $pin
+}
+
+# Builds the spine of one clock to the lane pins {iterm ...}, which stand on
+# the root net. Pairs of neighbours are joined at their middle, level by
+# level, with the same repeaters on both branches of a pair, so that every
+# lane pin sees the same stages and wire; a trunk of repeaters then runs west
+# along the band to the root net's driver at {x_root y_root}.
+proc build_spine {clock lane_iterms x_root y_root y} {
+    global spine_step
+    set items {}
+    foreach iterm $lane_iterms {
+        lassign [iterm_xy $iterm] x
+        lappend items [list [get_pins [iterm_name $iterm]] $x]
+    }
+    set items [lsort -real -index 1 $items]
+    if {[llength $items] & ([llength $items] - 1)} {
+        error "spines: $clock reaches [llength $items] lanes, not a power of two"
+    }
+    set level 0
+    while {[llength $items] > 1} {
+        set next {}
+        foreach {a b} $items {
+            lassign $a pin_a x_a
+            lassign $b pin_b x_b
+            set middle [expr {($x_a + $x_b) / 2.0}]
+            set count  [expr {int(ceil(($x_b - $x_a) / 2.0 / $spine_step)) - 1}]
+            set pin_a [spine_repeaters $pin_a $x_a $middle $y $count ${clock}_spine_l${level}]
+            set pin_b [spine_repeaters $pin_b $x_b $middle $y $count ${clock}_spine_l${level}]
+            lappend next [list [spine_buffer [list $pin_a $pin_b] $middle $y ${clock}_spine_l${level}] $middle]
+        }
+        set items $next
+        incr level
+    }
+    lassign [lindex $items 0] pin x
+    set count [expr {max(0, int(ceil(abs($x - $x_root) / $spine_step)) - 1)}]
+    set pin [spine_repeaters $pin $x $x_root $y $count ${clock}_spine_trunk]
+    # The trunk starts beside the root's driver, which then drives no wire.
+    return [spine_buffer [list $pin] $x_root $y_root ${clock}_spine_trunk]
+}
+
+# Moves the cells at the root of the clocks to the named pin, just inside
+# the core, so that no clock crosses the hub before its tree.
+proc place_clock_roots {patterns port} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set core  [$block getCoreArea]
+    set box   [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {max([$box xMin], [$core xMin]) + $dbu}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $inst setLocation $x $y
+                incr moved
+                break
+            }
+        }
+    }
+    if {!$moved} { error "spines: no clock root cell matches $patterns" }
+    puts "spines: $moved clock root cells moved beside $port"
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------------------
+
+# Mean of early and late arrival of the clock's rising edge at a pin, in the
+# named scene.
+proc clock_pin_arrival {pin clock scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "spines: no arrival of $clock at [get_full_name $pin] in $scene"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Mean arrival at the lanes' registers: at the lane clock pins plus the
+# lane's own mean insertion, which its views' run wrote down.
+proc lane_arrival {clock iterms scene lane_insertion} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [clock_pin_arrival [get_pins [iterm_name $iterm]] $clock $scene]}]
+    }
+    return [expr {$sum / [llength $iterms] + $lane_insertion}]
+}
+
+# The lane's mean insertion of each clock at one corner, from the file that
+# the view of that corner was written with.
+proc read_lane_insertion {file} {
+    set values {}
+    set in [open $file]
+    foreach line [split [read $in] "\n"] {
+        if {[string trim $line] eq "" || [string match "#*" $line]} continue
+        if {[scan $line "%s %f" clock value] != 2} { error "spines: unreadable line '$line' in $file" }
+        dict set values $clock $value
+    }
+    close $in
+    return $values
+}
+
+# ------------------------------------------------------------------------------
+# Delays
+# ------------------------------------------------------------------------------
+
+# Puts count delay buffers between the driver of a net and some of its
+# loads, beside the driver: the loads named in pins (-only), or all but
+# those (-exclude). Returns the new instances' names.
+proc insert_delay {net_name count how pins prefix} {
+    global delay_buffer_cell
+    set block [ord::get_db_block]
+    set names {}
+    for {set k 0} {$k < $count} {incr k} {
+        set net [$block findNet $net_name]
+        set loads {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            set name [iterm_name $iterm]
+            if {($how eq "-only") != ($name in $pins)} continue
+            lappend loads [get_pins $name]
+        }
+        if {![llength $loads] || $driver eq ""} { error "spines: $net_name has no loads or no driver to delay" }
+        set inst [insert_buffer -buffer_cell $delay_buffer_cell -load_pins $loads -location [iterm_xy $driver] \
+                      -buffer_name $prefix -net_name ${prefix}_net]
+        set name [get_full_name $inst]
+        lappend names $name
+        # The next buffer goes between the driver and this one.
+        if {$how eq "-only"} { set pins [list $name/A] }
+    }
+    return $names
+}
+
+# The net that drives a terminal.
+proc iterm_net_name {iterm} {
+    return [[$iterm getNet] getName]
+}
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# Joins each detached SRAM clock pin to the net of the nearest buffer of its
+# clock's tree that drives registers, so that the SRAM is clocked with the
+# registers around it.
+proc join_register_tree {detached} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} continue
+        set driver ""
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} { incr registers }
+        }
+        if {$driver eq "" || !$registers} continue
+        if {![string match clkbuf* [[$driver getInst] getName]]} continue
+        lappend leaves [list $net [iterm_xy $driver]]
+    }
+    foreach {iterm root} $detached {
+        lassign [iterm_xy $iterm] x y
+        set best ""
+        set best_distance 1e9
+        foreach leaf $leaves {
+            lassign $leaf net xy
+            lassign $xy lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$distance < $best_distance && [leaf_of_root $net $root]} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} { error "spines: no register tree leaf of $root for [iterm_name $iterm]" }
+        $iterm connect $best
+        puts "spines: [iterm_name $iterm] joins [$best getName], [format %.1f $best_distance] um away"
+    }
+}
+
+# Whether a net lies in the tree that grows from the named root net.
+proc leaf_of_root {net root} {
+    set block [ord::get_db_block]
+    set seen 0
+    while {$seen < 64} {
+        if {[$net getName] eq $root} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return 0 }
+        set input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+                [[$iterm getMTerm] getSigType] ne "POWER" && [[$iterm getMTerm] getSigType] ne "GROUND"} {
+                set input $iterm
+                break
+            }
+        }
+        if {$input eq "" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} { return 0 }
+        set net [$input getNet]
+        incr seen
+    }
+    return 0
+}
+
+# ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
+
+# Delays the trees that grow from root_net, all its loads but the excluded
+# pins, until the clock's mean arrival at the registers comes within half a
+# buffer of the target. A first buffer measures what one gives; each later
+# round adds as many as fit below the target.
+proc delay_trees {clock root_net exclude target scene} {
+    global delay_step
+    set step $delay_step
+    set total 0
+    estimate_parasitics -placement
+    set now [mean_clock_arrival $clock $scene]
+    for {set round 0} {$round < 6} {incr round} {
+        set gap [expr {$target - $now}]
+        puts [format "spines: %s registers at %.1f ps, target %.1f ps, %d delay buffers so far" $clock $now $target $total]
+        if {$gap < $step / 2.0} break
+        set count [expr {$round ? max(1, int($gap / $step)) : 1}]
+        insert_delay $root_net $count -exclude $exclude ${clock}_delay
+        incr total $count
+        estimate_parasitics -placement
+        set before $now
+        set now [mean_clock_arrival $clock $scene]
+        set step [expr {max(2.0, ($now - $before) / $count)}]
+    }
+    return $total
+}
+
+# Delays a spine at its trunk's input until the lanes' mean arrival comes
+# within half a buffer of the target, in the same way.
+proc delay_spine {clock root_net trunk_pin lane_iterms lane_insertion target scene} {
+    global delay_step
+    set step $delay_step
+    set total 0
+    estimate_parasitics -placement
+    set now [lane_arrival $clock $lane_iterms $scene $lane_insertion]
+    for {set round 0} {$round < 6} {incr round} {
+        set gap [expr {$target - $now}]
+        puts [format "spines: %s lanes at %.1f ps, target %.1f ps, %d delay buffers so far" $clock $now $target $total]
+        if {$gap < $step / 2.0} break
+        set count [expr {$round ? max(1, int($gap / $step)) : 1}]
+        set names [insert_delay $root_net $count -only [list $trunk_pin] ${clock}_spine_delay]
+        set trunk_pin [lindex $names end]/A
+        incr total $count
+        estimate_parasitics -placement
+        set before $now
+        set now [lane_arrival $clock $lane_iterms $scene $lane_insertion]
+        set step [expr {max(2.0, ($now - $before) / $count)}]
+    }
+    return $total
+}
+
+# Gives the spine nets the non-default rule.
+proc rule_spine_nets {rule} {
+    set block [ord::get_db_block]
+    foreach name $::spine_instances {
+        set net [[[$block findInst $name] findITerm Y] getNet]
+        assign_ndr -ndr $rule -net [$net getName]
+    }
+}
