@@ -100,16 +100,6 @@ budget_outputs $edge_clock $east_required [get_ports {east_beat_* east_desc_* ea
 budget_inputs  $edge_clock $east_arrival  [get_ports {east_ret_*}]
 budget_outputs $edge_clock $west_required [get_ports {west_ret_*}]
 
-# A feedthrough runs from an input port to an output port through buffers
-# alone, so within the lane it has no register at either end, and its hold
-# check against the budgets would only compare the two port numbers. Its
-# real hold check is that of the top's registers at its two ends, which the
-# top's sign-off and the flat timing across the hierarchy make. The same
-# paths keep their setup budgets above.
-set_false_path -hold -from [get_ports {west_beat_* west_desc_* west_link_stop*}] \
-                     -to   [get_ports {east_beat_* east_desc_* east_link_stop*}]
-set_false_path -hold -from [get_ports {east_ret_*}] -to [get_ports {west_ret_*}]
-
 # Lane number straps
 # The top ties lane_id, so it is given the west budget like the buses that
 # it is compared with.

@@ -14,12 +14,31 @@ read_stage 6_scan_stitch
 # At a level that the top places in a row, every port meets a buffer at its
 # pin: an input pin then loads the neighbour with one buffer input, not with
 # the wire across the lane, and an output pin is driven by a known buffer,
-# as the lane's port environment assumes. A feedthrough keeps one buffer, at
-# its input pin, which drives the wire across the lane to the output pin, so
-# that a lane adds one buffer to the strip's paths. The buffers stand at
-# their pins, just inside the core, and keep their cell and place. This is
-# done ahead of the incremental placement, whose timing-driven buffering
-# would hide a feedthrough behind a new buffer.
+# as the lane's port environment assumes. A feedthrough has two: its input's
+# buffer drives the wire across the lane to the output's buffer, and the
+# buffers that synthesis and the first placement put between the two ports
+# are taken out. The buffers stand at their pins, just inside the core, and
+# keep their place; the input buffers also keep their cell. A feedthrough's
+# output buffer is left free, so that hold repair can pad the wire ahead of
+# it. This is done ahead of the incremental placement, whose timing-driven
+# buffering would hide a feedthrough behind a new buffer.
+# The repair commands keep a buffer between two ports, so a feedthrough's
+# output pin is moved onto its input buffer's net by hand, and the chain of
+# buffers between them is taken out.
+set ::removed_buffers 0
+proc remove_chain {feedthrough} {
+    set block [ord::get_db_block]
+    lassign $feedthrough name net_name chain
+    [$block findBTerm $name] connect [$block findNet $net_name]
+    foreach buffer $chain {
+        set inst [$block findInst $buffer]
+        set out  [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {![llength [$out getITerms]] && ![llength [$out getBTerms]]} { odb::dbNet_destroy $out }
+        incr ::removed_buffers
+    }
+}
+
 proc net_driver_name {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
@@ -63,7 +82,6 @@ if {[info exists port_in_cell]} {
             }
             if {[string match port_in* $driver]} {
                 lappend feedthroughs [list $name [$from getName] $chain]
-                continue
             }
             if {[llength $iterms] == 1 && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
         }
@@ -77,30 +95,19 @@ if {[info exists port_in_cell]} {
         if {[$bterm getIoType] eq "INPUT"} {
             set buffer [insert_buffer -buffer_cell $port_in_cell -net [$net getName] -location $location \
                             -buffer_name port_in -net_name port_in_net]
+            set_dont_touch $buffer
         } else {
+            set free [expr {[info exists feedthroughs] && [lindex $feedthroughs end 0] eq $name}]
+            if {$free} { remove_chain [lindex $feedthroughs end] }
             set buffer [insert_buffer -buffer_cell $port_out_cell -location $location \
                             -load_pins [list [sta::get_port_pin [get_ports $name]]] \
                             -buffer_name port_out -net_name port_out_net]
+            if {!$free} { set_dont_touch $buffer }
         }
-        set_dont_touch $buffer
         incr added
     }
     puts "detail_place: $added port buffers at their pins"
-    # The repair commands keep a buffer between two ports, so the output
-    # pin is moved onto the input buffer's net by hand.
-    set removed 0
-    foreach feedthrough [expr {[info exists feedthroughs] ? $feedthroughs : {}}] {
-        lassign $feedthrough name net_name chain
-        [$block findBTerm $name] connect [$block findNet $net_name]
-        foreach buffer $chain {
-            set inst [$block findInst $buffer]
-            set out  [[$inst findITerm Y] getNet]
-            odb::dbInst_destroy $inst
-            if {![llength [$out getITerms]] && ![llength [$out getBTerms]]} { odb::dbNet_destroy $out }
-            incr removed
-        }
-    }
-    puts "detail_place: $removed feedthrough buffers of synthesis taken out"
+    puts "detail_place: $::removed_buffers feedthrough buffers of synthesis taken out"
     detailed_placement
     foreach inst [$block getInsts] {
         if {[string match port_in* [$inst getName]] || [string match port_out* [$inst getName]]} {
