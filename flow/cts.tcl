@@ -55,6 +55,9 @@ if {[info exists spine_clocks]} {
     set block [ord::get_db_block]
     set scene [lindex [repair_scenes] 0]
 
+    # The clock muxes take their clocks straight from the ports.
+    foreach {pin port} $clock_mux_inputs { feed_from_port $pin $port }
+
     # Spines: the lane pins go back on their root nets, and each clock's
     # spine runs along its own line of the north band.
     foreach {iterm net} $lanes_detached { $iterm connect [$block findNet $net] }

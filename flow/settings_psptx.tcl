@@ -93,6 +93,8 @@ set delay_step        20.0
 set delayed_clocks    {aclk u_clocks.u_aclk_mux.u_cell}
 set clock_root_cells  {u_clocks.u_cclk_mux.* u_clocks.u_pclk_mux.*}
 set clock_root_port   pclk
+set clock_mux_inputs  {u_clocks.u_pclk_mux.u_cell/A1 pclk u_clocks.u_cclk_mux.u_cell/A1 cclk}
+set clock_mux_cell    AO22x2_ASAP7_75t_SL
 set sram_masters      fakeram*
 set sram_clock_pin    clk
 set cts_root_buffer BUFx12_ASAP7_75t_L

@@ -342,3 +342,46 @@ proc rule_spine_nets {rule} {
         assign_ndr -ndr $rule -net [$net getName]
     }
 }
+
+# ------------------------------------------------------------------------------
+# Clock muxes
+# ------------------------------------------------------------------------------
+
+# Puts the named input pin straight on the port's net. The tree builder
+# balances a clock mux beside its port against the divider in the hub, which
+# put five buffers ahead of the pclk mux; the spine and the hub's trees are
+# balanced after it anyway. Buffers of the tree that are left without loads
+# are taken out.
+proc feed_from_port {pin_name port} {
+    global clock_mux_cell
+    set block [ord::get_db_block]
+    lassign [split $pin_name /] inst_name mterm
+    set inst [$block findInst $inst_name]
+    # The mux drives the spine and the hub's tree at once: the strongest of
+    # its kind.
+    $inst swapMaster [[ord::get_db] findMaster $clock_mux_cell]
+    set iterm [$inst findITerm $mterm]
+    set port_net [[$block findBTerm $port] getNet]
+    set old [$iterm getNet]
+    if {$old eq $port_net} return
+    $iterm disconnect
+    $iterm connect $port_net
+    # Take out the buffers that now drive nothing, back toward the port.
+    set net $old
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set loads 0
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other } else { incr loads }
+        }
+        if {$loads || $driver eq ""} break
+        set inst [$driver getInst]
+        if {![string match clkbuf* [$inst getName]]} break
+        set next [[$inst findITerm A] getNet]
+        set name [$inst getName]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        puts "spines: $name taken out, as it drove nothing"
+        set net $next
+    }
+}
