@@ -29,6 +29,10 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_max_transition 100 [all_outputs]
+# Inside, edges are held to 280 ps, under the cells' own limit of 320 ps at
+# SS, which the routed repair left some long nets of the first routed top
+# just over (63 pins, up to 332 ps).
+set_max_transition 280 [current_design]
 
 # ------------------------------------------------------------------------------
 # North edge: ingress stream and credit returns

@@ -72,15 +72,26 @@ if {$::env(FLOW_STAGE) eq "9_global_route"} {
     # Port buffers
     # --------------------------------------------------------------------------
 
-    # Every input that switches meets a buffer first. This is done once the
-    # repairs have put their hold buffers ahead of the capture flops, which
-    # leaves few ports, and the feedthroughs keep their single buffer. Clock
-    # ports get theirs from the tree.
+    # Every input that switches meets a buffer first, and every output that
+    # logic drives is driven through one, the forwarded clock too. This is
+    # done once the repairs have put their hold buffers ahead of the capture
+    # flops, which leaves few ports. Clock inputs get theirs from the tree.
     set block [ord::get_db_block]
     global_route -start_incremental
     foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
         set net [$bterm getNet]
+        if {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+            }
+            if {$driver ne "" && ![regexp {^(BUF|HB|TIE)} $driver]} {
+                insert_buffer -buffer_cell $port_buffer_cell -buffer_name port_buffer -net_name port_net \
+                    -load_pins [list [sta::get_port_pin [get_ports [$bterm getName]]]]
+            }
+            continue
+        }
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
         set logic 0
         foreach iterm [$net getITerms] {
             if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }

@@ -63,12 +63,12 @@ set lockup_cell     DLLx1_ASAP7_75t_R
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 
-# The top repairs in functional mode at the slow and the fast corner. Its
-# clock muxes pass sclk only with test_mode high, so the shift paths are
-# left to sign-off's shift mode.
+# The top repairs in functional and in shift mode at the slow and the fast
+# corner: in shift mode sclk drives the pclk and aclk trees together, and
+# the paths between them want hold that functional mode does not show.
 set flow_sdc_file   constraints/psptx_func.sdc
 set repair_corners  {ss ff}
-set repair_modes    {func constraints/psptx_func.sdc}
+set repair_modes    {func constraints/psptx_func.sdc shift constraints/psptx_shift.sdc}
 # The hub's trees are built of LVT buffers, as the lanes' are, so that the
 # hub's registers can meet the lanes' arrival within the insertion target.
 set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -95,6 +95,10 @@ set clock_root_cells  {u_clocks.u_cclk_mux.* u_clocks.u_pclk_mux.*}
 set clock_root_port   pclk
 set clock_mux_inputs  {u_clocks.u_pclk_mux.u_cell/A1 pclk u_clocks.u_cclk_mux.u_cell/A1 cclk}
 set clock_mux_cell    AO22x2_ASAP7_75t_SL
+# In shift mode sclk reaches the aclk mux without the divider's delay: the
+# aclk mux's sclk input is delayed by what the divider's path takes in
+# functional mode, against the pclk mux's input.
+set test_clock_inputs {u_clocks.u_aclk_mux.u_cell/B1 u_clocks.u_aclk_mux.u_cell/A1 aclk u_clocks.u_pclk_mux.u_cell/A1 pclk sclk}
 set sram_masters      fakeram*
 set sram_clock_pin    clk
 set cts_root_buffer BUFx12_ASAP7_75t_L
@@ -104,7 +108,9 @@ set cts_cluster     30
 set port_buffer_cell BUFx4f_ASAP7_75t_SL
 set clock_ports     {cclk pclk sclk}
 set setup_margin    10
-set hold_margin     2
+# Sign-off read hold 2.4 ps below the flow's last figure on the first
+# routed top with planned trees, so the top aims at 5 ps.
+set hold_margin     5
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # The hold cells are freed for hold repair alone.
 set hold_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

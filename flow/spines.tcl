@@ -198,8 +198,20 @@ proc insert_delay {net_name count how pins prefix} {
             if {($how eq "-only") != ($name in $pins)} continue
             lappend loads [get_pins $name]
         }
-        if {![llength $loads] || $driver eq ""} { error "spines: $net_name has no loads or no driver to delay" }
-        set inst [insert_buffer -buffer_cell $delay_buffer_cell -load_pins $loads -location [iterm_xy $driver] \
+        if {$driver ne ""} {
+            set xy [iterm_xy $driver]
+        } elseif {[llength [$net getBTerms]]} {
+            # A port drives the net: the buffers stand at its pin.
+            set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+            set core [$block getCoreArea]
+            set dbu [$block getDefUnits]
+            set xy [list [expr {(max([$box xMin], [$core xMin]) + $dbu) / double($dbu)}] \
+                         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        } else {
+            error "spines: $net_name has no driver"
+        }
+        if {![llength $loads]} { error "spines: $net_name has no loads to delay" }
+        set inst [insert_buffer -buffer_cell $delay_buffer_cell -load_pins $loads -location $xy \
                       -buffer_name $prefix -net_name ${prefix}_net]
         set name [get_full_name $inst]
         lappend names $name
@@ -250,8 +262,18 @@ proc join_register_tree {detached} {
             }
         }
         if {$best eq ""} { error "spines: no register tree leaf of $root for [iterm_name $iterm]" }
-        $iterm connect $best
-        puts "spines: [iterm_name $iterm] joins [$best getName], [format %.1f $best_distance] um away"
+        # The SRAM's clock pin would slow the leaf's edges at its registers,
+        # so it gets a buffer of the leaf's own cell, driven from the net
+        # ahead of the leaf: it is clocked with the leaf's registers.
+        set leaf_driver {}
+        foreach other [$best getITerms] {
+            if {[$other isOutputSignal]} { set leaf_driver [$other getInst] }
+        }
+        set parent [[$leaf_driver findITerm A] getNet]
+        $iterm connect $parent
+        insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins [list [get_pins [iterm_name $iterm]]] \
+            -location [list $x $y] -buffer_name clkbuf_sram -net_name clknet_sram
+        puts "spines: [iterm_name $iterm] gets its own buffer beside [$leaf_driver getName], [format %.1f $best_distance] um away"
     }
 }
 
@@ -307,6 +329,7 @@ proc delay_trees {clock root_net exclude target scene} {
         set now [mean_clock_arrival $clock $scene]
         set step [expr {max(2.0, ($now - $before) / $count)}]
     }
+    set ::delay_measured_step $step
     return $total
 }
 
@@ -384,4 +407,124 @@ proc feed_from_port {pin_name port} {
         puts "spines: $name taken out, as it drove nothing"
         set net $next
     }
+}
+
+# ------------------------------------------------------------------------------
+# Shift mode
+# ------------------------------------------------------------------------------
+
+# In shift mode sclk enters the pclk and aclk muxes at the same time, while
+# in functional mode aclk reaches its mux only after the divider. The aclk
+# tree, delayed for functional mode, would then run ahead of the pclk tree
+# in shift mode by the divider's path. Delay buffers ahead of the aclk mux's
+# sclk input make up that path; their count is the path's delay in
+# functional mode over what one delay buffer gave in the balance above.
+proc match_test_clock {test_pin func_pin func_clock reference_pin reference_clock test_port scene step} {
+    set gap [expr {[clock_pin_arrival [get_pins $func_pin] $func_clock $scene] -
+                   [clock_pin_arrival [get_pins $reference_pin] $reference_clock $scene]}]
+    set count [expr {max(0, int(round($gap / $step)))}]
+    puts [format "spines: %s comes %.1f ps after %s, so %d delay buffers go ahead of %s" \
+              $func_pin $gap $reference_pin $count $test_pin]
+    if {$count} {
+        set block [ord::get_db_block]
+        lassign [split $test_pin /] inst_name mterm
+        set net [iterm_net_name [[$block findInst $inst_name] findITerm $mterm]]
+        insert_delay $net $count -only [list $test_pin] ${test_port}_delay
+    }
+}
+
+# ------------------------------------------------------------------------------
+# The planned tree, as the clock-tree stage runs it
+# ------------------------------------------------------------------------------
+
+# Before the tree builder: the lanes' and SRAMs' clock pins leave their nets,
+# and the cclk and pclk muxes move beside the clock pins.
+proc planned_tree_prepare {} {
+    global spine_clocks spine_master sram_masters sram_clock_pin clock_root_cells clock_root_port
+    set ::spine_instances {}
+    set ::planned_lane_iterms {}
+    set ::planned_roots {}
+    foreach clock $spine_clocks {
+        set iterms [clock_iterms $spine_master $clock]
+        dict set ::planned_lane_iterms $clock $iterms
+        dict set ::planned_roots $clock [iterm_net_name [lindex $iterms 0]]
+    }
+    set ::planned_lanes_detached [detach_iterms [concat {*}[dict values $::planned_lane_iterms]]]
+    set ::planned_srams_detached [detach_iterms [clock_iterms $sram_masters $sram_clock_pin]]
+    place_clock_roots $clock_root_cells $clock_root_port
+    detailed_placement
+}
+
+# After the tree builder: the muxes are fed from the ports, the spines are
+# built and ruled, the hub's trees are delayed to the lanes' arrival, the
+# aclk mux's sclk input to the divider's path, and the SRAM clock pins join
+# the register tree.
+proc planned_tree_build {} {
+    global spine_clocks spine_master spine_lines lane_results delayed_clocks delay_step
+    global clock_mux_inputs test_clock_inputs
+    set block [ord::get_db_block]
+    set scene [lindex [repair_scenes] 0]
+    set lane_iterms $::planned_lane_iterms
+    set roots $::planned_roots
+
+    # The clock muxes take their clocks straight from the ports.
+    foreach {pin port} $clock_mux_inputs { feed_from_port $pin $port }
+
+    # Spines: the lane pins go back on their root nets, and each clock's
+    # spine runs along its own line of the north band.
+    foreach {iterm net} $::planned_lanes_detached { $iterm connect [$block findNet $net] }
+    set band_low 0
+    foreach iterm [concat {*}[dict values $lane_iterms]] {
+        set band_low [expr {max($band_low, [[[$iterm getInst] getBBox] yMax])}]
+    }
+    set band_high [[$block getCoreArea] yMax]
+    set trunks {}
+    foreach clock $spine_clocks {
+        set root [$block findNet [dict get $roots $clock]]
+        foreach iterm [$root getITerms] {
+            if {[$iterm isOutputSignal]} { lassign [iterm_xy $iterm] x_root y_root }
+        }
+        set y [expr {($band_low + [dict get $spine_lines $clock] * ($band_high - $band_low)) / [$block getDefUnits]}]
+        dict set trunks $clock [get_full_name [build_spine $clock [dict get $lane_iterms $clock] $x_root $y_root $y]]
+    }
+    detailed_placement
+
+    # The spine nets are routed wide and spaced.
+    create_ndr -name spine_rule -width *2 -spacing *2
+    rule_spine_nets spine_rule
+
+    # Balance: the hub's pclk trees and the aclk trees are delayed to the
+    # lanes' mean pclk arrival, or the pclk spine to the hub's, whichever
+    # is earlier. The lanes' own insertion comes from their slow view.
+    set ::clock_tree_built 1
+    read_scene_constraints
+    set insertion [read_lane_insertion $lane_results/${spine_master}_ss.insertion]
+    set pclk_root [dict get $roots pclk]
+    estimate_parasitics -placement
+    set lanes [lane_arrival pclk [dict get $lane_iterms pclk] $scene [dict get $insertion pclk]]
+    set hub   [mean_clock_arrival pclk $scene]
+    if {$hub < $lanes} {
+        delay_trees pclk $pclk_root [list [dict get $trunks pclk]] $lanes $scene
+    } else {
+        delay_spine pclk $pclk_root [dict get $trunks pclk] [dict get $lane_iterms pclk] \
+            [dict get $insertion pclk] $hub $scene
+    }
+    estimate_parasitics -placement
+    set target [mean_clock_arrival pclk $scene]
+    foreach {clock root} $delayed_clocks {
+        delay_trees $clock [iterm_net_name [[$block findInst $root] findITerm Y]] {} $target $scene
+    }
+    set step [expr {[info exists ::delay_measured_step] ? $::delay_measured_step : $delay_step}]
+    foreach {test_pin func_pin func_clock reference_pin reference_clock port} $test_clock_inputs {
+        match_test_clock $test_pin $func_pin $func_clock $reference_pin $reference_clock $port $scene $step
+    }
+
+    # The SRAM clock pins join the register tree.
+    join_register_tree $::planned_srams_detached
+    detailed_placement
+
+    estimate_parasitics -placement
+    set lanes [lane_arrival pclk [dict get $lane_iterms pclk] $scene [dict get $insertion pclk]]
+    puts [format "spines: mean pclk arrival %.1f ps in the hub, %.1f ps in the lanes; aclk %.1f ps" \
+              [mean_clock_arrival pclk $scene] $lanes [mean_clock_arrival aclk $scene]]
 }

@@ -51,9 +51,30 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 [[allow]]
+what   = "unread_input"
+names  = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "the registers are 32-bit words at word-aligned byte addresses, and address bits [1:0] are ignored (PSPTX Interface Specification, register map)"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each chain crosses from the aclk flops to the pclk flops through one lockup latch, which holds the shifted bit for half a cycle so that the two trees' skew cannot take it"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["crst_n", "prst_n", "arst_n"]
+reason = "asynchronous reset inputs, asserted at the clear pins of the two-stage reset synchronizers in psptx_clocks and in each lane, and released synchronously (PSPTX Specification, resets)"
+
+[[crossing]]
+scheme = "static"
+modes  = ["func"]
+from   = ["scan_in*"]
+reason = "the scan inputs hold still in functional mode, where scan_en is low and no flop takes them; the SDC bounds them to two cclk periods toward the lanes, and shift mode times them at the sclk period"
 
 # ------------------------------------------------------------------------------
 # Forwarded clock and port environment
