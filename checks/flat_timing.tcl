@@ -38,18 +38,41 @@ if {$parasitics} {
         read_spef -path $lane [existing CHECK_LANE_SPEF $lane_spef]
     }
 
-    # Every driver must carry parasitics once both files are read.
+    # Every driver that has a load must carry parasitics once both files are
+    # read. An output pin that drives nothing, such as an adder's unused
+    # carry, has no wire to annotate and is counted apart.
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
         || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
         fail_input flat_timing/parasitics "unparsed annotation report: [string trim $annotation]"
     }
-    result flat_timing/parasitics "$unannotated unannotated, $partial partly" "every driver" \
-        [expr {$unannotated == 0 && $partial == 0}]
+    set section [lindex [regexp -inline {unannotated drivers\.(.*?)Found} $annotation] 1]
+    set unannotated 0
+    set unloaded 0
+    foreach name [split [string trim $section] "\n"] {
+        set name [string trim $name]
+        if {$name eq ""} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} { fail_input flat_timing/parasitics "unknown driver $name in the annotation report" }
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+            incr unloaded
+        } else {
+            incr unannotated
+        }
+    }
+    if {$unannotated + $unloaded != $listed} {
+        fail_input flat_timing/parasitics "$listed unannotated drivers reported, [expr {$unannotated + $unloaded}] read"
+    }
+    result flat_timing/parasitics "$unannotated unannotated, $partial partly ($unloaded drive nothing)" \
+        "every driver with a load" [expr {$unannotated == 0 && $partial == 0}]
 }
 
+# The final netlists hold built trees, so the port budgets count from the
+# mean clock arrival, as at sign-off.
+set ::clock_tree_built 1
 read_sdc [existing CHECK_SDC [input CHECK_SDC]]
 set_propagated_clock [all_clocks]
 set mode [mode_name]
@@ -80,9 +103,27 @@ foreach {check delay} {setup max hold min} {
 
 # Skew is the spread of clock arrival over all registers of a clock, the
 # top's and every lane's together, not only those on paths across the
-# boundary. Macro clock pins are left out. Insertion delay, a target at the
+# boundary. Macro clock pins and dividers are left out. Insertion delay, a target at the
 # slow corner, is the latest of those arrivals. The shift mode's sclk is
 # reported without a limit.
+# Whether a cell's output, directly or through up to three buffers or
+# inverters, carries a clock: the flop of a clock divider.
+proc drives_clock {cell {depth 0}} {
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[sta::is_clock $output]} { return 1 }
+        if {$depth >= 3} continue
+        set net [get_nets -quiet -of_objects $output]
+        if {![llength $net]} continue
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set next [get_cells -of_objects $load]
+            if {[regexp {^(BUF|INV)} [get_property $next ref_name]] && [drives_clock $next [expr {$depth + 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set insertion_limits {pclk 600 cclk 600 aclk 700}
 set skew_clocks {pclk cclk}
 set names [expr {[llength [get_clocks -quiet sclk]] ? {sclk} : {pclk cclk aclk}}]
@@ -97,6 +138,9 @@ foreach name $names {
     foreach pin [all_registers -clock $name -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {![regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [get_property $cell ref_name]]} continue
+        # A divider's flop is a clock's source, not one of its sinks, as
+        # for the sign-off command's mean arrival.
+        if {[drives_clock $cell]} continue
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival]} {
             fail_input flat_timing/$mode/$corner/$name "no arrival at [get_full_name $pin]"
