@@ -18,6 +18,12 @@ writes the frame into an egress buffer of its own in the top, and the top drains
 buffers to the MAC in dispatch order. What is seen at the ports and registers
 is specified in the PSPTX Interface Specification.
 
+RTL freeze is declared at commit 1c7a251, the last commit that changed
+``rtl/``: both levels were routed, extracted and taken through whole
+sign-off runs from that RTL (records of 2026-12-26 in ``runs/``). From then on, a change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and a record under
+``runs/`` that names it.
+
 The sizes after synthesis are given in the following table, with the planned
 cell counts beside them. The lane count is from run 2026-12-25-psptx_lane-place
 and the top count from run 2026-12-25-psptx-place, both of the flow's flat
@@ -559,9 +565,11 @@ scripts once the clock trees are built.
      - Structure and split
    * - cclk and pclk insertion
      - 600 ps
-     - A spine from the west edge to the middle of the lane row, then a
-       balanced binary tree along the north band to the eight lanes, up to
-       400 ps to the lane clock pins. Up to 200 ps inside a lane.
+     - The clock muxes and the divider stand beside the clock pins. A spine
+       from the west edge to the middle of the lane row, then a balanced
+       binary tree along the north band to the eight lanes, each clock on
+       its own line of the band, up to 400 ps to the lane clock pins. Up to
+       200 ps inside a lane, whose tree is built of LVT buffers.
    * - aclk insertion
      - 700 ps
      - Divider and aclk mux at the west edge, driven from the pclk tree in
@@ -576,10 +584,27 @@ scripts once the clock trees are built.
        inside a lane. The hub's pclk tree is delayed to the arrival at the
        lanes.
 
-The spine is built from LVT buffers, because an RVT spine comes within a few
-tens of picoseconds of the 600 ps insertion target. The SRAM clock pins join
-the register tree after it is built, so that the SRAM inputs are not held
-against a late macro clock. In shift mode sclk reaches the flops through trees
+The spine is built from SLVT buffers (``BUFx16f``) with a repeater at most
+every 80 um and a rule of double width and spacing on its nets, and the hub's
+and lanes' trees from LVT buffers, because with RVT trees and LVT spine
+buffers the arrival at the lanes' registers came out above the 600 ps target
+in trial trees of the top. Every branch of the spine's binary tree has the
+same buffers and wire length, so that the eight lane clock pins see one
+arrival. The tree builder makes the hub's trees while the lanes' and SRAMs'
+clock pins are off the clock nets; the hub's pclk and aclk trees are then
+delayed at their roots by a chain of buffers until their registers' mean
+arrival meets the lanes', which is the arrival at the lane clock pins plus
+the lane's own mean insertion from its timing view's run (or the spine is
+delayed, if the hub is the later). The clock muxes take their clocks
+straight from the ports, ahead of the tree that the builder grows on the
+port's net toward the divider. In shift mode sclk enters the aclk mux
+without the divider's path, so the mux's sclk input is delayed by as many
+delay buffers as that path takes in functional mode, and the aclk tree
+keeps its place against the pclk tree in both modes. The SRAM clock pins
+then join the register tree, each through a buffer of the nearest leaf's
+cell driven from the net ahead of that leaf, so that the SRAM inputs are
+not held against a late macro clock and the leaf's registers keep their
+edges. In shift mode sclk reaches the flops through trees
 whose insertion differs by the divider path and the hierarchy, and lockup
 latches (section 10) cover those hops.
 
@@ -660,6 +685,19 @@ one and a half times what 52% would give. The figure is reported against the
 52% requirement by the floorplan check in CI and is listed in the PSPTX Design
 Review.
 
+The die areas that follow from this outline, as goals for ``die_area_um2``,
+are given in the following table (run 2026-12-25-psptx-place; the outline
+is unchanged since).
+
+==========  ======================  ============  ==========================================
+Level       Die                     Area          Utilization at the start
+==========  ======================  ============  ==========================================
+psptx_lane  74.304 x 133.920 um     9,950.8 um2   52.0%, the target
+psptx       834.432 x 139.050 um    116,027.8     33.6%; at 52% the top's cells would need
+                                    um2           5,320 um2 less free area, about 110,700 um2
+                                                  of die, which the SRAM row does not allow
+==========  ======================  ============  ==========================================
+
 8.3 Pins
 --------
 
@@ -724,7 +762,21 @@ Ports                                          Delay   Value     Derivation     
 
 Every lane input is driven by a ``BUFx4`` of the RVT library, which stands for
 the feedthrough buffer of the neighbor lane or the hub, and every output carries
-2 fF with a transition of at most 100 ps. The delay of ``crst_n`` and
+2 fF with a transition of at most 100 ps. These hold only if a lane's pins are
+buffered where they stand, so every lane port meets one buffer at its pin,
+just inside the lane's edge, before the incremental placement, and the buffer
+keeps its place: a ``BUFx6f`` of the SLVT library at an input, and a
+``BUFx4f`` at an output. A feedthrough's input buffer drives the wire across
+the lane to its output buffer; the buffers that synthesis and the first
+placement put between the two ports are taken out. In the routed layout of run 2026-12-25-psptx-route, whose
+lane inputs drove the wire across the lane directly, a lane input pin carried
+11 fF, its east output was driven by a ``BUFx2``, and a lane with its channel
+took about 142 ps at SS in the top against the 90 ps budget.
+
+A feedthrough keeps its hold check against the port budgets at the lane
+level, and hold repair pads the wire ahead of the feedthrough's output
+buffer where it needs more delay. The input buffers keep their cell; the
+output buffers of the feedthroughs are left free for that reason. The delay of ``crst_n`` and
 ``prst_n`` to the clear pins of the lane's reset synchronizers is bounded to
 1,000 ps.
 
@@ -804,17 +856,25 @@ Key-cache hit to lane port                                        5 pclk cycles
 Each sign-off run reports hold buffers per level, with count and area by cause
 (domain crossing, macro pin and scan chain).
 
-The targets that a run has measured so far are given in the following table.
-Both runs record setup slack with ideal clocks only (section 8.4).
-Hold, IR drop, skew and insertion have not been measured, because no run has
-yet built the clock tree or routed either level.
+The targets that the runs of 2026-12-26 measured are given in the
+following table; the README keeps the full table with its sources.
 
 =====================================  ===============  ===============  ======================================
 Target                                 ``psptx_lane``   ``psptx``        Run
 =====================================  ===============  ===============  ======================================
-Cells after synthesis                  31,241           31,207 own       2026-12-25-psptx_lane-place and
-                                                                         2026-12-25-psptx-place
-SLVT cells after placement             4.3%             5.4%             the same
+Cells after synthesis                  31,241           31,329 own       2026-12-26-psptx_lane-route and
+                                                                         2026-12-26-psptx-route
+Setup and hold, every mode and corner  +19.2 / +9.4 ps  +94.9 / +10.1    the levels' whole sign-off runs
+                                                        ps
+Hold-buffer area, share of cell area   9.26%, open      14.61%, open     project check, FF
+SLVT cells                             4.79%            6.11%            project check
+Static IR drop                         0.20%            0.78%            sign-off runs
+Skew                                   31.8 ps cclk,    86.6 ps SS,      project checks (across the hierarchy
+                                       7.2 ps pclk      112.1 ps FF,     for the top)
+                                                        open
+Insertion, SS                          251.3 ps cclk    587.6 ps pclk,   flat timing check
+                                       in the lane      578.6 ps cclk,
+                                                        505.0 ps aclk
 Frame time of the workload packet      945 cclk cycles                   lane testbench, run ``workload``
 ``bench_port_gbps``                                     102.93           top testbench, run ``workload``
 =====================================  ===============  ===============  ======================================

@@ -16,7 +16,8 @@ lane-abstract``. From the tree on, every stage times four scenes in one
 session: functional mode (``constraints/psptx_lane_flow.sdc``, test controls
 free) and shift mode, each at SS and FF. Hold is repaired with a margin of
 2 ps. Routing uses M2 to M6, with the supply pins on M6. The routed lane is
-pictured in ``psptx_lane-routed.png``.
+pictured in ``psptx_lane-routed.png`` until the
+layout of 2026-12-26 replaced the picture.
 
 The layout of 22:24 was signed off three times with ``signoff run
 signoff/psptx_lane.toml``, and only the configuration changed between the

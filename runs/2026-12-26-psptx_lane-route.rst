@@ -10,9 +10,14 @@ Lane with port buffers and LVT tree, signed off
 -----
 
 The lane was rebuilt from synthesis to GDS and its three timing views with
-``make lane-gds lane-abstract`` (8 threads), at commit 47435d5 of the flow
-with the later changes that this record names, and signed off whole with
-``signoff run signoff/psptx_lane.toml --record``.
+``make lane-gds lane-abstract`` (8 threads), and signed off whole with
+``signoff run signoff/psptx_lane.toml --record``. The flow of commit
+6929b4c gives the same DEF and netlist (same SHA-256): two later reruns of
+the lane's stages, after changes to scripts that the lane shares with the
+top, reproduced them. The GDS that the second of those reruns streamed
+again was signed off once more without ``--record``, and that run passed
+every check, the comparison with the recorded figures included. The routed
+lane is pictured in ``psptx_lane-routed.png``.
 
 The run changed three things against run 2026-12-25-psptx_lane-route:
 
@@ -64,6 +69,12 @@ The run ended as follows::
     SIGNOFF PASS psptx_lane: 26 passed; not applicable: frozen, macros, antenna,
     rebuilt, levels, goals, faults, record
 
+The second run, on the GDS streamed again, ended as follows::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS psptx_lane: 27 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults
+
 The project's hold-buffer check (``checks/hold_buffers.tcl``, FF, func) on
 this layout reads::
 
@@ -76,5 +87,15 @@ this layout reads::
 
 The hold buffers take 9.26% of the lane's cell area against the 8% budget
 (16.4% before); two thirds of them pad scan inputs between flops that the
-chain joins by location, on different leaves of the tree. The record check
-was not compared in this run, since ``--record`` wrote the figures.
+chain joins by location, on different leaves of the tree.
+
+The lane's clock checks (``checks/clock_tree.tcl``, SS, func) read an
+insertion of 251.3 ps (cclk) and 213.4 ps (pclk) within the lane, against
+the 200 ps share of the insertion target that the specification gives the
+lane, and a skew of 31.8 and 7.2 ps. SLVT cells are 4.79%.
+
+The lane's timing views give some inputs a setup check well over the
+lane's own timing of the same path: ``west_beat_data[62]`` has 438 ps at SS
+in the view written from the plain tables, where the lane's timing of its
+path to ``u_rx.beat_capture_data[62]`` gives about 94 ps. The cause was not
+found; the top carries that pessimism.

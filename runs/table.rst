@@ -24,6 +24,16 @@ R1    psptx_lane   psptx_lane-route    final DEF, GDS   -81.9      -228       -5
 R2    psptx_lane   psptx_lane-route    final DEF, GDS   -76.8      -151       -9.5       0         0     n/r
 R3    psptx_lane   psptx_lane-route    sign-off PASS    +0.3       0          +9.8       0         0     7,081
 T1    psptx        psptx-route         detailed route   -669       -176,416   +1.1       2 gcells  48    101,619
+R4    psptx_lane   psptx_lane-route    sign-off PASS    +19.2      0          +9.4       0         0     6,617
+      (12-26)
+T2    psptx        psptx-route         final DEF, GDS   -648.9     -152,542   +0.7       2 gcells  0     n/r
+      (12-26)
+T3    psptx        psptx-route         final DEF, GDS   -2.9       -2.9       -17.2      n/r       0     n/r
+      (12-26)
+T4    psptx        psptx-route         sign-off FAIL    +139.5     0          -91.0      n/r       0     7,624
+      (12-26)
+T5    psptx        psptx-route         sign-off, see    +94.9      0          +10.1      0         0     7,678
+      (12-26)                          the record
 ====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
 
 R1 timed the port budgets against a reference register, R2 as numbers, and
@@ -31,7 +41,9 @@ R3 added the shift scenes and the port buffers. The DRC count of R1, R2 and
 T1 is the router's own, and that of R3 is sign-off's deck. T1's figures are
 the flow's own at global route (the area is the placement tool's design
 area, with the lanes), since its sign-off was not run. P1's area is the
-placement tool's design area too. Not recorded (n/r) means that the run's
+placement tool's design area too. Records marked (12-26) are those of
+2026-12-26. T2 and T3 give the flow's own figures after extraction; R4, T4
+and T5 give sign-off's, whose DRC count is that of the sign-off deck. Not recorded (n/r) means that the run's
 report was overwritten by a later one.
 
 2 Sign-off excerpts
