@@ -135,8 +135,14 @@ comparison with the recorded figures::
 
 The first run had recorded the power without the eight lanes, because its
 levels check found no lane run on the lane's new GDS; with that run in
-place each lane counts with its own 9.755 mW. A third run records the
-figures again (``--record``); its verdict is given in section 4.
+place each lane counts with its own 9.755 mW. A third run recorded the
+figures again (``--record``) and ended::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS psptx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+A run that compares against these figures has not been made yet.
 
 The project's own checks on T5 read as follows (``make own-checks``):
 scan shift through all 18 chains of the final netlists passes; SLVT cells

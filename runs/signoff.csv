@@ -10,7 +10,7 @@ psptx,exceptions,11
 psptx,hold_slack_ns,0.010058
 psptx,max_delays_ns,3
 psptx,period_ns,1
-psptx,power_mw,53.9965
+psptx,power_mw,132.035
 psptx,setup_slack_ns,0.094924
 psptx,synth_cells,31329
 psptx,timed_endpoints,47127
