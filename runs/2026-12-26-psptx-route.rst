@@ -142,7 +142,10 @@ figures again (``--record``) and ended::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS psptx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-A run that compares against these figures has not been made yet.
+A fourth run compared against them and ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS psptx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The project's own checks on T5 read as follows (``make own-checks``):
 scan shift through all 18 chains of the final netlists passes; SLVT cells

@@ -33,7 +33,7 @@ T3    psptx        psptx-route         final DEF, GDS   -2.9       -2.9       -1
 T4    psptx        psptx-route         sign-off FAIL    +139.5     0          -91.0      n/r       0     7,624
       (12-26)
 T5    psptx        psptx-route         sign-off PASS    +94.9      0          +10.1      0         0     7,678
-      (12-26)                          (recorded)
+      (12-26)
 ====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
 
 R1 timed the port budgets against a reference register, R2 as numbers, and
