@@ -622,6 +622,20 @@ edges. In shift mode sclk reaches the flops through trees
 whose insertion differs by the divider path and the hierarchy, and lockup
 latches (section 10) cover those hops.
 
+In shift mode sclk reaches each lane's two clock pins through the two
+spines, which share nothing after the clock muxes, so a lane's paths between
+its pclk tree and its cclk tree see the spread between the pins, early
+against late, which the lane alone, with one clock on both pins, does not.
+On the layout of run T6, where the tree that the tree builder grew on the
+sclk port put two more buffers ahead of the cclk mux than ahead of the pclk
+mux, the pclk pins' earliest arrival led the cclk pins' latest by 113.9 ps
+at SS, 89.0 ps at TT and 74.7 ps at FF. The three muxes' sclk inputs
+therefore share one net, that of the pclk mux, and the top's budget for the
+spread is 75 ps at SS and 50 ps at FF either way. The lane's layout repairs
+hold in shift mode with each pin's sclk taken as a clock of its own and
+that budget, plus the clocks' own 10 ps, as the uncertainty between them.
+Flat timing across the hierarchy (section 11) judges the result.
+
 8 Floorplan
 ===========
 

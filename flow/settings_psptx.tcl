@@ -108,6 +108,10 @@ set clock_mux_cell    AO22x2_ASAP7_75t_SL
 # aclk mux's sclk input is delayed by what the divider's path takes in
 # functional mode, against the pclk mux's input.
 set test_clock_inputs {u_clocks.u_aclk_mux.u_cell/B1 u_clocks.u_aclk_mux.u_cell/A1 aclk u_clocks.u_pclk_mux.u_cell/A1 pclk sclk}
+# The three muxes' sclk inputs share the net of the pclk mux's, so that in
+# shift mode the spines leave from one point and a lane's two clock pins
+# stay within the budget between them (specification, clock structure).
+set shared_test_inputs {u_clocks.u_pclk_mux.u_cell/B1 u_clocks.u_cclk_mux.u_cell/B1 u_clocks.u_aclk_mux.u_cell/B1}
 set sram_masters      fakeram*
 set sram_clock_pin    clk
 set cts_root_buffer BUFx12_ASAP7_75t_L

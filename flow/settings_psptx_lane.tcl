@@ -61,7 +61,7 @@ set lockup_cell     DLLx1_ASAP7_75t_R
 # sclk drives together.
 set flow_sdc_file   constraints/psptx_lane_flow.sdc
 set repair_corners  {ss ff}
-set repair_modes    {func constraints/psptx_lane_flow.sdc shift constraints/psptx_lane_shift.sdc}
+set repair_modes    {func constraints/psptx_lane_flow.sdc shift constraints/psptx_lane_shift_flow.sdc}
 # The lane's tree is built of LVT buffers, so that it stays within its
 # 200 ps share of the insertion target (specification, clock structure).
 set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -517,8 +517,34 @@ proc feed_from_port {pin_name port} {
     if {$old eq $port_net} return
     $iterm disconnect
     $iterm connect $port_net
-    # Take out the buffers that now drive nothing, back toward the port.
-    set net $old
+    take_out_unloaded $old
+}
+
+# In shift mode sclk reaches the clock muxes through the tree that the tree
+# builder grows on the sclk port, which in run T6 put two more buffers ahead
+# of the cclk mux than ahead of the pclk mux (38 ps at FF), so that a lane's
+# pclk pin led its cclk pin by 75 ps at FF, beyond the budget between them.
+# The named mux inputs are put on the net of the first, so that both spines
+# and the aclk tree start from one point in shift mode too.
+proc share_test_net {pin_names} {
+    set block [ord::get_db_block]
+    lassign [split [lindex $pin_names 0] /] inst_name mterm
+    set net [[[$block findInst $inst_name] findITerm $mterm] getNet]
+    foreach pin_name [lrange $pin_names 1 end] {
+        lassign [split $pin_name /] inst_name mterm
+        set iterm [[$block findInst $inst_name] findITerm $mterm]
+        set old [$iterm getNet]
+        if {$old eq $net} continue
+        $iterm disconnect
+        $iterm connect $net
+        puts "spines: $pin_name moved to [$net getName]"
+        take_out_unloaded $old
+    }
+}
+
+# Takes out the tree's buffers that drive nothing, from the net back toward
+# the port.
+proc take_out_unloaded {net} {
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
         set loads 0
         set driver ""
@@ -610,8 +636,10 @@ proc planned_tree_build {} {
     set lane_iterms $::planned_lane_iterms
     set roots $::planned_roots
 
-    # The clock muxes take their clocks straight from the ports.
+    # The clock muxes take their clocks straight from the ports, and their
+    # sclk inputs share one net.
     foreach {pin port} $clock_mux_inputs { feed_from_port $pin $port }
+    share_test_net $::shared_test_inputs
 
     # Spines: the lane pins go back on their root nets, and each clock's
     # spine runs along its own line of the north band.
