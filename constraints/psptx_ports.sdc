@@ -35,6 +35,40 @@ set_max_transition 100 [all_outputs]
 set_max_transition 280 [current_design]
 
 # ------------------------------------------------------------------------------
+# Budgets
+# ------------------------------------------------------------------------------
+
+# Each budget counts from the mean clock arrival at the registers (the
+# reference that at_mean_arrival gives). Read by sign-off, or alone, the
+# mean is the hub's, since the lanes are read as views. The layout flow
+# also sets strip_leads: for its scene and each clock, how far the mean
+# over the whole strip, the lanes' registers included, as flat timing
+# takes it, lies after the hub's. A budget then takes the stricter of the
+# two references for each check: a later outside clock tightens the setup
+# of inputs and the hold of outputs, an earlier one the hold of inputs and
+# the setup of outputs.
+proc strip_lead {timing} {
+    set clock [lindex $timing [expr {[lsearch -exact $timing -clock] + 1}]]
+    if {[info exists ::strip_leads] && [info exists ::port_corner]
+        && [dict exists $::strip_leads $::port_corner $clock]} {
+        return [dict get $::strip_leads $::port_corner $clock]
+    }
+    return 0
+}
+
+proc edge_inputs {timing max min ports} {
+    set lead [strip_lead $timing]
+    set_input_delay {*}$timing -max [expr {$max + max($lead, 0)}] $ports
+    set_input_delay {*}$timing -min [expr {$min + min($lead, 0)}] $ports
+}
+
+proc edge_outputs {timing max min ports} {
+    set lead [strip_lead $timing]
+    set_output_delay {*}$timing -max [expr {$max - min($lead, 0)}] $ports
+    set_output_delay {*}$timing -min [expr {$min - max($lead, 0)}] $ports
+}
+
+# ------------------------------------------------------------------------------
 # North edge: ingress stream and credit returns
 # ------------------------------------------------------------------------------
 
@@ -42,20 +76,16 @@ set outside [at_mean_arrival $edge_clock]
 
 set ingress_inputs  [get_ports ing_* -filter "direction == input"]
 set ingress_outputs [get_ports ing_* -filter "direction == output"]
-set_input_delay  {*}$outside -max 500 $ingress_inputs
-set_input_delay  {*}$outside -min 0   $ingress_inputs
-set_output_delay {*}$outside -max 500 $ingress_outputs
-set_output_delay {*}$outside -min 0   $ingress_outputs
+edge_inputs  $outside 500 0 $ingress_inputs
+edge_outputs $outside 500 0 $ingress_outputs
 
 # ------------------------------------------------------------------------------
 # South edge: egress AXI4-Stream
 # ------------------------------------------------------------------------------
 
 set egress_outputs [get_ports eg_* -filter "direction == output"]
-set_input_delay  {*}$outside -max 560 [get_ports eg_tready]
-set_input_delay  {*}$outside -min 0   [get_ports eg_tready]
-set_output_delay {*}$outside -max 500 $egress_outputs
-set_output_delay {*}$outside -min 0   $egress_outputs
+edge_inputs  $outside 560 0 [get_ports eg_tready]
+edge_outputs $outside 500 0 $egress_outputs
 
 # ------------------------------------------------------------------------------
 # West edge: AXI4-Lite
@@ -67,10 +97,8 @@ set control_outside [at_mean_arrival $axil_clock]
 
 set axil_inputs  [get_ports axil_* -filter "direction == input"]
 set axil_outputs [get_ports axil_* -filter "direction == output"]
-set_input_delay  {*}$control_outside -max 1250 $axil_inputs
-set_input_delay  {*}$control_outside -min 0    $axil_inputs
-set_output_delay {*}$control_outside -max 1250 $axil_outputs
-set_output_delay {*}$control_outside -min 0    $axil_outputs
+edge_inputs  $control_outside 1250 0 $axil_inputs
+edge_outputs $control_outside 1250 0 $axil_outputs
 
 # ------------------------------------------------------------------------------
 # West edge: scan ports
@@ -78,10 +106,8 @@ set_output_delay {*}$control_outside -min 0    $axil_outputs
 
 set scan_outside [at_mean_arrival $scan_clock]
 
-set_input_delay  {*}$scan_outside -max $scan_arrival  [get_ports {scan_in*}]
-set_input_delay  {*}$scan_outside -min 0              [get_ports {scan_in*}]
-set_output_delay {*}$scan_outside -max $scan_required [get_ports {scan_out*}]
-set_output_delay {*}$scan_outside -min 0              [get_ports {scan_out*}]
+edge_inputs  $scan_outside $scan_arrival  0 [get_ports {scan_in*}]
+edge_outputs $scan_outside $scan_required 0 [get_ports {scan_out*}]
 
 # ------------------------------------------------------------------------------
 # West edge: resets

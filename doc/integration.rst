@@ -89,9 +89,11 @@ The following behaviour at the boundary must be allowed for:
 =====================
 
 Each budget is the share of the clock period used outside the block, counted
-at the mean clock arrival. The budgets and what they leave inside the block
-after the setup uncertainty are given in the following table. The minimum
-external delays are 0.
+at the mean clock arrival over all of the block's registers, the lanes'
+included. The block's layout also meets each budget counted at the hub's
+registers alone (PSPTX Specification, clock structure). The budgets and
+what they leave inside the block after the setup uncertainty are given in
+the following table. The minimum external delays are 0.
 
 =================================  ========  ==========  ========  ========
 Ports                              Clock     Direction   Outside   Inside

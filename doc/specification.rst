@@ -636,6 +636,19 @@ hold in shift mode with each pin's sclk taken as a clock of its own and
 that budget, plus the clocks' own 10 ps, as the uncertainty between them.
 Flat timing across the hierarchy (section 11) judges the result.
 
+The port budgets (PSPTX Integration Notes, port timing budgets) count from
+the mean clock arrival at the block's registers. Read by itself, with the
+lanes as timing views, the top's SDC finds that mean over the hub's
+registers alone; timed flat, the lanes' registers count too, and they come
+later than the hub's (on run T6's layout, by 18 to 31 ps in functional mode
+and by 48 to 54 ps in shift mode, midway between early and late, from SS to
+FF). From the clock tree on, the top's layout finds that lead in each mode
+and corner from the arrival at the lane clock pins and the lanes' own mean
+insertion and register count, and repairs every port against the stricter
+of the two references: a later outside clock tightens the setup of inputs
+and the hold of outputs, an earlier one the hold of inputs and the setup of
+outputs. Sign-off reads the SDC without the lead.
+
 8 Floorplan
 ===========
 

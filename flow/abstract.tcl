@@ -25,11 +25,13 @@ if {$corner eq "ss"} {
 }
 
 # The mean insertion of each clock at this corner, to which the top matches
-# its own trees.
+# its own trees, and the number of edge-triggered registers that the clock
+# reaches, by which the top weighs the lanes in the strip's mean arrival.
 set out [open $results/${level}_$corner.insertion w]
-puts $out "# clock, mean insertion in ps at $corner, from the routed layout and its parasitics"
+puts $out "# clock, mean insertion in ps at $corner and registers, from the routed layout and its parasitics"
 foreach clock $clock_ports {
     if {![llength [get_clocks -quiet $clock]]} continue
-    puts $out [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+    set registers [llength [all_registers -clock $clock -edge_triggered -clock_pins]]
+    puts $out [format "%s %.1f %d" $clock [mean_clock_arrival $clock] $registers]
 }
 close $out

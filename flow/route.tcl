@@ -66,6 +66,15 @@ if {$::env(FLOW_STAGE) eq "9_global_route"} {
 
     # The database keeps the guides of the global route stage.
     detailed_route -droute_end_iter $route_iterations -output_drc $results/detail_route_drc.rpt -verbose 1
+
+    # At a level with lanes, the strip's lead in the port budgets (scenes.tcl)
+    # is found again on the extracted wires before the repair: on the top's
+    # estimates before routing it had come out 20 to 35 ps shorter at FF
+    # than on the extracted wires of run T6.
+    if {[info exists spine_master]} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        read_port_budgets
+    }
     flow_hook routed_repair
 
     # --------------------------------------------------------------------------
