@@ -40,6 +40,8 @@ T6    psptx        psptx-balance       sign-off PASS    +99.8      0          +1
       (12-26)
 T7    psptx        psptx-balance       final DEF, GDS   -4.6       -13.2      +5.5       n/r       0     n/r
       (12-26)
+R6    psptx_lane   psptx_lane-spread   sign-off PASS    +18.9      0          +11.0      0         0     6,377
+      (12-26)
 ====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
 
 R1 timed the port budgets against a reference register, R2 as numbers, and
@@ -50,7 +52,7 @@ area, with the lanes), since its sign-off was not run. P1's area is the
 placement tool's design area too. Records marked (12-26) are those of
 2026-12-26. T2, T3 and T7 give the flow's own figures after extraction, and T7's DRC
 count is the router's (T7, a trial that was not kept, is described in
-section 4 of its record); R4, R5,
+section 4 of its record); R4, R5, R6,
 T4, T5 and T6 give sign-off's, whose DRC count is that of the sign-off deck. Not recorded (n/r) means that the run's
 report was overwritten by a later one.
 
