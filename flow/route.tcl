@@ -70,9 +70,12 @@ if {$::env(FLOW_STAGE) eq "9_global_route"} {
     # At a level with lanes, the strip's lead in the port budgets (scenes.tcl)
     # is found again on the extracted wires before the repair: on the top's
     # estimates before routing it had come out 20 to 35 ps shorter at FF
-    # than on the extracted wires of run T6.
+    # than on the extracted wires of run T6. Timing takes an extraction
+    # through its SPEF.
     if {[info exists spine_master]} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $results/detail_route.spef
+        read_spef $results/detail_route.spef
         read_port_budgets
     }
     flow_hook routed_repair
