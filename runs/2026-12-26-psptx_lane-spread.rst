@@ -17,6 +17,14 @@ run R5, and a second that compared against them. Every stage ran again,
 because the lane's settings changed. The routed lane is pictured in
 ``psptx_lane-routed.png``.
 
+The lane was then built again from its global route on the flow of commit
+89069cf, whose routing script changed only in a block that the lane skips:
+the DEF, the netlist and the three timing views came out the same (SHA-256
+177e3d75..., 8e616041... for DEF and netlist), and the GDS was streamed
+anew (SHA-256 6f17f164...). A third whole run on that GDS, the one that the
+top of run T8 merges, compared against the recorded figures and passed (27
+passed).
+
 The run changed one thing against run R5 (record
 2026-12-26-psptx_lane-reorder). Flat timing of the top of run T6 had found
 3,164 hold misses inside the lanes at FF in shift mode (worst -32.1 ps), all
