@@ -47,25 +47,39 @@ set_max_transition 280 [current_design]
 # two references for each check: a later outside clock tightens the setup
 # of inputs and the hold of outputs, an earlier one the hold of inputs and
 # the setup of outputs.
+#
+# Timed flat, the hold of an output counts from the clock of a lane register,
+# which shares only the path up to the clock mux with the hub register that
+# launches the output, so it takes less credit for common clock path than
+# against a reference in the hub. Where the flow sets a lead, the hold of
+# outputs also takes strip_hold_credit: in run T8, whose flow took the lead
+# alone and found every hold met, flat timing read 97 outputs short of hold
+# at FF in shift mode, by up to 7.7 ps.
+set strip_hold_credit 20
+
+# The lead of the strip's mean for the clock of a reference, and whether
+# the flow gave one: {lead known}.
 proc strip_lead {timing} {
     set clock [lindex $timing [expr {[lsearch -exact $timing -clock] + 1}]]
     if {[info exists ::strip_leads] && [info exists ::port_corner]
         && [dict exists $::strip_leads $::port_corner $clock]} {
-        return [dict get $::strip_leads $::port_corner $clock]
+        return [list [dict get $::strip_leads $::port_corner $clock] 1]
     }
-    return 0
+    return {0 0}
 }
 
 proc edge_inputs {timing max min ports} {
-    set lead [strip_lead $timing]
+    lassign [strip_lead $timing] lead known
     set_input_delay {*}$timing -max [expr {$max + max($lead, 0)}] $ports
     set_input_delay {*}$timing -min [expr {$min + min($lead, 0)}] $ports
 }
 
 proc edge_outputs {timing max min ports} {
-    set lead [strip_lead $timing]
+    global strip_hold_credit
+    lassign [strip_lead $timing] lead known
+    set credit [expr {$known ? $strip_hold_credit : 0}]
     set_output_delay {*}$timing -max [expr {$max - min($lead, 0)}] $ports
-    set_output_delay {*}$timing -min [expr {$min - max($lead, 0)}] $ports
+    set_output_delay {*}$timing -min [expr {$min - max($lead, 0) - $credit}] $ports
 }
 
 # ------------------------------------------------------------------------------
