@@ -21,26 +21,26 @@ The placed strip is pictured in ``psptx-placed.png``.
 
 The figures of the run are given in the following table.
 
-=================================  ===================  ==========================
-Item                               Figure               Target
-=================================  ===================  ==========================
-Cells after synthesis (own)        31,207 (9,608 regs)  about 19,000, at most 38,000
+=================================  ========================  ============================
+Item                               Figure                    Target
+=================================  ========================  ============================
+Cells after synthesis (own)        31,207 (9,608 regs)       about 19,000, at most 38,000
 Cell area after synthesis (own)    5,057 um2
-Strip outline                      834.432 x 139.050 um 6:1
-Hub width                          199.680 um           about 180 um
-Channels                           8 x 4.032 um         4 um, at most 12
-Starting utilization               33.6%                52%
+Strip outline                      834.432 x 139.050 um      6:1
+Hub width                          199.680 um                about 180 um
+Channels                           8 x 4.032 um              4 um, at most 12
+Starting utilization               33.6%                     52%
 Placed utilization                 40.4% of the free area
-SLVT share (placed)                5.4%                 at most 35%
-Worst setup slack, pclk            +52.3 ps             about -62 ps or better
-Worst setup slack, aclk            +341.6 ps            about -125 ps or better
+SLVT share (placed)                5.4%                      at most 35%
+Worst setup slack, pclk            +52.3 ps                  about -62 ps or better
+Worst setup slack, aclk            +341.6 ps                 about -125 ps or better
 Worst setup slack, aclk_out ports  +845.7 ps
 Total negative slack               0 ps
-Scan chains                        4,799 and 4,798      2, balanced
-Lockup latches                     2 (aclk to pclk)     one a chain
+Scan chains                        4,799 and 4,798           2, balanced
+Lockup latches                     2 (aclk to pclk)          one a chain
 Lane chains on ports 2 to 17       16
 scan_en tree                       520 buffers, 9,713 pins
-=================================  ===================  ==========================
+=================================  ========================  ============================
 
 The top has no cclk path of its own; cclk reaches only the lanes.
 

@@ -24,23 +24,23 @@ every step aims at sign-off's reading through the placement tool's hook
 
 The figures of the run are given in the following table.
 
-=================================  ===================  ==========================
-Item                               Figure               Target
-=================================  ===================  ==========================
-Cells after synthesis              31,241 (9,418 regs)  about 28,000, at most 56,000
+=================================  ========================  ============================
+Item                               Figure                    Target
+=================================  ========================  ============================
+Cells after synthesis              31,241 (9,418 regs)       about 28,000, at most 56,000
 Cell area after synthesis          5,061 um2
 Lane outline                       74.304 x 133.920 um
-Starting utilization               52.0%                52%
+Starting utilization               52.0%                     52%
 Placed utilization                 59.7%
 Cells placed (taps aside)          32,772
-SLVT share (placed)                4.3%                 at most 35%
-Worst setup slack, cclk            +156.0 ps            about -50 ps or better
-Worst setup slack, pclk            -1.7 ps              about -62 ps or better
+SLVT share (placed)                4.3%                      at most 35%
+Worst setup slack, cclk            +156.0 ps                 about -50 ps or better
+Worst setup slack, pclk            -1.7 ps                   about -62 ps or better
 Total negative slack               -1.7 ps
-Scan chains                        4,708 and 4,706      2, balanced
-Lockup latches                     2 (cclk to pclk)     one a chain
+Scan chains                        4,708 and 4,706           2, balanced
+Lockup latches                     2 (cclk to pclk)          one a chain
 scan_en tree                       485 buffers, 9,475 pins
-=================================  ===================  ==========================
+=================================  ========================  ============================
 
 The worst pclk ends are feedthroughs of the beat bus, as in these lines of
 the placed report::

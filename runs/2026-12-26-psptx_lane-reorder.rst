@@ -47,23 +47,23 @@ branches that share only the root, not for skew. The stage's report
 
 The figures of the whole sign-off run are given in the following table.
 
-=================================  ===================  ==========================
-Item                               Figure               Target
-=================================  ===================  ==========================
-Verdict                            SIGNOFF PASS         PASS
-Cells placed (taps, fill aside)    36,107               at most 56,000
-Cell area                          6,158 um2            (6,617 um2 in R4)
+=================================  ======================  ==========================
+Item                               Figure                  Target
+=================================  ======================  ==========================
+Verdict                            SIGNOFF PASS            PASS
+Cells placed (taps, fill aside)    36,107                  at most 56,000
+Cell area                          6,158 um2               (6,617 um2 in R4)
 Utilization                        63.3%
-Setup slack, worst (func)          +22.4 ps (SS, port   at least 0
+Setup slack, worst (func)          +22.4 ps (SS, port      at least 0
                                    to port)
-Hold slack, worst (func, FF)       +8.1 ps              at least 0
-Setup slack, shift, SS             +4,653.8 ps          at least 0
-Clock slew (TT)                    31.4 ps              60 ps
-Router and DRC violations          0 and 0              0
-Wire length                        263,563 um           (256,875 um in R4)
-IR drop                            0.24% VDD, 0.31% VSS at most 1.5%
-Power (workload, TT)               9.63 mW              (9.75 mW in R4)
-=================================  ===================  ==========================
+Hold slack, worst (func, FF)       +8.1 ps                 at least 0
+Setup slack, shift, SS             +4,653.8 ps             at least 0
+Clock slew (TT)                    31.4 ps                 60 ps
+Router and DRC violations          0 and 0                 0
+Wire length                        263,563 um              (256,875 um in R4)
+IR drop                            0.24% VDD, 0.31% VSS    at most 1.5%
+Power (workload, TT)               9.63 mW                 (9.75 mW in R4)
+=================================  ======================  ==========================
 
 The second run ended as follows::
 

@@ -55,20 +55,20 @@ cell area) and it was stopped there.
 
 The figures of the sign-off runs are given in the following table.
 
-=================================  ===================  ==========================
-Item                               Figure               Target
-=================================  ===================  ==========================
-Verdict                            SIGNOFF PASS         PASS
-Cells placed (taps, fill aside)    38,867               at most 56,000
-Cell area                          6,377 um2            (6,158 um2 in R5)
-Setup slack, worst (func)          +18.9 ps (SS, port   at least 0
+=================================  ======================  ==========================
+Item                               Figure                  Target
+=================================  ======================  ==========================
+Verdict                            SIGNOFF PASS            PASS
+Cells placed (taps, fill aside)    38,867                  at most 56,000
+Cell area                          6,377 um2               (6,158 um2 in R5)
+Setup slack, worst (func)          +18.9 ps (SS, port      at least 0
                                    to port)
-Hold slack, worst (func, FF)       +11.0 ps             at least 0
-Clock slew (TT)                    32.8 ps              60 ps
-Wire length                        266,733 um           (263,563 um in R5)
-IR drop                            0.28% VDD, 0.25% VSS at most 1.5%
-Power (workload, TT)               9.80 mW              (9.63 mW in R5)
-=================================  ===================  ==========================
+Hold slack, worst (func, FF)       +11.0 ps                at least 0
+Clock slew (TT)                    32.8 ps                 60 ps
+Wire length                        266,733 um              (263,563 um in R5)
+IR drop                            0.28% VDD, 0.25% VSS    at most 1.5%
+Power (workload, TT)               9.80 mW                 (9.63 mW in R5)
+=================================  ======================  ==========================
 
 The worst slacks by mode and corner are given in the following table.
 
