@@ -640,14 +640,19 @@ The port budgets (PSPTX Integration Notes, port timing budgets) count from
 the mean clock arrival at the block's registers. Read by itself, with the
 lanes as timing views, the top's SDC finds that mean over the hub's
 registers alone; timed flat, the lanes' registers count too, and they come
-later than the hub's (on run T6's layout, by 18 to 31 ps in functional mode
-and by 48 to 54 ps in shift mode, midway between early and late, from SS to
-FF). From the clock tree on, the top's layout finds that lead in each mode
-and corner from the arrival at the lane clock pins and the lanes' own mean
-insertion and register count, and repairs every port against the stricter
-of the two references: a later outside clock tightens the setup of inputs
-and the hold of outputs, an earlier one the hold of inputs and the setup of
-outputs. Sign-off reads the SDC without the lead.
+later than the hub's (on the extracted wires of run T9, by 20.3 ps at SS
+and 33.1 ps at FF in functional mode and by 3.3 and 27.6 ps in shift mode,
+midway between early and late). From the clock tree on, the top's layout
+finds that lead in each mode and corner from the arrival at the lane clock
+pins and the lanes' own mean insertion and register count, once more on
+the extracted wires before the last repair, and repairs every port against
+the stricter of the two references: a later outside clock tightens the
+setup of inputs and the hold of outputs, an earlier one the hold of inputs
+and the setup of outputs. The hold of outputs takes a further 20 ps, since
+an output's launching register shares more of its clock path with a
+reference in the hub than with one in a lane, and timed flat it gets less
+credit for that common path (up to 7.7 ps short at FF in shift mode in run
+T8, which took the lead alone). Sign-off reads the SDC without the lead.
 
 8 Floorplan
 ===========
@@ -912,16 +917,18 @@ Target                                 ``psptx_lane``   ``psptx``        Run
 =====================================  ===============  ===============  ======================================
 Cells after synthesis                  31,241           31,329 own       2026-12-26-psptx_lane-route and
                                                                          2026-12-26-psptx-route
-Setup and hold, every mode and corner  +22.4 / +8.1 ps  +99.8 / +11.9    the levels' whole sign-off runs (R5
-                                                        ps               and T6)
-Hold-buffer area, share of cell area   2.65%            7.59%            project check, FF
-SLVT cells                             6.66%            11.96%           project check
-Static IR drop                         0.31%            0.78%            sign-off runs
-Skew                                   29.6 ps cclk,    64.1 ps SS,      project checks (across the hierarchy
-                                       7.8 ps pclk      75.3 ps FF       for the top)
-Insertion, SS                          251.0 ps cclk    595.9 ps pclk,   flat timing check
-                                       in the lane      584.0 ps cclk,
-                                                        570.4 ps aclk
+Setup and hold, every mode and corner  +18.9 / +11.0    +109.4 / +12.5   the levels' whole sign-off runs (R6
+                                       ps               ps               and T9)
+Hold-buffer area, share of cell area   5.67%            6.44%            project check, FF
+SLVT cells                             7.01%            14.22%           project check
+Static IR drop                         0.28%            0.78%            sign-off runs
+Skew                                   16.4 ps cclk,    71.2 ps SS,      project checks (across the hierarchy
+                                       8.1 ps pclk      78.6 ps FF       for the top)
+Insertion, SS                          221.7 ps cclk    595.2 ps pclk,   flat timing check
+                                       in the lane      556.0 ps cclk,
+                                                        561.6 ps aclk
+Flat timing, both modes, every corner                   met, worst hold  flat timing check
+                                                        +7.7 ps (FF)
 Frame time of the workload packet      945 cclk cycles                   lane testbench, run ``workload``
 ``bench_port_gbps``                                     102.93           top testbench, run ``workload``
 =====================================  ===============  ===============  ======================================

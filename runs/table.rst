@@ -42,6 +42,10 @@ T7    psptx        psptx-balance       final DEF, GDS   -4.6       -13.2      +5
       (12-26)
 R6    psptx_lane   psptx_lane-spread   sign-off PASS    +18.9      0          +11.0      0         0     6,377
       (12-26)
+T8    psptx        psptx-strip         sign-off FAIL    +104.3     0          +9.5       2 gcells  0     7,069
+      (12-26)
+T9    psptx        psptx-strip         sign-off PASS    +109.4     0          +12.5      2 gcells  0     7,186
+      (12-26)
 ====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
 
 R1 timed the port budgets against a reference register, R2 as numbers, and
@@ -53,8 +57,10 @@ placement tool's design area too. Records marked (12-26) are those of
 2026-12-26. T2, T3 and T7 give the flow's own figures after extraction, and T7's DRC
 count is the router's (T7, a trial that was not kept, is described in
 section 4 of its record); R4, R5, R6,
-T4, T5 and T6 give sign-off's, whose DRC count is that of the sign-off deck. Not recorded (n/r) means that the run's
-report was overwritten by a later one.
+T4, T5, T6, T8 and T9 give sign-off's, whose DRC count is that of the sign-off deck. Not recorded (n/r) means that the run's
+report was overwritten by a later one. T8's one sign-off run failed only
+its exceptions check, on a constraint file that was edited while the run
+read it (section 1 of its record).
 
 2 Sign-off excerpts
 -------------------
