@@ -118,10 +118,12 @@ foreach clock $clocks {
     set sources [get_property $clock sources]
     if {![llength $sources]} continue
 
-    # Register clock pins, macros and lanes left out
+    # Register clock pins, macros, lanes and a divider's flop, which is a
+    # clock's source (drives_clock, inputs.tcl), left out
     set sinks {}
     foreach pin [all_registers -clock $name -clock_pins] {
-        if {[cell_kind [get_cells -of_objects $pin]] eq "register"} { lappend sinks $pin }
+        set cell [get_cells -of_objects $pin]
+        if {[cell_kind $cell] eq "register" && ![drives_clock $cell]} { lappend sinks $pin }
     }
 
     # A forwarded clock on a port has no registers of its own, and cclk at

@@ -105,28 +105,8 @@ foreach {check delay} {setup max hold min} {
 # top's and every lane's together, not only those on paths across the
 # boundary. Macro clock pins and dividers are left out. Insertion delay, a target at the
 # slow corner, is the latest of those arrivals. The shift mode's sclk is
-# reported without a limit.
-# Whether a cell's output, directly or through up to eight buffers, delay
-# cells or inverters, carries a clock: the flop of a clock divider. The tree
-# builder may buffer the divider's output ahead of the inverter and the
-# buffer on which the divided clock is defined, and in run T8 a repair put a
-# delay cell (HB1xp67) between that inverter and buffer.
-proc drives_clock {cell {depth 0}} {
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-        if {[sta::is_clock $output]} { return 1 }
-        if {$depth >= 8} continue
-        set net [get_nets -quiet -of_objects $output]
-        if {![llength $net]} continue
-        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-            set next [get_cells -of_objects $load]
-            if {[regexp {^(BUF|INV|HB)} [get_property $next ref_name]] && [drives_clock $next [expr {$depth + 1}]]} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-
+# reported without a limit. A divider's flop is found by drives_clock
+# (inputs.tcl).
 set insertion_limits {pclk 600 cclk 600 aclk 700}
 set skew_clocks {pclk cclk}
 set names [expr {[llength [get_clocks -quiet sclk]] ? {sclk} : {pclk cclk aclk}}]

@@ -141,3 +141,28 @@ proc read_mode {} {
 proc mode_name {} {
     file rootname [file tail [input CHECK_SDC]]
 }
+
+# ------------------------------------------------------------------------------
+# Clock sources
+# ------------------------------------------------------------------------------
+
+# Whether a cell's output, directly or through up to eight buffers, delay
+# cells or inverters, carries a clock: the flop of a clock divider. The tree
+# builder may buffer the divider's output ahead of the inverter and the
+# buffer on which the divided clock is defined, and in run T8 a repair put a
+# delay cell (HB1xp67) between that inverter and buffer.
+proc drives_clock {cell {depth 0}} {
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[sta::is_clock $output]} { return 1 }
+        if {$depth >= 8} continue
+        set net [get_nets -quiet -of_objects $output]
+        if {![llength $net]} continue
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set next [get_cells -of_objects $load]
+            if {[regexp {^(BUF|INV|HB)} [get_property $next ref_name]] && [drives_clock $next [expr {$depth + 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
