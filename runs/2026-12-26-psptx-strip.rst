@@ -115,6 +115,7 @@ FF in func mode, the top's clock trees at SS in func mode)::
     hold_buffers/psptx/other             3769 cells 279.05 um2
     hold_buffers/psptx/area              6.44% (6141 cells 462.8 of 7185.9 um2) <= 10.0%   PASS
     clock_tree/psptx/psptx_func/ss/pclk/insertion   586.8 ps (8630 pins)  <= 600 ps   PASS
+    (8,629 pins once the divider's flop is left out, section 3)
     clock_tree/psptx/psptx_func/ss/aclk/insertion   561.6 ps (980 pins)   <= 700 ps   PASS
     slvt_share/psptx                     14.22% (6925 of 48699)   <= 35.0%   PASS
     scan_shift: all 2 lane chains and 18 top chains of the final netlists   PASS
@@ -146,7 +147,9 @@ in shift mode (156 output ports and 3,164 scan flops inside the lanes).
 
 The pclk insertion at SS keeps 4.8 ps of margin to the 600 ps target, and
 in T8 it had kept 8.7 ps: the spine's wires, routed anew in each build,
-move it by some ps. The top's own clock-tree check counts the aclk
-divider's flop as a pclk sink and reports a pclk skew of 546.1 ps at SS,
-without a limit at that level; the skew target is judged across the
-hierarchy by the flat check.
+move it by some ps. The top's own clock-tree check first counted the aclk
+divider's flop as a pclk sink and reported a pclk skew of 546.1 ps at SS,
+a figure without a limit at that level; it now leaves the flop out, as flat
+timing does, and reads 62.7 ps at SS, 54.4 ps at TT and 50.6 ps at FF on
+T9's layout (insertion unchanged, 586.8 ps at SS over 8,629 pins). The skew
+target is judged across the hierarchy by the flat check.
