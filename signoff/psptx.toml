@@ -64,19 +64,41 @@ reason = "each chain crosses from the aclk flops to the pclk flops through one l
 # Crossings
 # ------------------------------------------------------------------------------
 
-# The reset inputs enter only the clear pins of the two-stage reset
-# synchronizers (psptx_reset_sync) and the lanes' reset pins. The command's
-# reset scheme follows the asynchronous assertion on through the
-# synchronizers' outputs into the logic that they reset (2,462 pins, such as
-# the clock gates' enables in psptx_regs) and fails it, so the entry is
-# listed as "other", which the command takes on the reason and does not
-# verify. The lanes' own reset crossings pass its reset scheme at their
-# level.
+# The reset inputs enter the clear pins of the two-stage reset synchronizers
+# (psptx_reset_sync) in psptx_clocks and the lanes' reset pins. The
+# command's reset scheme takes a reset whose synchronizer feeds only
+# flip-flops that sample it, and does not look inside the hardened lanes.
+# Three entries follow from that:
+# - the lanes' reset pins: listed as "other", since the command does not see
+#   the lanes' own synchronizers at this level; the lane's own run passes
+#   them under the reset scheme;
+# - crst_n: its pclk synchronizer feeds one register (pc_rst_n), and the
+#   command verifies it under the reset scheme;
+# - prst_n and arst_n: their synchronizers' outputs assert the pclk and aclk
+#   logic without a clock edge, as the specification requires (the egress
+#   port goes idle at once, and the AXI4-Lite outputs fall while the aclk
+#   divider may be held), so the asynchronous assertion reaches synchronous
+#   logic and the clock gates' enables in psptx_regs, which the reset scheme
+#   does not take; they are listed as "other", which the command takes on
+#   the reason and does not verify.
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
-from   = ["crst_n", "prst_n", "arst_n"]
-reason = "asynchronous reset inputs, asserted at the clear pins of the two-stage reset synchronizers in psptx_clocks and at the lanes' reset pins, and released synchronously; the synchronized resets then assert their logic at once and release it on the clock (PSPTX Specification, resets)"
+from   = ["crst_n", "prst_n"]
+to     = ["u_lane*.crst_n", "u_lane*.prst_n"]
+reason = "raw reset inputs into the lanes' reset pins, where each lane's own two-stage reset synchronizers take them; the lane's own sign-off run checks those under the reset scheme, and the command does not look inside the hardened lane at this level"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["crst_n"]
+reason = "asynchronous lane reset input, asserted at the clear pins of its two-stage pclk synchronizer in psptx_clocks and released synchronously; the synchronizer feeds only the pc_rst_n register"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["prst_n", "arst_n"]
+reason = "asynchronous reset inputs, asserted at the clear pins of the two-stage reset synchronizers in psptx_clocks and released synchronously; the synchronized resets then assert their logic at once, without a clock edge, and release it on the clock (PSPTX Specification, resets)"
 
 [[crossing]]
 scheme = "static"
