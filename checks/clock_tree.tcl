@@ -191,6 +191,86 @@ foreach clock $clocks {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Spread between each lane's two clock pins in shift mode
+# ------------------------------------------------------------------------------
+
+# In shift mode sclk reaches a lane's cclk and pclk pins through the two
+# spines, and the lane's layout repairs hold for a spread between them of
+# up to 75 ps at SS and 50 ps at FF either way (PSPTX Specification, clock
+# structure). The spread of a lane is the larger lead of either pin's early
+# arrival over the other's late arrival, with the corner's derates, less
+# the difference of late and early arrival at the point that both pins'
+# paths share (the driver of the net on the clock muxes' sclk inputs), as
+# a timing check removes it. TT has no budget of its own and is reported.
+set spread_limits {ss 75 ff 50}
+set test_inputs   {u_clocks.u_cclk_mux.u_cell/B1 u_clocks.u_pclk_mux.u_cell/B1}
+if {$level eq "psptx" && [string match *shift $mode]} {
+    set item clock_tree/$level/$mode/$corner/pin_spread
+    set shared_nets {}
+    foreach name $test_inputs {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} { fail_input $item "no pin $name" }
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} { fail_input $item "no net on $name" }
+        lappend shared_nets [get_full_name $net]
+    }
+    if {[llength [lsort -unique $shared_nets]] != 1} {
+        fail_input $item "the clock muxes' sclk inputs are on different nets: $shared_nets"
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets [lindex $shared_nets 0]] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        fail_input $item "no single driver of [lindex $shared_nets 0]"
+    }
+    set common_late  [get_property $drivers arrival_max_rise]
+    set common_early [get_property $drivers arrival_min_rise]
+    if {![string is double -strict $common_late] || ![string is double -strict $common_early]} {
+        fail_input $item "no clock arrival at [get_full_name $drivers]"
+    }
+    set common [expr {$common_late - $common_early}]
+    info_line $item/common_path [format "%.1f ps at %s" $common [get_full_name $drivers]]
+    set lanes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "psptx_lane"} { lappend lanes [$inst getName] }
+    }
+    if {![llength $lanes]} {
+        fail_input $item "no lane instance"
+    }
+    set worst_spread ""
+    set worst_lane   none
+    foreach lane [lsort -dictionary $lanes] {
+        set times {}
+        foreach port {cclk pclk} {
+            set pin [get_pins -quiet $lane/$port]
+            if {![llength $pin]} {
+                fail_input $item "no pin $lane/$port"
+            }
+            set late  [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            if {![string is double -strict $late] || ![string is double -strict $early]} {
+                fail_input $item "no clock arrival at $lane/$port"
+            }
+            dict set times $port [list $early $late]
+        }
+        lassign [dict get $times cclk] cclk_early cclk_late
+        lassign [dict get $times pclk] pclk_early pclk_late
+        set spread [expr {max($cclk_late - $pclk_early, $pclk_late - $cclk_early) - $common}]
+        info_line $item/$lane \
+            [format "%.1f ps (cclk %.1f to %.1f, pclk %.1f to %.1f)" $spread $cclk_early $cclk_late $pclk_early $pclk_late]
+        if {$worst_spread eq "" || $spread > $worst_spread} {
+            set worst_spread $spread
+            set worst_lane $lane
+        }
+    }
+    set figure [format "%.1f ps at %s" $worst_spread $worst_lane]
+    if {[dict exists $spread_limits $corner]} {
+        set limit [dict get $spread_limits $corner]
+        result $item $figure "<= $limit ps" [expr {$worst_spread <= $limit}]
+    } else {
+        info_line $item $figure
+    }
+}
+
 set item clock_tree/$level/$mode/$corner/slew
 set figure [format "%.1f ps (%d pins)" $worst_slew $tree_count]
 if {$slew_limit eq ""} {
