@@ -634,7 +634,11 @@ therefore share one net, that of the pclk mux, and the top's budget for the
 spread is 75 ps at SS and 50 ps at FF either way. The lane's layout repairs
 hold in shift mode with each pin's sclk taken as a clock of its own and
 that budget, plus the clocks' own 10 ps, as the uncertainty between them.
-Flat timing across the hierarchy (section 11) judges the result.
+Flat timing across the hierarchy (section 11) judges the result, and the
+project's clock-tree check measures the spread at the pins themselves, less
+the path that both pins share up to the muxes' sclk net: on the layout of
+run T9 it is 64.5 ps at SS, 52.9 ps at TT and 46.8 ps at FF, at lane
+``u_lane4``, so the FF budget keeps 3.2 ps.
 
 The port budgets (PSPTX Integration Notes, port timing budgets) count from
 the mean clock arrival at the block's registers. Read by itself, with the
@@ -929,6 +933,8 @@ Insertion, SS                          221.7 ps cclk    595.2 ps pclk,   flat ti
                                                         561.6 ps aclk
 Flat timing, both modes, every corner                   met, worst hold  flat timing check
                                                         +7.7 ps (FF)
+Lane clock-pin spread, shift mode                       64.5 ps SS,      project check, clock tree
+(75 ps SS, 50 ps FF)                                    46.8 ps FF
 Frame time of the workload packet      945 cclk cycles                   lane testbench, run ``workload``
 ``bench_port_gbps``                                     102.93           top testbench, run ``workload``
 =====================================  ===============  ===============  ======================================
