@@ -585,8 +585,9 @@ scripts once the clock trees are built.
        lanes.
 
 The spine is built from SLVT buffers (``BUFx16f``) with a repeater at most
-every 80 um and a rule of double width and spacing on its nets, and the hub's
-and lanes' trees from LVT buffers, because with RVT trees and LVT spine
+every 80 um and a rule of double width and spacing on its nets, which the
+router draws at the default width and spacing on this kit (Tools, section
+6), and the hub's and lanes' trees from LVT buffers, because with RVT trees and LVT spine
 buffers the arrival at the lanes' registers came out above the 600 ps target
 in trial trees of the top. Every branch of the spine's binary tree has the
 same buffers and wire length, so that the eight lane clock pins see one

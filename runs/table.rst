@@ -46,6 +46,8 @@ T8    psptx        psptx-strip         sign-off FAIL    +104.3     0          +9
       (12-26)
 T9    psptx        psptx-strip         sign-off PASS    +109.4     0          +12.5      2 gcells  0     7,186
       (12-26)
+T10   psptx        psptx-spine-rule    clock tree,      not run    not run    not run    not run   n/r   n/r
+      (12-26)                          stopped
 ====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
 
 R1 timed the port budgets against a reference register, R2 as numbers, and
