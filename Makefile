@@ -12,6 +12,9 @@ PD ?= build/pd
 -include ci.mk
 
 PYTHON ?= python3
+# The technology-file generator of the GDS step needs only Python's standard
+# library; the machine's PYTHON_EXE serves when the environment sets it.
+PYTHON_EXE ?= python3
 
 # ------------------------------------------------------------------------------
 # Layout pictures
