@@ -16,7 +16,7 @@ timing views with ``make lane-abstract``. The RTL was the working copy of
 the evening of 2026-12-25, before RTL freeze. Timing is at SS with ideal
 clocks, scan flops, clock gates, 5% derates and the setup uncertainty, and
 every step aims at sign-off's reading through the placement tool's hook
-(see ``tools/README.rst``). The placed lane is pictured in
+(Tools, section 2). The placed lane is pictured in
 ``psptx_lane-placed.png``.
 
 2 Results

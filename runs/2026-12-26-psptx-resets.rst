@@ -98,8 +98,8 @@ shows it.
 --------------------------
 
 The same session added to the clock-tree check the spread between each
-lane's cclk and pclk pins in shift mode at the top (``checks/README.rst``,
-clock tree). On T9's layout it reads::
+lane's cclk and pclk pins in shift mode at the top (Phuket-PSPTX project
+checks, section 4.2). On T9's layout it reads::
 
     clock_tree/psptx/psptx_shift/ss/pin_spread               64.5 ps at u_lane4           <= 75 ps             PASS
     clock_tree/psptx/psptx_shift/tt/pin_spread               52.9 ps at u_lane4           -                    INFO

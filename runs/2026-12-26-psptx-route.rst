@@ -13,7 +13,7 @@ The top was taken from synthesis to GDS with ``make top-gds`` (8 threads)
 four times on 2026-12-26, each on the lane of the same day. The layouts of
 T4 and T5 were signed off whole with ``signoff run signoff/psptx.toml``; T5
 is the flow of commit 6929b4c. The runs differ as follows (names as in
-``runs/table.rst``).
+Layout runs, section 1).
 
 ====  ===========================================================================
 Run   Change against the run before
