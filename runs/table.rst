@@ -50,6 +50,10 @@ T10   psptx        psptx-spine-rule    clock tree,      not run    not run    no
       (12-26)                          stopped
 ====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
 
+A clean rebuild of commit a9806ba with ``make signoff`` gave R6's and T9's
+final DEF again, byte for byte, and SIGNOFF PASS at both levels (record
+2026-12-26-clean-rebuild).
+
 R1 timed the port budgets against a reference register, R2 as numbers, and
 R3 added the shift scenes and the port buffers. The DRC count of R1, R2 and
 T1 is the router's own, and that of R3 is sign-off's deck. T1's figures are

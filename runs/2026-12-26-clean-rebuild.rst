@@ -1,0 +1,43 @@
+.. ============================================================================
+.. 2026-12-26-clean-rebuild.rst
+.. Both levels rebuilt and signed off from a clean clone
+.. ============================================================================
+
+Both levels rebuilt and signed off from a clean clone
+=====================================================
+
+1 Run
+-----
+
+A clean clone of commit 81f5da3, beside the project's checkout so that the
+sign-off command finds the specification's locked limits, was given an empty
+build folder and run with ``make signoff THREADS=8`` in an environment that
+held only ``PATH``, an empty ``HOME``, ``TERM`` and ``FLOW_HOME``. The run
+stopped at the lane's GDS: the technology-file generator was called through
+``PYTHON_EXE``, which that environment did not set, and the script is not
+executable. Commit a9806ba gives ``PYTHON_EXE`` a default of ``python3``;
+the clone was brought to it and ``make signoff`` was run again in the same
+environment. The layout stages that the first call had finished were found
+unchanged and kept; the second call took 62 minutes, and the lane's flow in
+the first about 25.
+
+2 Results
+---------
+
+- The lane's final DEF has the SHA-256 177e3d75..., that of run R6, and the
+  top's final DEF and SPEF are byte for byte those of run T9 (af7916a1...
+  and ba34f477...). The GDS files differ in their bytes from the earlier
+  ones, as every stream does.
+- Both whole sign-off runs compared against the recorded figures::
+
+      PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF PASS psptx_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+      PASS  levels       1 of 1 items passed, 0 s
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS psptx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+- Every item of the project's own checks passed, with the figures of R6 and
+  T9: among them the flat pclk insertion of 595.2 ps at SS, the worst flat
+  hold of +7.7 ps (FF, func), the pin spread of 64.5 ps at SS and 46.8 ps
+  at FF, and all 2 lane and 18 top scan chains. ``make signoff`` ended with
+  exit status 0.
