@@ -1,6 +1,7 @@
 .. ============================================================================
 .. 2026-12-26-psptx-spine-rule.rst
-.. Trial of a spine rule that the router draws (run T10, stopped)
+.. Trial of a spine rule that the router draws (run T10) and of a lane tree
+.. of SLVT buffers (run R7), both stopped
 .. ============================================================================
 
 Trial of a spine rule that the router draws
@@ -50,3 +51,15 @@ ahead of the lanes, which the stage's estimate of the spine at double width
 gives. A rule that the router keeps, and a balance of the hub on the
 routed spine, need a faster spine or an earlier target for the hub's trees
 than the lanes' mean, neither of which was tried.
+
+4 Run R7, a lane tree of SLVT buffers
+-------------------------------------
+
+The lane's own tree takes 221.7 ps at SS in R6 against the 200 ps share
+that the specification plans, in four levels of LVT buffers of about 50 ps
+each. R7 rebuilt the lane with ``make PD=build/pd11 lane-gds lane-abstract``
+(8 threads) with the tree's buffers and root buffer of the same sizes in
+SLVT. Its clock-tree stage reported a cclk latency of 166.3 to 218.5 ps at
+SS (52.2 ps of skew), against 179.5 to 223.4 ps (43.9 ps) at the same stage
+of R6. The 4.9 ps that it gained did not justify a new lane and a new top,
+and the run was stopped in its global route; the flow keeps the LVT tree.

@@ -48,6 +48,8 @@ T9    psptx        psptx-strip         sign-off PASS    +109.4     0          +1
       (12-26)
 T10   psptx        psptx-spine-rule    clock tree,      not run    not run    not run    not run   n/r   n/r
       (12-26)                          stopped
+R7    psptx_lane   psptx-spine-rule    clock tree,      not run    not run    not run    not run   n/r   n/r
+      (12-26)                          stopped
 ====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
 
 A clean rebuild of commit a9806ba with ``make signoff`` gave R6's and T9's
