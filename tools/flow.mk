@@ -140,6 +140,26 @@ $(eval $(call level_rules,$(LANE)))
 $(eval $(call level_rules,$(TOP)))
 
 # ------------------------------------------------------------------------------
+# Timing ECO on the routed database
+# ------------------------------------------------------------------------------
+
+# Run on demand, after the finish stage: repairs what misses the settings'
+# margins on the extracted final database and writes its results under
+# eco/ beside the level's own, which it leaves as they are. ECO_SETUP_MARGIN
+# and ECO_HOLD_MARGIN (ps) set other targets for a trial; they are written
+# to eco_targets.txt, so that a change of target runs the stage again.
+define eco_rules
+$(PD)/$(1)/12_eco.stamp: $(PD)/$(1)/11_finish.stamp FORCE
+	$$(file >$(PD)/$(1)/eco_targets.txt,setup $$(ECO_SETUP_MARGIN) hold $$(ECO_HOLD_MARGIN))
+	$$(call run_stage,$$@,$(FLOW_COMMON) tools/eco_hooks.tcl flow/settings_$(1).tcl flow/eco.tcl $$(SDC_FILES_$(1)) $$(OUTLINE_$(1)) $(PD)/$(1)/11_finish.stamp $(PD)/$(1)/eco_targets.txt $$(wildcard $$(ABSTRACT_$(1))),\
+	    $(PD)/$(1)/eco/final.def,env FLOW_LEVEL=$(1) FLOW_RESULTS=$(PD)/$(1) FLOW_STAGE=12_eco ECO_HOOKS=tools/eco_hooks.tcl \
+	        ECO_SETUP_MARGIN='$$(ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$$(ECO_HOLD_MARGIN)' $(LAYPNR) flow/eco.tcl,\
+	    $(PD)/$(1)/12_eco.log,STA-03(49|51|54|61|63|66))
+endef
+$(eval $(call eco_rules,$(LANE)))
+$(eval $(call eco_rules,$(TOP)))
+
+# ------------------------------------------------------------------------------
 # Lane abstract and timing views
 # ------------------------------------------------------------------------------
 
@@ -232,7 +252,7 @@ $(foreach level,$(LANE) $(TOP),$(foreach kind,synth placed,$(eval $(call equival
 # ------------------------------------------------------------------------------
 
 .PHONY: synth-lane synth-top outline lane-place top-place lane-abstract top-abstract \
-        lane-cts lane-route lane-finish top-cts top-route top-finish \
+        lane-cts lane-route lane-finish top-cts top-route top-finish lane-eco top-eco \
         equivalence-lane equivalence-top equivalence-lane-placed equivalence-top-placed
 synth-lane:       $(PD)/$(LANE)/synth.stamp
 synth-top:        $(PD)/$(TOP)/synth.stamp
@@ -247,6 +267,8 @@ top-finish:       $(PD)/$(TOP)/11_finish.stamp
 lane-abstract:    $(PD)/$(LANE)/abstract.stamp
 top-abstract:     $(PD)/$(TOP)/abstract.stamp
 top-place:        $(PD)/$(TOP)/7_detail_place.stamp
+lane-eco:         $(PD)/$(LANE)/12_eco.stamp
+top-eco:          $(PD)/$(TOP)/12_eco.stamp
 equivalence-lane:        $(PD)/$(LANE)/equivalence_synth.stamp
 equivalence-top:         $(PD)/$(TOP)/equivalence_synth.stamp
 equivalence-lane-placed: $(PD)/$(LANE)/equivalence_placed.stamp
