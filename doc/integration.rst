@@ -38,7 +38,8 @@ GDS        ``psptx``, ``psptx_lane``   Routed layouts, the top with the lanes me
 LEF        ``psptx``, ``psptx_lane``   Abstracts with pins, blockages and supply pins
 Liberty    ``psptx``, ``psptx_lane``   Timing models per corner (SS, TT, FF)
 Netlist    ``psptx``, ``psptx_lane``   Routed Verilog netlists with scan stitched
-SPEF       ``psptx``, ``psptx_lane``   Extracted parasitics per corner
+SPEF       ``psptx``, ``psptx_lane``   Extracted parasitics, one file for every
+                                       corner (the kit has one set of rules)
 SDC        ``psptx``, ``psptx_lane``   Constraints for the func and shift modes
 =========  ==========================  ============================================
 
@@ -46,6 +47,11 @@ The SDC files are the ones in ``constraints/``, arranged by level and mode,
 with the port budgets of section 4 in separate port files. The SRAMs have a
 single-corner timing model, and a figure that depends on an SRAM pin is an
 estimate at the other corners.
+
+A timing ECO on a level's final database runs on demand with ``make
+lane-eco`` or ``make top-eco`` and writes its layout under ``eco/`` beside
+the level's own; the hand-off takes it only after it has been signed off in
+place of the level's layout.
 
 3 Clocks and resets at the boundary
 ===================================
