@@ -44,7 +44,11 @@ SDC        ``psptx``, ``psptx_lane``   Constraints for the func and shift modes
 =========  ==========================  ============================================
 
 The SDC files are the ones in ``constraints/``, arranged by level and mode,
-with the port budgets of section 4 in separate port files. The SRAMs have a
+with the port budgets of section 4 in separate port files. Each mode file
+sources the sign-off command's helper ``/opt/signoff/sdc.tcl``, whose
+``at_mean_arrival`` counts a port budget from the block's mean clock
+arrival at its registers; a timer that reads these files needs that helper
+at the same path. The SRAMs have a
 single-corner timing model, and a figure that depends on an SRAM pin is an
 estimate at the other corners.
 
