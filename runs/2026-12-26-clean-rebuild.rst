@@ -41,3 +41,12 @@ the first about 25.
   hold of +7.7 ps (FF, func), the pin spread of 64.5 ps at SS and 46.8 ps
   at FF, and all 2 lane and 18 top scan chains. ``make signoff`` ended with
   exit status 0.
+
+3 Hand-off
+----------
+
+In the same clone and environment, brought to commit 2e6ff74, which changed
+no input of the layout, ``make handoff THREADS=8`` found every stage
+unchanged, wrote the top's timing views and copied the GDS, LEF, Liberty
+of each corner, netlist, SPEF and SDC of both levels to ``build/handoff/``
+in 27 seconds, and ended with exit status 0.
