@@ -90,7 +90,7 @@ set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set spine_clocks      {cclk pclk}
 set spine_master      psptx_lane
 set spine_lines       {cclk 0.7 pclk 0.3}
-set spine_buffer_cell BUFx16f_ASAP7_75t_SL
+set spine_buffer_cell BUFx12f_ASAP7_75t_SL
 set spine_step        80.0
 set delay_buffer_cell BUFx16f_ASAP7_75t_SL
 set delay_reach       100.0
