@@ -50,6 +50,8 @@ T10   psptx        psptx-spine-rule    clock tree,      not run    not run    no
       (12-26)                          stopped
 R7    psptx_lane   psptx-spine-rule    clock tree,      not run    not run    not run    not run   n/r   n/r
       (12-26)                          stopped
+T11   psptx        psptx-spine-cell    sign-off PASS    +90.1      0          +12.3      2 gcells  0     7,074
+      (12-26)
 ====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
 
 A clean rebuild of commit a9806ba with ``make signoff`` gave R6's and T9's
@@ -65,7 +67,7 @@ placement tool's design area too. Records marked (12-26) are those of
 2026-12-26. T2, T3 and T7 give the flow's own figures after extraction, and T7's DRC
 count is the router's (T7, a trial that was not kept, is described in
 section 4 of its record); R4, R5, R6,
-T4, T5, T6, T8 and T9 give sign-off's, whose DRC count is that of the sign-off deck. Not recorded (n/r) means that the run's
+T4, T5, T6, T8, T9 and T11 give sign-off's, whose DRC count is that of the sign-off deck. Not recorded (n/r) means that the run's
 report was overwritten by a later one. T8's one sign-off run failed only
 its exceptions check, on a constraint file that was edited while the run
 read it (section 1 of its record).
