@@ -584,14 +584,17 @@ scripts once the clock trees are built.
        inside a lane. The hub's pclk tree is delayed to the arrival at the
        lanes.
 
-The spine is built from SLVT buffers (``BUFx16f``) with a repeater at most
+The spine is built from SLVT buffers (``BUFx12f``) with a repeater at most
 every 80 um and a rule of double width and spacing on its nets, which the
 router draws at the default width and spacing on this kit (Tools, section
 6), and the hub's and lanes' trees from LVT buffers, because with RVT trees and LVT spine
 buffers the arrival at the lanes' registers came out above the 600 ps target
-in trial trees of the top. Every branch of the spine's binary tree has the
-same buffers and wire length, so that the eight lane clock pins see one
-arrival. The tree builder makes the hub's trees while the lanes' and SRAMs'
+in trial trees of the top. A stage of the spine drives only its wire and
+the next buffer's input, so the smaller ``BUFx12f`` is faster there than
+``BUFx16f``, by 20.6 ps at the clock pin of ``u_lane7`` at SS on the
+extracted spine of run T9 (record 2026-12-26-psptx-spine-cell). Every
+branch of the spine's binary tree has the same buffers and wire length, so
+that the eight lane clock pins see one arrival. The tree builder makes the hub's trees while the lanes' and SRAMs'
 clock pins are off the clock nets; the hub's pclk and aclk trees are then
 delayed at their roots until their registers' mean arrival meets the
 lanes', which is the arrival at the lane clock pins plus the lane's own mean
@@ -638,8 +641,8 @@ that budget, plus the clocks' own 10 ps, as the uncertainty between them.
 Flat timing across the hierarchy (section 11) judges the result, and the
 project's clock-tree check measures the spread at the pins themselves, less
 the path that both pins share up to the muxes' sclk net: on the layout of
-run T9 it is 64.5 ps at SS, 52.9 ps at TT and 46.8 ps at FF, at lane
-``u_lane4``, so the FF budget keeps 3.2 ps.
+run T11 it is 56.9 ps at SS, 47.4 ps at TT and 42.7 ps at FF, at lane
+``u_lane3``, so the FF budget keeps 7.3 ps.
 
 The port budgets (PSPTX Integration Notes, port timing budgets) count from
 the mean clock arrival at the block's registers. Read by itself, with the
@@ -922,20 +925,20 @@ Target                                 ``psptx_lane``   ``psptx``        Run
 =====================================  ===============  ===============  ======================================
 Cells after synthesis                  31,241           31,329 own       2026-12-26-psptx_lane-route and
                                                                          2026-12-26-psptx-route
-Setup and hold, every mode and corner  +18.9 / +11.0    +109.4 / +12.5   the levels' whole sign-off runs (R6
-                                       ps               ps               and T9)
-Hold-buffer area, share of cell area   5.67%            6.44%            project check, FF
-SLVT cells                             7.01%            14.22%           project check
+Setup and hold, every mode and corner  +18.9 / +11.0    +90.1 / +12.3    the levels' whole sign-off runs (R6
+                                       ps               ps               and T11)
+Hold-buffer area, share of cell area   5.67%            6.95%            project check, FF
+SLVT cells                             7.01%            8.32%            project check
 Static IR drop                         0.28%            0.78%            sign-off runs
-Skew                                   16.4 ps cclk,    71.2 ps SS,      project checks (across the hierarchy
-                                       8.1 ps pclk      78.6 ps FF       for the top)
-Insertion, SS                          221.7 ps cclk    595.2 ps pclk,   flat timing check
-                                       in the lane      556.0 ps cclk,
-                                                        561.6 ps aclk
+Skew                                   16.4 ps cclk,    62.6 ps SS,      project checks (across the hierarchy
+                                       8.1 ps pclk      58.5 ps FF       for the top)
+Insertion, SS                          221.7 ps cclk    588.7 ps pclk,   flat timing check
+                                       in the lane      538.0 ps cclk,
+                                                        568.8 ps aclk
 Flat timing, both modes, every corner                   met, worst hold  flat timing check
-                                                        +7.7 ps (FF)
-Lane clock-pin spread, shift mode                       64.5 ps SS,      project check, clock tree
-(75 ps SS, 50 ps FF)                                    46.8 ps FF
+                                                        +11.1 ps (FF)
+Lane clock-pin spread, shift mode                       56.9 ps SS,      project check, clock tree
+(75 ps SS, 50 ps FF)                                    42.7 ps FF
 Frame time of the workload packet      945 cclk cycles                   lane testbench, run ``workload``
 ``bench_port_gbps``                                     102.93           top testbench, run ``workload``
 =====================================  ===============  ===============  ======================================
