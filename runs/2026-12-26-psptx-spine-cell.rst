@@ -113,9 +113,21 @@ The pclk insertion at SS now has 11.3 ps of margin, and the hub's latest
 register sets it, while the lanes' latest comes 14.0 ps earlier. The hub's
 own tree spreads its registers over 62.6 ps, and its delay elements of
 about 67 ps at SS are coarse against the gap that they close. The
-hold-buffer area of the top rose by 0.51 points of cell area. The global
-route's hold repair added 4,901 buffers in its largest round against T9's
-3,825. The lanes' registers now arrive closer to the hub's in the mean
-(the strip's lead of 3.0 ps at SS against T9's 20.3 ps), but the cause of
-the rise was not traced further.
-The pin spread's budget at FF keeps 7.3 ps.
+hold-buffer area of the top rose by 0.51 points of cell area. By the hold
+check's causes the buffers compare as the following table gives.
+
+==============  ==========================  ==========================
+Cause           T9                          T11
+==============  ==========================  ==========================
+crossing        1,337 cells, 110.65 um2     1,306 cells, 108.58 um2
+macro pin       586 cells, 42.84 um2        723 cells, 49.75 um2
+scan chain      449 cells, 30.31 um2        495 cells, 32.03 um2
+other           3,769 cells, 279.05 um2     4,321 cells, 301.31 um2
+total           462.8 of 7,185.9 um2        491.7 of 7,074.0 um2
+==============  ==========================  ==========================
+
+Of the 0.51 points, about 0.10 come from the smaller cell area and the rest
+from 28.9 um2 more hold buffers, most of them on paths of no named cause.
+The lanes' registers now arrive closer to the hub's in the mean (the
+strip's lead of 3.0 ps at SS against T9's 20.3 ps), but which paths took
+the new buffers was not traced. The pin spread's budget at FF keeps 7.3 ps.
