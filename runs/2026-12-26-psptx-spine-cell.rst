@@ -128,6 +128,12 @@ total           462.8 of 7,185.9 um2        491.7 of 7,074.0 um2
 
 Of the 0.51 points, about 0.10 come from the smaller cell area and the rest
 from 28.9 um2 more hold buffers, most of them on paths of no named cause.
-The lanes' registers now arrive closer to the hub's in the mean (the
-strip's lead of 3.0 ps at SS against T9's 20.3 ps), but which paths took
-the new buffers was not traced. The pin spread's budget at FF keeps 7.3 ps.
+A count of each hold chain by the first named cell that it drives, in a
+session that read both final DEFs, puts the rise in gates that synthesis
+left unnamed (1,942 cells and 146.5 um2 against 1,684 and 130.1 um2), in
+``u_regs`` (55.9 against 48.6 um2) and in ``u_egress`` (38.1 against
+31.0 um2), while ``u_cmac`` fell (18.6 against 23.8 um2). The egress
+buffers take the lanes' link, whose launching registers in the lanes now
+see pclk about 20 ps earlier against a hub tree that did not move, which
+would explain its share; that is reasoning, and the paths were not timed
+one by one. The pin spread's budget at FF keeps 7.3 ps.
