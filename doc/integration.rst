@@ -72,10 +72,10 @@ Clock      Frequency   Requirement
 =========  ==========  ==================================================
 
 Both functional clocks must run during a reset, because all flops other
-than the synchronizers is reset synchronously and the reset handshakes of the
-lanes need both clocks. The neighbors are expected to build their trees to the block's insertion
-delay, 600 ps for cclk and pclk and 700 ps for aclk, so that the port budgets
-hold at the mean clock arrival.
+than the synchronizers are reset synchronously and the reset handshakes of
+the lanes need both clocks. The neighbors are expected to build their trees
+to the block's insertion delay, 600 ps for cclk and pclk and 700 ps for
+aclk, so that the port budgets hold at the mean clock arrival.
 
 The three resets are active low and may be asserted and released at any time,
 because each is synchronized inside the block. Each must last at least its
