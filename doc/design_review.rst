@@ -175,7 +175,7 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - The hub is held to the row (199.68 um) and the outline is
        834.432 x 139.050 um, from the first synthesis. No fix reaches 52% at
        the top with a one-row hub of full strip height: the placed top starts
-       at 33.6% (run 2026-12-25-psptx-place). The figure is reported against
+       at 33.6% (record 2026-12-25-psptx-place). The figure is reported against
        the requirement and stays open.
      - floorplan check in CI, runs/2026-12-25-psptx-place; open, listed in
        signoff/pending

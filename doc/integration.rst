@@ -10,7 +10,7 @@ PSPTX Integration Notes
 1 Placement in the strip
 ========================
 
-PSPTX is a 6:1 strip, planned at 822 x 137 um, that sits between the transmit
+PSPTX is a 6:1 strip of 834.4 x 139.1 um that sits between the transmit
 scheduler to the north and the MAC to the south. Its shared top is a hub of
 200 um at the west end, and the eight lanes stand in one row east of it. All
 top-level pins are placed on the hub's edges. The ingress stream and the credit
@@ -73,9 +73,10 @@ Clock      Frequency   Requirement
 
 Both functional clocks must run during a reset, because all flops other
 than the synchronizers are reset synchronously and the reset handshakes of
-the lanes need both clocks. The neighbors are expected to build their trees
-to the block's insertion delay, 600 ps for cclk and pclk and 700 ps for
-aclk, so that the port budgets hold at the mean clock arrival.
+the lanes need both clocks. The neighbors are expected to build their cclk
+and pclk trees to the block's insertion delay of 600 ps, so that the port
+budgets hold at the mean clock arrival. aclk is made inside the block and
+leaves it on ``aclk_out`` (section 6).
 
 The three resets are active low and may be asserted and released at any time,
 because each is synchronized inside the block. Each must last at least its
@@ -161,4 +162,4 @@ testbench.
 =================
 
 The sign-off status of each level, with the measured figure of each target
-that is not yet met, is kept in the README.
+that is not yet met, is given in Phuket-PSPTX, section 1.

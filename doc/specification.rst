@@ -20,13 +20,13 @@ is specified in the PSPTX Interface Specification.
 
 RTL freeze is declared at commit 1c7a251, the last commit that changed
 ``rtl/``: both levels were routed, extracted and taken through whole
-sign-off runs from that RTL (records of 2026-12-26 in ``runs/``). From then on, a change to ``rtl/`` needs a
-reason from a report, a review finding or a failing test, and a record under
+sign-off runs from that RTL (Layout runs, section 1). From then on, a
+change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and a record under
 ``runs/`` that names it.
 
 The sizes after synthesis are given in the following table, with the planned
-cell counts beside them. The lane count is from run 2026-12-25-psptx_lane-place
-and the top count from run 2026-12-25-psptx-place, both of the flow's flat
+cell counts beside them. The lane count is from record 2026-12-25-psptx_lane-place
+and the top count from record 2026-12-25-psptx-place, both of the flow's flat
 synthesis on RVT cells.
 
 ==============  =========  =================  =====================  ==========================================
@@ -46,7 +46,7 @@ AES core, so the block rate does not depend on it.
 
 ``GHASH_DIGIT`` is 16, the smallest allowed value, because the lane is
 already above the planned 28,000 cells at that value. The trial synthesis by
-unit (run 2026-12-25-first-synthesis) gave the counts in the following table.
+unit (record 2026-12-25-first-synthesis) gave the counts in the following table.
 
 ============================================  ============
 Unit                                          Cells at 16
@@ -647,10 +647,12 @@ run T11 it is 56.9 ps at SS, 47.4 ps at TT and 42.7 ps at FF, at lane
 The port budgets (PSPTX Integration Notes, port timing budgets) count from
 the mean clock arrival at the block's registers. Read by itself, with the
 lanes as timing views, the top's SDC finds that mean over the hub's
-registers alone; timed flat, the lanes' registers count too, and they come
-later than the hub's (on the extracted wires of run T9, by 20.3 ps at SS
-and 33.1 ps at FF in functional mode and by 3.3 and 27.6 ps in shift mode,
-midway between early and late). From the clock tree on, the top's layout
+registers alone; timed flat, the lanes' registers count too, and their
+arrival differs from the hub's (on the extracted wires of run T11 the
+strip's mean came 3.0 ps later than the hub's at SS and 17.9 ps later at
+FF in functional mode, and 15.8 ps earlier at SS and 9.7 ps later at FF in
+shift mode, midway between early and late; in run T9, 20.3, 33.1, 3.3 and
+27.6 ps later). From the clock tree on, the top's layout
 finds that lead in each mode and corner from the arrival at the lane clock
 pins and the lanes' own mean insertion and register count, once more on
 the extracted wires before the last repair, and repairs every port against
@@ -712,7 +714,7 @@ The outline is computed from the synthesized cell areas. The lane is sized for
 the strip less the band, and the strip is 6:1. The strip height at which the
 top would start at 52% gives a hub narrower than its SRAM row, so the strip is
 made taller until the hub holds the row. The figures of run
-2026-12-25-psptx-place, whose lane is that of run 2026-12-25-psptx_lane-place,
+2026-12-25-psptx-place, whose lane is that of record 2026-12-25-psptx_lane-place,
 are given in the following table.
 
 ==================================  ==========================  ===========  ===========
@@ -740,7 +742,7 @@ one and a half times what 52% would give. The figure is reported against the
 Review.
 
 The die areas that follow from this outline, as goals for ``die_area_um2``,
-are given in the following table (run 2026-12-25-psptx-place; the outline
+are given in the following table (record 2026-12-25-psptx-place; the outline
 is unchanged since).
 
 ==========  ======================  ============  ==========================================
@@ -822,7 +824,7 @@ just inside the lane's edge, before the incremental placement, and the buffer
 keeps its place: a ``BUFx6f`` of the SLVT library at an input, and a
 ``BUFx4f`` at an output. A feedthrough's input buffer drives the wire across
 the lane to its output buffer; the buffers that synthesis and the first
-placement put between the two ports are taken out. In the routed layout of run 2026-12-25-psptx-route, whose
+placement put between the two ports are taken out. In the routed layout of record 2026-12-25-psptx-route, whose
 lane inputs drove the wire across the lane directly, a lane input pin carried
 11 fF, its east output was driven by a ``BUFx2``, and a lane with its channel
 took about 142 ps at SS in the top against the 90 ps budget.
@@ -836,9 +838,9 @@ output buffers of the feedthroughs are left free for that reason. The delay of `
 
 The feedthrough budget is 90 ps because a buffered 74 um feedthrough takes 86
 to 92 ps at SS. At 80 ps every placed beat and descriptor feedthrough missed by
-about 9 ps (run 2026-12-25-psptx_lane-place). That run ends with a worst pclk
+about 9 ps (record 2026-12-25-psptx_lane-place). That run ends with a worst pclk
 slack of -1.7 ps, on a beat-bus feedthrough, and +156.0 ps on cclk. Through
-the lanes' views, run 2026-12-25-psptx-place closes the descriptor bus from
+the lanes' views, record 2026-12-25-psptx-place closes the descriptor bus from
 the hub to lane 7 with +43.8 ps, the beat bus with +182.1 ps and lane 7's link
 word to the hub with +335.6 ps (SS, ideal clocks).
 
@@ -918,13 +920,14 @@ Each sign-off run reports hold buffers per level, with count and area by cause
 (domain crossing, macro pin and scan chain).
 
 The targets that the runs of 2026-12-26 measured are given in the
-following table; the README keeps the full table with its sources.
+following table; the full table with its sources is in Phuket-PSPTX,
+section 1.
 
 =====================================  ===============  ===============  ======================================
 Target                                 ``psptx_lane``   ``psptx``        Run
 =====================================  ===============  ===============  ======================================
-Cells after synthesis                  31,241           31,329 own       2026-12-26-psptx_lane-route and
-                                                                         2026-12-26-psptx-route
+Cells after synthesis                  31,241           31,329 own       the sign-off command's synthesis in
+                                                                         the levels' runs (R6 and T11)
 Setup and hold, every mode and corner  +18.9 / +11.0    +90.1 / +12.3    the levels' whole sign-off runs (R6
                                        ps               ps               and T11)
 Hold-buffer area, share of cell area   5.67%            6.95%            project check, FF
@@ -942,6 +945,10 @@ Lane clock-pin spread, shift mode                       56.9 ps SS,      project
 Frame time of the workload packet      945 cclk cycles                   lane testbench, run ``workload``
 ``bench_port_gbps``                                     102.93           top testbench, run ``workload``
 =====================================  ===============  ===============  ======================================
+
+The sign-off command counts the cells of its own synthesis: 31,329 at the
+top against the 31,207 of section 1, which the flow's synthesis gave at the
+top's first placement. The two counts were not reconciled.
 
 12 Protocol model
 =================

@@ -71,8 +71,8 @@ given beside T9's.
 Figure                                           T9               T11
 ===============================================  ===============  ===============
 pclk insertion, SS, flat                         595.2 ps         588.7 ps
-pclk latency of the lanes' registers, SS         583.0 to 595.2   560.1 to 574.7
-pclk latency of the hub's registers, SS          524.1 to 586.8   526.1 to 588.7
+pclk latency of the lanes' registers, SS (ps)    583.0 to 595.2   560.1 to 574.7
+pclk latency of the hub's registers, SS (ps)     524.1 to 586.8   526.1 to 588.7
 cclk insertion, SS, flat                         556.0 ps         538.0 ps
 aclk insertion, SS                               561.6 ps         568.8 ps
 pclk skew across the hierarchy, SS / TT / FF     71.2 / 73.9 /    62.6 / 53.6 /
@@ -137,3 +137,9 @@ buffers take the lanes' link, whose launching registers in the lanes now
 see pclk about 20 ps earlier against a hub tree that did not move, which
 would explain its share; that is reasoning, and the paths were not timed
 one by one. The pin spread's budget at FF keeps 7.3 ps.
+
+The top's SLVT share fell from 14.22% to 8.32% of its cells (6,925 to
+4,062 cells, counted in both final DEFs) across its logic, for example
+``AO32x1`` from 489 SLVT cells to 105 and ``BUFx6f`` from 368 to 105, with
+the same repair settings. Which paths the repair swapped in T9 and not in
+T11 was not traced.

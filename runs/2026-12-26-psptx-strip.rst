@@ -17,7 +17,8 @@ GDS with SHA-256 6f17f164...), and its results were then moved under
 signed off whole twice with ``signoff run signoff/psptx.toml``: a first run
 with ``--record``, since cell area, wire length and power had moved past
 the figures recorded for T6, and a second that compared against them. The
-layout is pictured in ``psptx-routed.png``.
+layout was pictured in ``psptx-routed.png`` until run T11 (record
+2026-12-26-psptx-spine-cell) took its place.
 
 Against run T6 (record 2026-12-26-psptx-balance) the top changed in four
 ways, each for a miss that flat timing had found on T6's layout:

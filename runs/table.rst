@@ -25,33 +25,33 @@ R2    psptx_lane   psptx_lane-route    final DEF, GDS   -76.8      -151       -9
 R3    psptx_lane   psptx_lane-route    sign-off PASS    +0.3       0          +9.8       0         0     7,081
 T1    psptx        psptx-route         detailed route   -669       -176,416   +1.1       2 gcells  48    101,619
 R4    psptx_lane   psptx_lane-route    sign-off PASS    +19.2      0          +9.4       0         0     6,617
-      (12-26)
+                   (12-26)
 T2    psptx        psptx-route         final DEF, GDS   -648.9     -152,542   +0.7       2 gcells  0     n/r
-      (12-26)
+                   (12-26)
 T3    psptx        psptx-route         final DEF, GDS   -2.9       -2.9       -17.2      n/r       0     n/r
-      (12-26)
+                   (12-26)
 T4    psptx        psptx-route         sign-off FAIL    +139.5     0          -91.0      n/r       0     7,624
-      (12-26)
+                   (12-26)
 T5    psptx        psptx-route         sign-off PASS    +94.9      0          +10.1      0         0     7,678
-      (12-26)
+                   (12-26)
 R5    psptx_lane   psptx_lane-reorder  sign-off PASS    +22.4      0          +8.1       0         0     6,158
-      (12-26)
+                   (12-26)
 T6    psptx        psptx-balance       sign-off PASS    +99.8      0          +11.9      2 gcells  0     7,270
-      (12-26)
+                   (12-26)
 T7    psptx        psptx-balance       final DEF, GDS   -4.6       -13.2      +5.5       n/r       0     n/r
-      (12-26)
+                   (12-26)
 R6    psptx_lane   psptx_lane-spread   sign-off PASS    +18.9      0          +11.0      0         0     6,377
-      (12-26)
+                   (12-26)
 T8    psptx        psptx-strip         sign-off FAIL    +104.3     0          +9.5       2 gcells  0     7,069
-      (12-26)
+                   (12-26)
 T9    psptx        psptx-strip         sign-off PASS    +109.4     0          +12.5      2 gcells  0     7,186
-      (12-26)
-T10   psptx        psptx-spine-rule    clock tree,      not run    not run    not run    not run   n/r   n/r
-      (12-26)                          stopped
-R7    psptx_lane   psptx-spine-rule    clock tree,      not run    not run    not run    not run   n/r   n/r
-      (12-26)                          stopped
+                   (12-26)
+T10   psptx        psptx-spine-rule    clock tree,      not run    not run    not run    not run   -     -
+                   (12-26)             stopped
+R7    psptx_lane   psptx-spine-rule    clock tree,      not run    not run    not run    not run   -     -
+                   (12-26)             stopped
 T11   psptx        psptx-spine-cell    sign-off PASS    +90.1      0          +12.3      2 gcells  0     7,074
-      (12-26)
+                   (12-26)
 ====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
 
 A clean rebuild of commit a9806ba with ``make signoff`` gave R6's and T9's
@@ -60,17 +60,19 @@ final DEF again, byte for byte, and SIGNOFF PASS at both levels (record
 
 R1 timed the port budgets against a reference register, R2 as numbers, and
 R3 added the shift scenes and the port buffers. The DRC count of R1, R2 and
-T1 is the router's own, and that of R3 is sign-off's deck. T1's figures are
-the flow's own at global route (the area is the placement tool's design
-area, with the lanes), since its sign-off was not run. P1's area is the
-placement tool's design area too. Records marked (12-26) are those of
-2026-12-26. T2, T3 and T7 give the flow's own figures after extraction, and T7's DRC
-count is the router's (T7, a trial that was not kept, is described in
-section 4 of its record); R4, R5, R6,
-T4, T5, T6, T8, T9 and T11 give sign-off's, whose DRC count is that of the sign-off deck. Not recorded (n/r) means that the run's
-report was overwritten by a later one. T8's one sign-off run failed only
-its exceptions check, on a constraint file that was edited while the run
-read it (section 1 of its record).
+T1 is the router's own, and that of R3 comes from the sign-off deck. T1's
+figures are the flow's own at global route (the area is the placement
+tool's design area, with the lanes), since its sign-off was not run. P1's
+area is the placement tool's design area too. Records marked (12-26) are
+those of 2026-12-26. T2, T3 and T7 give the flow's own figures after
+extraction, and T7's DRC count is the router's (T7, a trial that was not
+kept, is described in section 4 of its record). R4, R5, R6, T4, T5, T6, T8,
+T9 and T11 give sign-off's figures, whose DRC count comes from the sign-off
+deck. Not recorded (n/r) means that the run's report was overwritten by a
+later one. T10 and R7 were stopped before routing, so they have no DRC
+count or area (-). T8's one sign-off run failed only its exceptions check,
+on a constraint file that was edited while the run read it (section 1 of
+its record).
 
 2 Sign-off excerpts
 -------------------
