@@ -86,7 +86,7 @@ together for at least 40 ns, which is also the only case that returns the IV
 counter to 0. ``test_mode`` and ``scan_en`` must be held at 0 in functional
 operation.
 
-The following behaviour at the boundary must be allowed for:
+The following behavior at the boundary must be allowed for:
 
 * ``prst_n`` takes ``eg_tvalid`` low at once, even in mid-frame, so the MAC
   must discard a frame that ends without ``eg_tlast``, or be reset with
@@ -123,7 +123,7 @@ have no budget.
 5 Scheduler obligations
 =======================
 
-The scheduler follows the credit protocol of PSPTX Interface Specification,
+The scheduler follows the credit protocol of the PSPTX Interface Specification,
 section 2. In short, it keeps a beat-credit and a start-credit count per lane,
 sends a beat only with a beat credit (and a sop beat only with a start credit
 as well), and holds both counts at zero while ``ing_ready`` of the lane is

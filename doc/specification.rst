@@ -607,9 +607,9 @@ hub's delay is therefore made of pairs of ``BUFx16f`` elements, one beside
 the tree's root and one 100 um east of it, so that each drives a wire of
 that length, with RVT buffers beside the root to trim the rest; the pclk
 trees aim at the mean of the slow and fast corners' gaps, and the arrivals
-for the balance come from a global route of the whole top. The aclk tree, a
-generated clock whose fast-corner latency a session with both corners
-loaded does not give right, is balanced at the slow corner. ``aclk_out``
+for the balance come from a global route of the whole top. The aclk tree is
+balanced at the slow corner alone, because a session with both corners
+loaded gives a generated clock the wrong latency at the fast corner. ``aclk_out``
 leaves the aclk tree through a buffer of the leaf's cell, driven from the
 net ahead of the leaf nearest its pin, so that the forwarded clock keeps in
 phase with the aclk registers at every corner. The clock muxes take their
@@ -883,7 +883,7 @@ no chain ends on the first stage of a synchronizer. The chains are stitched by
 the project's script after global placement, in location order, so
 ``scan_out`` is tied low in the RTL. Once the clock trees are built, each run
 of a chain between its lockup latches is put in the order of a depth-first
-walk of its tree, the nearest branch first, so that neighbours in a chain
+walk of its tree, the nearest branch first, so that neighbors in a chain
 hang on one leaf where they can: at the fast corner a shift path between two
 leaves that share only the tree's root meets the derated difference of the
 two branches, and on the first routed lane 6,237 of 6,474 such links needed
@@ -894,8 +894,9 @@ their flops, lengths, lockup latches and ports.
 ==============================
 
 Both levels are signed off separately, ``psptx_lane`` as a hardened
-partition and ``psptx`` with the lane abstract. The corners are ASAP7 SS
-(0.63 V, 100 C), TT and FF (0.77 V, 0 C), with 5% OCV. The targets are given in
+partition and ``psptx`` with the lane abstract. The corners are the ASAP7
+library corners SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+0 C), with 5% OCV. The targets are given in
 the following table. The budgets of the top's ports are given in the PSPTX
 Integration Notes, and those of the lane in section 8.4.
 
