@@ -104,7 +104,7 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - medium
      - Fields go to the lane at arrival, only SPI, lane and sequence number
        wait for a miss, and 2 start credits per lane bound the queue to 16.
-     - runs/2026-12-25-psptx-place (31,207 cells of the top's own), lanes
+     - record 2026-12-25-psptx-place (31,207 cells of the top's own), lanes
        (16 misses back to back), the RTL's queue-bound assertions
    * - S1
      - ``prst_n`` alone returns the IV counter to 0 while the committed master
@@ -177,7 +177,7 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
        the top with a one-row hub of full strip height: the placed top starts
        at 33.6% (record 2026-12-25-psptx-place). The figure is reported against
        the requirement and stays open.
-     - floorplan check in CI, runs/2026-12-25-psptx-place; open, listed in
+     - floorplan check in CI, record 2026-12-25-psptx-place; open, listed in
        signoff/pending
 
 2 Worked cases of the added rows
