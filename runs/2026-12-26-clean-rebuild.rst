@@ -1,6 +1,6 @@
 .. ============================================================================
 .. 2026-12-26-clean-rebuild.rst
-.. Both levels rebuilt and signed off from a clean clone
+.. Both levels rebuilt and signed off from a clean clone, twice
 .. ============================================================================
 
 Both levels rebuilt and signed off from a clean clone
@@ -50,3 +50,29 @@ no input of the layout, ``make handoff THREADS=8`` found every stage
 unchanged, wrote the top's timing views and copied the GDS, LEF, Liberty
 of each corner, netlist, SPEF and SDC of both levels to ``build/handoff/``
 in 27 seconds, and ended with exit status 0.
+
+4 Rebuild of run T11
+--------------------
+
+After the top's spine was changed (run T11, record
+2026-12-26-psptx-spine-cell), a clean clone of commit e6e6e61, beside the
+project's checkout, was given an empty build folder and run with ``make
+signoff`` (8 threads) in the shell's environment with an empty ``HOME``. It
+ended with exit status 0 after 79 minutes.
+
+- The lane's final DEF has the SHA-256 177e3d75..., that of run R6, and the
+  top's final DEF and SPEF are byte for byte those of run T11 (8ad7674e...
+  and d7083b93...).
+- Both whole sign-off runs compared against the figures that T11's run had
+  recorded::
+
+      PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF PASS psptx_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+      PASS  levels       1 of 1 items passed, 0 s
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS psptx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+- Every item of the project's own checks passed, with T11's figures: among
+  them the flat pclk insertion of 588.7 ps at SS, the worst flat hold of
+  +11.1 ps (FF), the top's hold-buffer area of 6.95%, the pin spread of
+  42.7 ps at FF, and all 2 lane and 18 top scan chains.
