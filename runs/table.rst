@@ -55,7 +55,8 @@ T11   psptx        psptx-spine-cell    sign-off PASS    +90.1      0          +1
 ====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
 
 A clean rebuild of commit a9806ba with ``make signoff`` gave R6's and T9's
-final DEF again, byte for byte, and SIGNOFF PASS at both levels (record
+final DEF again, byte for byte, and SIGNOFF PASS at both levels, and one of
+commit e6e6e61 did the same for R6 and T11 (record
 2026-12-26-clean-rebuild).
 
 R1 timed the port budgets against a reference register, R2 as numbers, and
