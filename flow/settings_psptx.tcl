@@ -71,7 +71,7 @@ set repair_corners  {ss ff}
 set repair_modes    {func constraints/psptx_func.sdc shift constraints/psptx_shift.sdc}
 # The hub's trees are built of LVT buffers, as the lanes' are, so that the
 # hub's registers can meet the lanes' arrival within the insertion target.
-set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_buffers     {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # The planned tree (spines.tcl): cclk and pclk reach the lanes by spines of
 # SLVT buffers along the north band, each on its own line, given as a share
