@@ -587,9 +587,12 @@ scripts once the clock trees are built.
 The spine is built from SLVT buffers (``BUFx12f``) with a repeater at most
 every 80 um and a rule of double width and spacing on its nets, which the
 router draws at the default width and spacing on this kit (Tools, section
-6), and the hub's and lanes' trees from LVT buffers, because with RVT trees and LVT spine
-buffers the arrival at the lanes' registers came out above the 600 ps target
-in trial trees of the top. A stage of the spine drives only its wire and
+6), and the hub's and lanes' trees from LVT buffers, because with RVT trees
+and LVT spine buffers the arrival at the lanes' registers came out above
+the 600 ps target in trial trees of the top. The hub's trees use ``BUFx8``
+and ``BUFx12`` alone, since in run T11 a ``BUFx4`` leaf below a clock gate
+took 51 ps at the hub's latest register (record
+2026-12-26-psptx-hub-leaves). A stage of the spine drives only its wire and
 the next buffer's input, so the smaller ``BUFx12f`` is faster there than
 ``BUFx16f``, by 20.6 ps at the clock pin of ``u_lane7`` at SS on the
 extracted spine of run T9 (record 2026-12-26-psptx-spine-cell). Every
@@ -641,18 +644,18 @@ that budget, plus the clocks' own 10 ps, as the uncertainty between them.
 Flat timing across the hierarchy (section 11) judges the result, and the
 project's clock-tree check measures the spread at the pins themselves, less
 the path that both pins share up to the muxes' sclk net: on the layout of
-run T11 it is 56.9 ps at SS, 47.4 ps at TT and 42.7 ps at FF, at lane
-``u_lane3``, so the FF budget keeps 7.3 ps.
+run T12 it is 54.8 ps at SS and 43.0 ps at TT (lane ``u_lane1``) and
+37.2 ps at FF (lane ``u_lane7``), so the FF budget keeps 12.8 ps.
 
 The port budgets (PSPTX Integration Notes, port timing budgets) count from
 the mean clock arrival at the block's registers. Read by itself, with the
 lanes as timing views, the top's SDC finds that mean over the hub's
 registers alone; timed flat, the lanes' registers count too, and their
-arrival differs from the hub's (on the extracted wires of run T11 the
-strip's mean came 3.0 ps later than the hub's at SS and 17.9 ps later at
-FF in functional mode, and 15.8 ps earlier at SS and 9.7 ps later at FF in
-shift mode, midway between early and late; in run T9, 20.3, 33.1, 3.3 and
-27.6 ps later). From the clock tree on, the top's layout
+arrival differs from the hub's (on the extracted wires of run T12 the
+strip's mean came 15.4 ps later than the hub's at SS and 23.9 ps later at
+FF in functional mode, and 0.4 and 18.9 ps later in shift mode, midway
+between early and late; in run T11 it came 15.8 ps earlier at SS in shift
+mode). From the clock tree on, the top's layout
 finds that lead in each mode and corner from the arrival at the lane clock
 pins and the lanes' own mean insertion and register count, once more on
 the extracted wires before the last repair, and repairs every port against
@@ -928,21 +931,21 @@ section 1.
 Target                                 ``psptx_lane``   ``psptx``        Run
 =====================================  ===============  ===============  ======================================
 Cells after synthesis                  31,241           31,329 own       the sign-off command's synthesis in
-                                                                         the levels' runs (R6 and T11)
-Setup and hold, every mode and corner  +18.9 / +11.0    +90.1 / +12.3    the levels' whole sign-off runs (R6
-                                       ps               ps               and T11)
-Hold-buffer area, share of cell area   5.67%            6.95%            project check, FF
-SLVT cells                             7.01%            8.32%            project check
+                                                                         the levels' runs (R6 and T12)
+Setup and hold, every mode and corner  +18.9 / +11.0    +113.5 / +10.0   the levels' whole sign-off runs (R6
+                                       ps               ps               and T12)
+Hold-buffer area, share of cell area   5.67%            6.40%            project check, FF
+SLVT cells                             7.01%            13.95%           project check
 Static IR drop                         0.28%            0.78%            sign-off runs
-Skew                                   16.4 ps cclk,    62.6 ps SS,      project checks (across the hierarchy
-                                       8.1 ps pclk      58.5 ps FF       for the top)
-Insertion, SS                          221.7 ps cclk    588.7 ps pclk,   flat timing check
-                                       in the lane      538.0 ps cclk,
-                                                        568.8 ps aclk
+Skew                                   16.4 ps cclk,    59.3 ps SS,      project checks (across the hierarchy
+                                       8.1 ps pclk      59.3 ps FF       for the top)
+Insertion, SS                          221.7 ps cclk    573.4 ps pclk,   flat timing check
+                                       in the lane      537.8 ps cclk,
+                                                        544.2 ps aclk
 Flat timing, both modes, every corner                   met, worst hold  flat timing check
-                                                        +11.1 ps (FF)
-Lane clock-pin spread, shift mode                       56.9 ps SS,      project check, clock tree
-(75 ps SS, 50 ps FF)                                    42.7 ps FF
+                                                        +6.6 ps (FF)
+Lane clock-pin spread, shift mode                       54.8 ps SS,      project check, clock tree
+(75 ps SS, 50 ps FF)                                    37.2 ps FF
 Frame time of the workload packet      945 cclk cycles                   lane testbench, run ``workload``
 ``bench_port_gbps``                                     102.93           top testbench, run ``workload``
 =====================================  ===============  ===============  ======================================
