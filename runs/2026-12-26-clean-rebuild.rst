@@ -76,3 +76,29 @@ ended with exit status 0 after 79 minutes.
   them the flat pclk insertion of 588.7 ps at SS, the worst flat hold of
   +11.1 ps (FF), the top's hold-buffer area of 6.95%, the pin spread of
   42.7 ps at FF, and all 2 lane and 18 top scan chains.
+
+5 Rebuild of run T12
+--------------------
+
+After the hub's tree buffers were changed (run T12, record
+2026-12-26-psptx-hub-leaves), a clean clone of commit 3d6209d was given an
+empty build folder and run with ``make signoff`` (8 threads) in the same
+way. While its layout ran, the clone was brought to commit abe7ae2, which
+recorded T12's sign-off figures and changed no input of the layout. It
+ended with exit status 0 after 97 minutes.
+
+- The lane's final DEF has the SHA-256 177e3d75..., that of run R6, and the
+  top's final DEF and SPEF are byte for byte those of run T12 (8c7d411b...
+  and ff88c3b1...).
+- Both whole sign-off runs compared against the recorded figures::
+
+      PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF PASS psptx_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+      PASS  levels       1 of 1 items passed, 0 s
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS psptx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+- Every item of the project's own checks passed, with T12's figures: among
+  them the flat pclk insertion of 573.4 ps at SS, the worst flat hold of
+  +6.6 ps (FF, func), the top's hold-buffer area of 6.40%, the pin spread of
+  37.2 ps at FF, and all 2 lane and 18 top scan chains.
