@@ -77,12 +77,23 @@ if {$level eq "psptx"} {
         error "floorplan: expected 1 tag, 1 key and 8 egress SRAMs, found [llength $tag_rams], [llength $key_rams] and [llength $egress_rams]"
     }
 
+    # Each SRAM steps down the 48 nm pin grid from the strip's center line
+    # until the first rail outside its halo, below and above, keeps the
+    # clearance. Closer, the rail gets no strap over the halo's length.
+    set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] / 1000.0}]
+    proc rail_below {edge} { expr {fmod($edge + 1e-6, $::row_height) - 1e-6} }
+    proc rail_above {edge} { expr {$::row_height - fmod($edge - 1e-6, $::row_height) - 1e-6} }
+
     set x $hub_west_gap
     foreach inst [concat $tag_rams $key_rams $egress_rams] {
         set master [$inst getMaster]
         set width  [expr {[$master getWidth] / 1000.0}]
         set height [expr {[$master getHeight] / 1000.0}]
         set y [snap_down [expr {($die_height - $height) / 2}] 0.048]
+        while {[rail_below [expr {$y - $macro_halo}]] < $ram_rail_clearance ||
+               [rail_above [expr {$y + $height + $macro_halo}]] < $ram_rail_clearance} {
+            set y [expr {$y - 0.048}]
+        }
         place_macro -macro_name [$inst getName] -location [list [snap_down $x 0.048] $y] -orientation R0 -exact
         set x [expr {$x + $width + $ram_gap}]
     }

@@ -25,6 +25,10 @@ set signal_layers   M2-M7
 set clock_layers    M4-M7
 set macro_halo      2.0
 
+# The grid generator ends a core M5 strap short of a row rail that lies
+# within about 0.1 um outside a halo edge, so that rail is fed from one end.
+set ram_rail_clearance 0.12
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
