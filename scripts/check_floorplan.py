@@ -38,6 +38,7 @@ LANE_NORTH_PINS = ("cclk", "pclk", "crst_n", "prst_n", "test_mode", "scan_en",
 TOP_WEST_PINS = ("cclk", "pclk", "sclk", "crst_n", "prst_n", "arst_n", "test_mode",
                  "scan_en", "aclk_out", "axil_", "scan_in", "scan_out")
 SYNC_FIRST_STAGE = ".stage0"
+RAIL_FEED_MAX = 5.4
 CELL_CLASS_SKIP = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -140,6 +141,25 @@ def read_def(path):
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
             "use": use.group(1) if use else "SIGNAL"}
+
+    # Rails on M2 and the via stacks that join them to the straps
+    design["rails"] = defaultdict(list)
+    design["rail_vias"] = defaultdict(list)
+    net = None
+    for line in sections["SPECIALNETS"]:
+        match = re.match(r"\s*-\s+(\S+)", line)
+        if match:
+            net = match.group(1)
+        rail = re.search(r"\bM2\s+\d+\s+\+\s+SHAPE\s+FOLLOWPIN\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if rail:
+            x1, y1, x2, y2 = (int(n) / units for n in rail.groups())
+            if y1 != y2:
+                raise ValueError(f"{path}: rail not horizontal: {line.strip()[:80]}")
+            design["rails"][net].append((y1, min(x1, x2), max(x1, x2)))
+        via = re.search(r"\bM2\s+0\s+\+\s+SHAPE\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+VIA23", line)
+        if via:
+            x, y = (int(n) / units for n in via.groups())
+            design["rail_vias"][(net, y)].append(x)
 
     for statement in def_statements(sections["NETS"]):
         match = re.match(r"-\s+(\S+)(.*);", statement)
@@ -387,6 +407,7 @@ def check_lane(report, build, sizes, path):
     check_lane_pin_order(report, design)
     check_scan(report, "psptx_lane", design)
     check_layers(report, "psptx_lane", design)
+    check_rails(report, "psptx_lane", design)
 
     lef = os.path.join(build, "psptx_lane", "psptx_lane.lef")
     if os.path.exists(lef):
@@ -409,6 +430,27 @@ def check_lane(report, build, sizes, path):
                          if pin["use"] in ("POWER", "GROUND")}
         report.check("psptx_lane_supply_pins", bool(supply_layers) and supply_layers == {LANE_SUPPLY_LAYER},
                      f"supply pins of the placed DEF on {sorted(str(layer) for layer in supply_layers)} (no abstract yet)")
+
+
+def check_rails(report, level, design):
+    # Every point of a rail lies within one strap pitch of a via to the
+    # straps, so that no rail is fed from one end only.
+    worst = (0.0, None)
+    count = 0
+    for net, rails in design["rails"].items():
+        for y, x1, x2 in rails:
+            count += 1
+            vias = sorted(x for x in design["rail_vias"].get((net, y), []) if x1 - 1e-3 <= x <= x2 + 1e-3)
+            if not vias:
+                distance = x2 - x1
+            else:
+                gaps = [(b - a) / 2 for a, b in zip(vias, vias[1:])]
+                distance = max([vias[0] - x1, x2 - vias[-1]] + gaps)
+            if distance > worst[0]:
+                worst = (distance, f"{net} rail at y {y:.2f} um, x {x1:.2f} to {x2:.2f}")
+    report.check(f"{level}_rail_feed", count > 0 and worst[0] <= RAIL_FEED_MAX,
+                 f"{count} rails, farthest point {worst[0]:.2f} um from a strap via "
+                 f"(at most {RAIL_FEED_MAX}), on the {worst[1]}" if count else "no rails in the DEF")
 
 
 def read_tcl_like(path):
@@ -534,6 +576,7 @@ def check_top(report, build, sizes, path):
     check_scan(report, "psptx", design)
     check_lane_chains(report, design)
     check_layers(report, "psptx", design)
+    check_rails(report, "psptx", design)
 
 
 # ------------------------------------------------------------------------------
