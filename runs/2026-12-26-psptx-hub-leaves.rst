@@ -90,7 +90,10 @@ figures. The run ended as follows::
 Its worst setup slack is +113.5 ps (T11: +90.1 ps), at SS from
 ``eg_tready``, and its worst hold slack +10.0 ps (T11: +12.3 ps), at FF
 between two registers of ``u_regs``. The cell area is 7,142.6 um2 (T11:
-7,074.0 um2) and the static IR drop 0.78% on VDD, as in T11. The routed
+7,074.0 um2) and the static IR drop 0.78% on VDD, as in T11, and 1.25% on
+VSS, the larger, which the run reports as ``ir_drop_pct``. The VSS figure
+was added to this record later, when record 2026-12-27-psptx-rail-feed
+traced it to one rail under the tag SRAM. The routed
 layout is pictured in ``psptx-routed.png``. The record check, which this
 run left out, passed in the rebuild of T12 from a clean clone (record
 2026-12-26-clean-rebuild, section 5), which gave the same final DEF and

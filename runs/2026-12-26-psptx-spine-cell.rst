@@ -101,7 +101,8 @@ for T9. The run ended as follows::
 
 Its worst setup slack is +90.1 ps (T9: +109.4 ps) and its worst hold slack
 +12.3 ps (T9: +12.5 ps), the cell area 7,074.0 um2 (T9: 7,185.9 um2) and
-the static IR drop 0.78% on VDD, as in T9. The routed layout was pictured
+the static IR drop 0.78% on VDD, as in T9. The drop on VSS was not read,
+and the run's report has since been overwritten. The routed layout was pictured
 in ``psptx-routed.png`` until run T12 (record 2026-12-26-psptx-hub-leaves)
 took its place. The record check, which compares a run with these
 figures, was left out of this run. It passed in the rebuild of T11 from a
