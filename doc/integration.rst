@@ -152,8 +152,11 @@ key-cache sweep runs, so the master must not time out on them.
 
 The static IR-drop limit of 3% of the rail inside the block is shared as 1.5%
 in the lanes and 1.5% in the top, counted from the block's supply pins. The
-chip grid must deliver the supply at those pins within its budget, which
-is outside the block's 3%. The SRAMs are counted at 2.5 mW for each
+supply pins are the 20 M9 straps of each supply, 1.6 um wide and 43.2 um
+apart, over the full height of the strip, and the drop is computed with
+each of them at the supply along its length. The chip grid must deliver
+the supply at those pins within its budget, which is outside the block's
+3%. The SRAMs are counted at 2.5 mW for each
 ``fakeram_256x128`` and 1 mW for the ``fakeram7_256x34``, 23.5 mW in all. The
 power of the logic is taken from the activity of the workload run of the top
 testbench.

@@ -692,7 +692,12 @@ Least hub width                                193.78
 The floorplan run holds the hub to no less than this width. The row is 88 um
 high with its halos (46 um at the tag SRAM) and is centered in the strip,
 which leaves about 25.5 um of rows north and south of it in run
-2026-12-25-psptx-place.
+2026-12-25-psptx-place. Each SRAM is then moved south on the 48 nm pin grid
+until the first row rail outside its halo, south and north, lies at least
+0.12 um from the halo's edge. Closer, the grid generator ends the M5 straps
+short of that rail, which is then fed from one end only (record
+2026-12-27-psptx-rail-feed). This moves the tag SRAM 48 nm south of center
+and leaves the others in place.
 
 The tag and key SRAMs are nearest the west edge, beside ``psptx_regs`` and
 ``psptx_cmac``, and the eight egress buffers follow in lane order. The SRAM
@@ -863,7 +868,10 @@ Top        M1 to M7         mesh on M7 to M9    M4 pins of the SRAMs
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The lane may drop 1.5% and the top 1.5%. The SRAMs are
 counted at 2.5 mW for each 256x128 and 1 mW for the 256x34, or 23.5 mW in the
-hub.
+hub. Every point of a row rail lies within one M5 strap pitch (5.4 um) of a
+via to the straps at both levels, which the floorplan check holds. The top's
+drop is computed with each of its 20 M9 straps of each supply held at the
+supply along its length.
 
 10 Test
 =======
