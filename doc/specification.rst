@@ -644,16 +644,16 @@ that budget, plus the clocks' own 10 ps, as the uncertainty between them.
 Flat timing across the hierarchy (section 11) judges the result, and the
 project's clock-tree check measures the spread at the pins themselves, less
 the path that both pins share up to the muxes' sclk net: on the layout of
-run T12 it is 54.8 ps at SS and 43.0 ps at TT (lane ``u_lane1``) and
-37.2 ps at FF (lane ``u_lane7``), so the FF budget keeps 12.8 ps.
+run T13 it is 54.8 ps at SS, 45.0 ps at TT and 40.3 ps at FF, each at lane
+``u_lane7``, so the FF budget keeps 9.7 ps.
 
 The port budgets (PSPTX Integration Notes, port timing budgets) count from
 the mean clock arrival at the block's registers. Read by itself, with the
 lanes as timing views, the top's SDC finds that mean over the hub's
 registers alone; timed flat, the lanes' registers count too, and their
-arrival differs from the hub's (on the extracted wires of run T12 the
-strip's mean came 15.4 ps later than the hub's at SS and 23.9 ps later at
-FF in functional mode, and 0.4 and 18.9 ps later in shift mode, midway
+arrival differs from the hub's (on the extracted wires of run T13 the
+strip's mean came 15.6 ps later than the hub's at SS and 24.8 ps later at
+FF in functional mode, and 0.6 and 18.3 ps later in shift mode, midway
 between early and late; in run T11 it came 15.8 ps earlier at SS in shift
 mode). From the clock tree on, the top's layout
 finds that lead in each mode and corner from the arrival at the lane clock
@@ -931,29 +931,29 @@ Key-cache hit to lane port                                        5 pclk cycles
 Each sign-off run reports hold buffers per level, with count and area by cause
 (domain crossing, macro pin and scan chain).
 
-The targets that the runs of 2026-12-26 measured are given in the
-following table; the full table with its sources is in Phuket-PSPTX,
+The targets that runs R6 and T13 measured are given in the following
+table; the full table with its sources is in Phuket-PSPTX,
 section 1.
 
 =====================================  ===============  ===============  ======================================
 Target                                 ``psptx_lane``   ``psptx``        Run
 =====================================  ===============  ===============  ======================================
 Cells after synthesis                  31,241           31,329 own       the sign-off command's synthesis in
-                                                                         the levels' runs (R6 and T12)
-Setup and hold, every mode and corner  +18.9 / +11.0    +113.5 / +10.0   the levels' whole sign-off runs (R6
-                                       ps               ps               and T12)
-Hold-buffer area, share of cell area   5.67%            6.40%            project check, FF
-SLVT cells                             7.01%            13.95%           project check
-Static IR drop                         0.28%            0.78%            sign-off runs
-Skew                                   16.4 ps cclk,    59.3 ps SS,      project checks (across the hierarchy
-                                       8.1 ps pclk      59.3 ps FF       for the top)
-Insertion, SS                          221.7 ps cclk    573.4 ps pclk,   flat timing check
-                                       in the lane      537.8 ps cclk,
-                                                        544.2 ps aclk
+                                                                         the levels' runs (R6 and T13)
+Setup and hold, every mode and corner  +18.9 / +11.0    +116.9 / +12.3   the levels' whole sign-off runs (R6
+                                       ps               ps               and T13)
+Hold-buffer area, share of cell area   5.67%            6.67%            project check, FF
+SLVT cells                             7.01%            11.46%           project check
+Static IR drop, larger supply          0.28%            0.78%            sign-off runs
+Skew                                   16.4 ps cclk,    57.7 ps SS,      project checks (across the hierarchy
+                                       8.1 ps pclk      61.7 ps FF       for the top)
+Insertion, SS                          221.7 ps cclk    575.1 ps pclk,   flat timing check
+                                       in the lane      536.7 ps cclk,
+                                                        566.5 ps aclk
 Flat timing, both modes, every corner                   met, worst hold  flat timing check
-                                                        +6.6 ps (FF)
+                                                        +11.1 ps (FF)
 Lane clock-pin spread, shift mode                       54.8 ps SS,      project check, clock tree
-(75 ps SS, 50 ps FF)                                    37.2 ps FF
+(75 ps SS, 50 ps FF)                                    40.3 ps FF
 Frame time of the workload packet      945 cclk cycles                   lane testbench, run ``workload``
 ``bench_port_gbps``                                     102.93           top testbench, run ``workload``
 =====================================  ===============  ===============  ======================================

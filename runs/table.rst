@@ -54,6 +54,8 @@ T11   psptx        psptx-spine-cell    sign-off PASS    +90.1      0          +1
                    (12-26)
 T12   psptx        psptx-hub-leaves    sign-off PASS    +113.5     0          +10.0      2 gcells  0     7,143
                    (12-26)
+T13   psptx        psptx-rail-feed     sign-off PASS    +116.9     0          +12.3      2 gcells  0     7,148
+                   (12-27)
 ====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
 
 A clean rebuild of commit a9806ba with ``make signoff`` gave R6's and T9's
@@ -67,10 +69,10 @@ T1 is the router's own, and that of R3 comes from the sign-off deck. T1's
 figures are the flow's own at global route (the area is the placement
 tool's design area, with the lanes), since its sign-off was not run. P1's
 area is the placement tool's design area too. Records marked (12-26) are
-those of 2026-12-26. T2, T3 and T7 give the flow's own figures after
+those of 2026-12-26, and (12-27) of 2026-12-27. T2, T3 and T7 give the flow's own figures after
 extraction, and T7's DRC count is the router's (T7, a trial that was not
 kept, is described in section 4 of its record). R4, R5, R6, T4, T5, T6, T8,
-T9, T11 and T12 give sign-off's figures, whose DRC count comes from the sign-off
+T9, T11, T12 and T13 give sign-off's figures, whose DRC count comes from the sign-off
 deck. Not recorded (n/r) means that the run's report was overwritten by a
 later one. T10 and R7 were stopped before routing, so they have no DRC
 count or area (-). T8's one sign-off run failed only its exceptions check,
