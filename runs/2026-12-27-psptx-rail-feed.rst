@@ -128,6 +128,13 @@ supply pins (5.5 mV), and the worst VSS point is now at the supply pins of
 5 What remains
 --------------
 
+With several corners loaded in one session, a divided clock can take the
+slow corner's latency up to its divider at the fast corner too, and a flow
+would then repair hold that sign-off does not see. On T13's final database
+the aclk latency at FF came out the same, 261.5 to 325.2 ps, in a session
+with SS and FF loaded, as the flow's repair stages load them, and in one
+with FF alone.
+
 The pclk insertion at SS has 24.9 ps of margin, and the lanes' latest
 register sets it. The aclk insertion rose by 22.3 ps and the FF clock-pin
 spread by 3.1 ps, for reasons that were not traced. The sign-off drop is
