@@ -1,6 +1,6 @@
 .. ============================================================================
 .. 2026-12-26-clean-rebuild.rst
-.. Both levels rebuilt and signed off from a clean clone, twice
+.. Both levels rebuilt and signed off from clean clones
 .. ============================================================================
 
 Both levels rebuilt and signed off from a clean clone
@@ -102,3 +102,30 @@ ended with exit status 0 after 97 minutes.
   them the flat pclk insertion of 573.4 ps at SS, the worst flat hold of
   +6.6 ps (FF, func), the top's hold-buffer area of 6.40%, the pin spread of
   37.2 ps at FF, and all 2 lane and 18 top scan chains.
+
+6 Rebuild of run T13
+--------------------
+
+After the tag SRAM was moved (run T13, record 2026-12-27-psptx-rail-feed),
+a clean clone of commit ea2c39a, which holds T13's flow and recorded
+figures, was given an empty build folder and run with ``make signoff``
+(8 threads) beside the project's checkout, in an environment that held only
+``PATH``, an empty ``HOME``, ``TERM`` and ``FLOW_HOME``. It ran the lane's
+stages too, whose floorplan script had changed in the top's branch alone,
+and ended with exit status 0 after 98 minutes.
+
+- The lane's final DEF has the SHA-256 177e3d75..., that of run R6, and the
+  top's final DEF and SPEF are byte for byte those of run T13 (92060b79...
+  and 58353948...).
+- Both whole sign-off runs compared against the recorded figures::
+
+      PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF PASS psptx_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+      PASS  levels       1 of 1 items passed, 0 s
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF PASS psptx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+- Every item of the project's own checks passed, with T13's figures: among
+  them the flat pclk insertion of 575.1 ps at SS, the worst flat hold of
+  +11.1 ps (FF), the top's hold-buffer area of 6.67%, the pin spread of
+  40.3 ps at FF, and all 2 lane and 18 top scan chains.

@@ -56,8 +56,9 @@ top-finish`` (8 threads) in a separate clone from T12's synthesis and R6's
 lane, and its results were moved under ``build/pd/psptx`` once the clone's
 flow and the commit were the same. The lane's stages were not run again:
 their inputs differ from R6's only in the top's branch of the floorplan
-script, and a clean rebuild runs them (record 2026-12-26-clean-rebuild,
-section 6). The
+script. A clean rebuild ran them and gave R6's final DEF again, and T13's
+final DEF and SPEF byte for byte, with SIGNOFF PASS at both levels against
+the recorded figures (record 2026-12-26-clean-rebuild, section 6). The
 clock-tree stage reported::
 
     spines: pclk delayed by 4 elements of BUFx16f_ASAP7_75t_SL, each unit func_ss 67.8 ps, func_ff 50.5 ps
