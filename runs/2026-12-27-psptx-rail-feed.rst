@@ -54,9 +54,10 @@ and on T13's it passed::
 T13 is T12's flow with that floorplan. It was built with ``make
 top-finish`` (8 threads) in a separate clone from T12's synthesis and R6's
 lane, and its results were moved under ``build/pd/psptx`` once the clone's
-flow and the commit were the same. The lane's stages were not run again:
-their inputs differ from R6's only in the top's branch of the floorplan
-script. A clean rebuild ran them and gave R6's final DEF again, and T13's
+flow and the commit were the same. The lane's stages were not run again
+(their stamps were rewritten to the new inputs by a make call whose layout
+command did nothing): their inputs differ from R6's only in the top's branch
+of the floorplan script. A clean rebuild ran them and gave R6's final DEF again, and T13's
 final DEF and SPEF byte for byte, with SIGNOFF PASS at both levels against
 the recorded figures (record 2026-12-26-clean-rebuild, section 6). The
 clock-tree stage reported::
