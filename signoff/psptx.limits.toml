@@ -70,3 +70,12 @@ output_ns = [0.0, 1.25]
 [[goal]]
 figure = "bench_port_gbps"
 min = 100.0
+
+# outline at RTL freeze: the 6:1 strip at which the lanes start at 52% of
+# their own outline and the top at 52% after SRAMs and halos, from the
+# synthesized cell areas of the frozen RTL (about 110,700 um2 with one SRAM
+# row; the bound allows for the halos of another SRAM arrangement, and the
+# top's own utilization check holds the 52%)
+[[goal]]
+figure = "die_area_um2"
+max = 111500.0

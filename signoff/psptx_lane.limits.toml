@@ -30,3 +30,9 @@ name = "sclk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.060]
+
+# outline at RTL freeze: the lane starts at 52% of its core
+# (74.304 x 133.920 um from the synthesized cell area of the frozen RTL)
+[[goal]]
+figure = "die_area_um2"
+max = 9951.0
