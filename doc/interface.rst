@@ -51,8 +51,8 @@ Port                Dir    Width  Description
 ==================  =====  =====  ==========================================================
 
 Chains 0 and 1 belong to the top. Lane L owns chains 2 + 2L and 3 + 2L. Each
-reset is asserted asynchronously and released synchronously inside the block,
-so the reset ports have no timing relation to any clock.
+reset port is synchronized inside the block for both its assertion and its
+release, so the reset ports have no timing relation to any clock.
 
 1.2 Ingress stream
 ------------------
@@ -295,7 +295,8 @@ malformed packet's frame and 0 on all other beats.
 
 Once ``eg_tvalid`` is high, it stays high with all other outputs stable until
 ``eg_tready`` is high (the AXI4-Stream rule). The only exception is
-``prst_n``, which takes ``eg_tvalid`` low at once, even in mid-frame.
+``prst_n``, after which ``eg_tvalid`` is low from the fourth pclk edge, even in
+mid-frame (section 10).
 
 Frames leave in dispatch order, which is the order in which the sop beats of
 their packets were taken at the ingress port, over all lanes. A dropped packet
@@ -524,8 +525,10 @@ shift mode. ``aclk_out`` is aclk taken after its clock mux, from a leaf of the
 aclk tree, so that the AXI4-Lite master is clocked in phase with the registers
 behind the port. The
 AXI4-Lite master must clock its interface from ``aclk_out``, and the
-AXI4-Lite ports are timed against it. aclk stops while ``prst_n`` and ``arst_n``
-are both asserted, and runs during a reset of either domain alone.
+AXI4-Lite ports are timed against it. aclk runs through every reset. At the
+start of a joint reset of ``prst_n`` and ``arst_n`` one low phase of aclk can
+last two pclk periods, which makes that cycle 3.75 ns. No phase of aclk is
+ever shorter than one pclk period (1.25 ns).
 
 10 Resets at the ports
 ======================
@@ -547,7 +550,8 @@ PSPTX Specification, section 3.
      - Registers, key cache, master keys and the IV counter are kept.
    * - ``prst_n`` alone
      - ``ing_ready`` is low for all lanes. All packets in flight are lost.
-       ``eg_tvalid`` falls at once, even in mid-frame.
+       ``eg_tvalid`` is low from the fourth pclk edge, even in
+       mid-frame.
      - Master keys, epochs, the IV counter and the key cache contents are
        kept. Stale-epoch sweeps of both slots follow the reset, and a full
        sweep that was running is replaced by them. The AXI4-Lite port keeps
@@ -556,8 +560,9 @@ PSPTX Specification, section 3.
      - Packets continue to flow. Packets are dropped as in section 5 until
        their slot is committed again.
      - Staged, active and previous master keys, committed flags, epochs,
-       ``DROP_COUNT`` and the IV staging are cleared. The AXI4-Lite port
-       accepts nothing and drives its ready and valid outputs low. A full
+       ``DROP_COUNT`` and the IV staging are cleared. From the fourth aclk
+       edge the AXI4-Lite port accepts nothing and drives its ready and
+       valid outputs low. A full
        sweep follows. Every parked miss is dropped and the running
        derivation is aborted (section 5). The IV counter is kept.
    * - All three
@@ -565,6 +570,31 @@ PSPTX Specification, section 3.
      - As above, and the IV counter returns to 0. If ``prst_n`` is
        released after ``arst_n``, no full sweep runs and the stale-epoch
        sweeps of both slots take its place.
+
+Each port keeps working for the first edges of its clock after its reset
+port falls, while the assertion passes the synchronizer and two plain flops
+(PSPTX Specification, section 3.1). The edges are given in the following
+table, where edge 1 is the first rising edge of the port's clock after the
+reset port falls. From the edge in the last column until the reset is
+released, the port accepts and offers no transfer.
+
+==========================  ==============  ==========  ==================  ==============
+Port                        Clock           Reset       Transfers at edges  Idle from edge
+==========================  ==============  ==========  ==================  ==============
+Ingress (``ing_*``)         pclk            ``prst_n``  1 to 3              4
+Egress (``eg_*``)           pclk            ``prst_n``  1 to 3              4
+AXI4-Lite (``axil_*``)      ``aclk_out``    ``arst_n``  1 to 3              4
+==========================  ==============  ==========  ==================  ==============
+
+Every ready, valid and credit output of these ports comes from a flop that
+the reset clears at edge 3. The egress port completes whole beats at edges
+1 to 3. The ingress port still returns ``ing_ready``, ``ing_credit`` and
+``ing_start_credit`` at edges 1 to 3, but the beats that it takes at edges 1
+and 2 are lost with the packets in flight, and it takes no beat at edge 3.
+The lanes' link ports (section 11.3) are inside the block and are not
+counted here. Each lane resets its own side through its synchronizers and
+handshake, and the top's link registers are cleared with the rest of its
+pclk logic at edge 3.
 
 A transfer on the AXI4-Lite port that is in progress when ``arst_n`` is
 asserted is lost, and the master must be reset with it. After each reset, the

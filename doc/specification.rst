@@ -112,10 +112,20 @@ for pclk, ``arst_n`` for aclk). Each level has a reset synchronizer for each
 domain that it contains. The lane has synchronizers for cclk and pclk, and
 the top for pclk and aclk. The top learns of a lane reset from the lanes'
 ``ret_ready`` levels. A synchronizer is two flops with asynchronous clear, so
-assertion is asynchronous and release takes two edges of its clock. All other flops use a
-synchronous reset from its domain's synchronizer, because no ASAP7 scan flop
-has an asynchronous clear. In test mode each synchronizer output follows its
-reset port.
+its output falls at once and rises two edges of its clock after the port.
+All other flops use a synchronous reset from its domain's synchronizer,
+because no ASAP7 scan flop has an asynchronous clear.
+
+In the top each synchronizer is followed by two plain flops of the same
+clock, and only the second of them drives logic. The assertion is therefore
+resolved like any synchronized signal, however close to an edge the port
+falls, and the logic of the domain is reset at a clock edge. Counting the
+first rising edge after the port falls as edge 1, the registered reset is low
+after edge 2 and the logic is cleared at edge 3. The release takes four edges
+of the clock after the port rises. The pclk copy of ``arst_n``, which the key
+cache and the IV counter use, is built in the same way on pclk. The pclk copy
+of ``crst_n`` has one plain flop after its synchronizer and is used only as
+an event. In test mode each registered reset follows its reset port.
 
 Each lane has one two-way reset handshake between its cclk core and its pclk
 side, whose outputs reset both halves of each crossing FIFO of the lane along
@@ -126,17 +136,22 @@ is held in reset while its own request or B's synchronized request is high.
 Both halves of a crossing FIFO are therefore in reset together before
 either is released, for any pulse length.
 
-The aclk divider runs whenever pclk runs. It is held only while the pclk and
-aclk resets are both asserted, and its clear is taken from the two
-synchronizer outputs so that it is released in step with pclk. The aclk flops
-are reset at the first aclk edges after the divider restarts, while the aclk
-synchronizer still holds its output low.
+The aclk divider runs whenever pclk runs, through every reset, because the
+aclk synchronizer needs aclk edges to assert. It has no asynchronous clear.
+At the start of a joint reset, in the first pclk cycle in which the
+registered pclk reset and the pclk copy of ``arst_n`` are both asserted, the
+divider is cleared synchronously for one cycle. The clear can only hold aclk
+low for one more pclk period, so neither phase of aclk is ever shorter than
+a pclk period (1.25 ns), and the longest low phase is 2.50 ns. The clear gives
+aclk a known phase in four-state simulation.
 
 3.2 Effect of each reset
 ------------------------
 
 The effect of each reset on the state of the block is given in the following
-table. No port accepts a transfer while the logic behind it is in reset.
+table. A port keeps working for the first three edges of its clock after its
+reset falls, and from the fourth edge until the release it accepts and offers
+no transfer (PSPTX Interface Specification, section 10).
 
 .. list-table::
    :header-rows: 1
@@ -163,8 +178,9 @@ table. No port accepts a transfer while the logic behind it is in reset.
      - The top's pclk domain and the lanes' pclk sides are reset, and through
        the handshake the lane cores too. The packets in flight, the miss
        queue, the dispatch queue and the running derivation are lost. The
-       egress port goes idle at once. Full credits follow the rise of
-       ``ing_ready``.
+       egress port can complete beats at the first three pclk edges after
+       ``prst_n`` falls and is idle from the fourth, even in mid-frame.
+       Full credits follow the rise of ``ing_ready``.
      - SRAM contents kept. Stale-epoch sweeps of both slots follow over all
        256 entries. A full sweep that was running is not resumed
        (section 6.8).
@@ -191,9 +207,10 @@ table. No port accepts a transfer while the logic behind it is in reset.
      - Cleared
      - Reset to 0
 
-The IV counter is reset at a pclk edge at which the pclk and aclk
-synchronizer outputs are both asserted, which happens whenever the two port
-pulses overlap. A reset of one domain alone leaves the counter as it is, so no
+The IV counter is reset at a pclk edge at which the registered pclk reset
+and the registered pclk copy of ``arst_n`` are both asserted. Each of them is
+asserted from the third edge after its port falls to the fourth edge after it
+rises, so such an edge exists whenever the two port pulses overlap. A reset of one domain alone leaves the counter as it is, so no
 (key, IV) pair can repeat after it.
 
 3.3 Minimum lengths
@@ -228,22 +245,27 @@ first edge).
      - pclk (top and lanes), cclk
      - Request set at the next pclk edge (1.25 ns). Request into cclk
        (3 x 1.00 = 3.00 ns), cclk halves and cores cleared at the next cclk
-       edge. Acknowledge back into pclk (3 x 1.25 = 3.75 ns).
+       edge. Acknowledge back into pclk (3 x 1.25 = 3.75 ns). The top's pclk
+       logic is cleared at the third pclk edge (3 x 1.25 = 3.75 ns), within
+       that time.
      - 8.00 ns
      - 20 ns (16 pclk)
    * - ``arst_n``
      - aclk, and the pclk key-cache control that reacts to it
-     - aclk flops cleared at the next aclk edge (2.50 ns). The pclk side
-       samples the aclk reset and aborts the derivation, marks the parked
-       misses and starts the full sweep (2 x 1.25 = 2.50 ns).
-     - 5.00 ns
+     - aclk flops cleared at the third aclk edge (3 x 2.50 = 7.50 ns), one
+       pclk period later if the divider's clear at the start of a joint
+       reset falls in that time (8.75 ns). In parallel the pclk side takes
+       its own registered copy of the reset and aborts the derivation, marks
+       the parked misses and starts the full sweep at the third pclk edge
+       (3 x 1.25 = 3.75 ns).
+     - 8.75 ns
      - 40 ns (16 aclk)
 
 Each minimum is 16 cycles of the reset's own clock, at least twice the worst
 case above. The testbench drives the resets at exactly these lengths. When
-``prst_n`` and ``arst_n`` overlap the divider stops, and the aclk flops are
-reset after the divider restarts (section 3.1), so the aclk minimum does not
-depend on the divider.
+``prst_n`` and ``arst_n`` overlap the divider keeps running, and its clear
+lengthens at most one aclk cycle by a pclk period, which the ``arst_n`` row
+includes.
 
 4 Lane microarchitecture
 ========================
