@@ -12,6 +12,9 @@ if {![dict exists $budgets $level]} {
 }
 set budget [dict get $budgets $level]
 
+# A built tree puts the port budgets at the mean clock arrival, as at
+# sign-off, only with this set before the SDC is read.
+if {[input CHECK_CLOCKS propagated] eq "propagated"} { set ::clock_tree_built 1 }
 read_design
 read_timing
 read_mode
@@ -119,124 +122,235 @@ proc served_loads {inst} {
     return $loads
 }
 
-# Clocks of every register, gathered once, since a query for each pin
-# takes OpenROAD a long time on a large level.
-set register_clocks {}
-foreach clock [all_clocks] {
-    foreach cell [all_registers -clock [get_name $clock] -cells] {
-        dict lappend register_clocks [get_full_name $cell] [get_name $clock]
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# A register's clock path back to the root of its tree, through buffers,
+# inverters, delay cells and clock gates. The root is the first other cell
+# (a clock mux, a divider) or the clock port, so that in shift mode, where
+# one clock drives every tree, the trees still tell apart.
+proc clock_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk}} { return $iterm }
     }
+    return NULL
 }
 
-# Clocks that reach the clock pin of a register or an SRAM. The timer names
-# instances without the escapes that the database keeps.
-proc pin_clocks {inst} {
-    global register_clocks
-    set name [string map {\\ {}} [$inst getName]]
-    if {[dict exists $register_clocks $name]} {
-        return [lsort -unique [dict get $register_clocks $name]]
+proc clock_chain {inst} {
+    global chains
+    set key [$inst getName]
+    if {[dict exists $chains $key]} { return [dict get $chains $key] }
+    set chain {}
+    set root ""
+    set iterm [clock_pin $inst]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    while {$net ne "NULL" && [llength $chain] < 64} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set ports [$net getBTerms]
+            set root [expr {[llength $ports] ? [[lindex $ports 0] getName] : [$net getName]}]
+            break
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {![regexp {^(BUF|INV|HB|ICG)} $master]} {
+            set root [$cell getName]
+            break
+        }
+        lappend chain [list [$cell getName] $master]
+        set net "NULL"
+        foreach input [$cell getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} { set net [$input getNet] }
+        }
     }
-    set pin [expr {[string match fakeram* [[$inst getMaster] getName]] ? "clk" : "CLK"}]
-    set pins [get_pins -quiet "[$inst getName]/$pin"]
-    if {![llength $pins]} { return {} }
-    lsort -unique [lmap clock [get_property $pins clocks] { get_name $clock }]
+    set result [list $root $chain]
+    dict set chains $key $result
+    return $result
+}
+set chains {}
+
+proc tree_root {inst} { lindex [clock_chain $inst] 0 }
+
+proc clock_gates {inst} {
+    llength [lsearch -all -regexp [lmap stage [lindex [clock_chain $inst] 1] { lindex $stage 1 }] {^ICG}]
 }
 
-# Clocks of the registers and SRAMs that launch into a cell, found by
-# walking back through combinational cells. Ports and lane outputs launch
-# nothing here.
-proc launch_clocks {inst} {
+# The spines' delay elements are named after their clock (pclk_delay<N>).
+proc delay_elements {inst} {
+    lsort [lsearch -all -inline -regexp [lmap stage [lindex [clock_chain $inst] 1] { lindex $stage 0 }] {_delay[0-9]+$}]
+}
+
+# Registers, SRAMs and input ports that launch into a cell, found by
+# walking back through combinational cells: {registers ports}.
+proc launch_cone {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
     }
     set seen {}
-    set clocks {}
+    set registers {}
+    set ports {}
     while {[llength $nets] && [dict size $seen] < 64} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
+        if {$driver eq "NULL"} {
+            foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
+            continue
+        }
         set source [$driver getInst]
         set master [$source getMaster]
         if {[$master isBlock]} {
-            if {[string match fakeram* [$master getName]]} { lappend clocks {*}[pin_clocks $source] }
+            if {[string match fakeram* [$master getName]]} { lappend registers $source }
         } elseif {[is_sequential $master]} {
-            lappend clocks {*}[pin_clocks $source]
+            lappend registers $source
         } else {
             foreach input [$source getITerms] {
                 if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
             }
         }
     }
-    lsort -unique $clocks
+    list $registers $ports
 }
 
-# A register launched on one clock and captured on another is a domain
-# crossing (pclk to aclk and back, since cclk and pclk have no hold check).
-# Paths from ports are not crossings. The walk back finds every launching register of the cone, also those of
-# paths without a hold check, so a candidate is confirmed by the tightest
-# hold path through the buffer. The walk keeps the timer's path searches to
-# the few candidates.
-proc crosses_domains {inst registers} {
-    set launch [launch_clocks $inst]
-    set candidate 0
-    foreach register $registers {
-        set capture [pin_clocks $register]
-        foreach clock $launch {
-            if {$clock ni $capture} { set candidate 1 }
-        }
-    }
-    if {!$candidate} { return 0 }
+# ------------------------------------------------------------------------------
+# Tightest hold path through a buffer
+# ------------------------------------------------------------------------------
 
+# {kind instance}: kind is port, lane or register (an SRAM counts as one).
+proc path_end_of {pin} {
+    set name [get_full_name $pin]
+    if {[llength [get_ports -quiet $name]]} { return [list port NULL] }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeram* [$master getName]]} { return [list lane $inst] }
+    return [list register $inst]
+}
+
+# The worst min path through the buffer's output over every path group, as
+# a dict, or an empty list where no hold check passes the buffer.
+proc hold_path {inst} {
+    global hold_pattern
     set output ""
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { set output "[$inst getName]/[[$iterm getMTerm] getName]" }
     }
     set pins [get_pins -quiet $output]
-    if {![llength $pins]} { return 0 }
+    if {![llength $pins]} { error "no output pin $output" }
     set worst ""
     foreach path [find_timing_paths -through $pins -path_delay min -group_path_count 1] {
-        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} { set worst $path }
+        if {$worst eq "" || [$path slack] < [$worst slack]} { set worst $path }
     }
-    if {$worst eq ""} { return 0 }
-    set start [get_property $worst startpoint]
-    if {[llength [get_ports -quiet [get_full_name $start]]]} { return 0 }
-    set start_clock [get_property $worst startpoint_clock]
-    set end_clock   [get_property $worst endpoint_clock]
-    if {$start_clock in {"" NULL} || $end_clock in {"" NULL}} { return 0 }
-    expr {[get_name $start_clock] ne [get_name $end_clock]}
+    if {$worst eq ""} { return {} }
+
+    # Delay of the path's hold cells, and whether the path passes a lane
+    # from pin to pin
+    set hold_delay 0.0
+    set previous 0.0
+    set cells {}
+    foreach point [$worst points] {
+        set pin     [$point pin]
+        set arrival [$point arrival]
+        set cell    [get_full_name [get_cells -of_objects $pin]]
+        if {[get_property $pin direction] ne "output"} {
+            set previous $arrival
+        } elseif {[regexp $hold_pattern $cell]} {
+            set hold_delay [expr {$hold_delay + $arrival - $previous}]
+        }
+        lappend cells $cell
+    }
+
+    set start [path_end_of [$worst startpoint]]
+    set end   [path_end_of [$worst endpoint]]
+    set through 0
+    foreach cell [lrange $cells 1 end-1] {
+        set db [sta::sta_to_db_inst [get_cells $cell]]
+        if {[[$db getMaster] isBlock] && ![string match fakeram* [[$db getMaster] getName]]} { set through 1 }
+    }
+    set start_clock [$worst startpoint_clock]
+    set end_clock   [$worst endpoint_clock]
+    dict create \
+        slack      [$worst slack] \
+        hold_delay $hold_delay \
+        start      $start \
+        end        $end \
+        through    $through \
+        skew       [$worst clk_skew] \
+        clocks     [list [expr {$start_clock in {"" NULL} ? "" : [get_name $start_clock]}] \
+                         [expr {$end_clock in {"" NULL} ? "" : [get_name $end_clock]}]]
 }
 
 # ------------------------------------------------------------------------------
 # Causes
 # ------------------------------------------------------------------------------
 
-# A buffer that serves loads of several kinds takes the first cause in
-# this order: macro pin, scan chain, domain crossing, other.
-set causes {crossing macro_pin scan_chain other}
+# The first rule that fits names the cause (checks/README.rst, section 4.1).
+set causes {macro_pin scan_chain crossing feedthrough output_credit output_budget lane_pin
+            surplus input_budget clock_gate hub_delay tree_skew short_path}
 foreach cause $causes {
     dict set count $cause 0
     dict set area  $cause 0.0
 }
 
-foreach inst $hold_buffers {
+proc cause_of {inst} {
+    global credited_outputs
     set loads [served_loads $inst]
     set kinds [lmap load $loads { lindex $load 0 }]
-    set registers {}
-    foreach load $loads {
-        if {[lindex $load 0] eq "register"} { lappend registers [lindex $load 2] }
+    if {"macro" in $kinds} { return macro_pin }
+    if {"scan" in $kinds}  { return scan_chain }
+
+    set path [hold_path $inst]
+
+    # Without a timed hold path the cone must cross between trees, as cclk
+    # and pclk do in the lane's functional mode, which has no hold check
+    # between them, or start at an input that the mode holds by case
+    # analysis and the flow's own SDC leaves free (test_mode in the lane).
+    if {![llength $path]} {
+        lassign [launch_cone $inst] registers ports
+        set launch [lsort -unique [lmap register $registers { tree_root $register }]]
+        set capture {}
+        foreach load $loads {
+            if {[lindex $load 0] eq "register"} { lappend capture [tree_root [lindex $load 2]] }
+        }
+        foreach root $launch {
+            if {$root ne "" && [llength $capture] && $root ni $capture} { return crossing }
+        }
+        if {[llength $ports] && [llength $capture]} { return input_budget }
+        error "no hold path, and its cone neither crosses trees nor starts at a port"
     }
-    if {"macro" in $kinds} {
-        set cause macro_pin
-    } elseif {"scan" in $kinds} {
-        set cause scan_chain
-    } elseif {[crosses_domains $inst $registers]} {
-        set cause crossing
-    } else {
-        set cause other
+
+    lassign [dict get $path start] start_kind start_inst
+    lassign [dict get $path end]   end_kind end_inst
+    lassign [dict get $path clocks] start_clock end_clock
+    set met_without [expr {[dict get $path slack] - [dict get $path hold_delay] >= 0}]
+
+    if {$start_kind eq "register" && $end_kind eq "register"} {
+        if {$start_clock ne $end_clock || [tree_root $start_inst] ne [tree_root $end_inst]} { return crossing }
+    }
+    if {[dict get $path through] || ($start_kind eq "port" && $end_kind eq "port")} { return feedthrough }
+    if {$end_kind eq "port" && !$met_without} { return output_budget }
+    if {$end_kind eq "port" && $credited_outputs} { return output_credit }
+    if {$start_kind eq "lane" || $end_kind eq "lane"} { return lane_pin }
+    if {$met_without} { return surplus }
+    if {$start_kind eq "port"} { return input_budget }
+    if {[clock_gates $end_inst] > [clock_gates $start_inst]} { return clock_gate }
+    if {[delay_elements $end_inst] ne [delay_elements $start_inst]} { return hub_delay }
+    if {[dict get $path skew] < 0} { return tree_skew }
+    return short_path
+}
+
+# Only the top's flow adds the strip's lead and a hold credit to its outputs.
+set credited_outputs [expr {$level eq "psptx"}]
+
+set unread 0
+foreach inst $hold_buffers {
+    if {[catch {cause_of $inst} cause]} {
+        incr unread
+        if {$unread <= 5} { puts "hold_buffers/$level: [$inst getName]: $cause" }
+        continue
     }
     dict incr count $cause
     dict set area $cause [expr {[dict get $area $cause] + [area_of [$inst getMaster]]}]
@@ -253,8 +367,12 @@ foreach cause $causes {
         "[dict get $count $cause] cells [format %.2f [dict get $area $cause]] um2"
 }
 info_line hold_buffers/$level/unnamed_delay_cells "$other_delay_cells HB cells"
-set share [expr {100.0 * $hold_area / $cell_area}]
+result hold_buffers/$level/causes "[expr {[llength $hold_buffers] - $unread}] of [llength $hold_buffers] named" \
+    "every buffer" [expr {$unread == 0 && [llength $hold_buffers] > 0}]
+set total_area 0.0
+foreach inst $hold_buffers { set total_area [expr {$total_area + [area_of [$inst getMaster]]}] }
+set share [expr {100.0 * $total_area / $cell_area}]
 result hold_buffers/$level/area \
-    "[format %.2f $share]% ([llength $hold_buffers] cells [format %.1f $hold_area] of [format %.1f $cell_area] um2)" \
+    "[format %.2f $share]% ([llength $hold_buffers] cells [format %.1f $total_area] of [format %.1f $cell_area] um2)" \
     "<= $budget%" [expr {$share <= $budget}]
 finish
