@@ -287,9 +287,10 @@ proc hold_path {inst} {
 # Causes
 # ------------------------------------------------------------------------------
 
-# The first rule that fits names the cause (checks/README.rst, section 4.1).
-set causes {macro_pin scan_chain crossing feedthrough output_credit output_budget lane_pin
-            surplus input_budget clock_gate hub_delay tree_skew short_path}
+# The first rule that fits names the cause (Phuket-PSPTX project checks,
+# section 4.1).
+set causes {macro_pin scan_chain feedthrough output_credit output_budget lane_pin surplus
+            input_budget crossing clock_gate hub_delay tree_skew short_path}
 foreach cause $causes {
     dict set count $cause 0
     dict set area  $cause 0.0
@@ -327,15 +328,13 @@ proc cause_of {inst} {
     lassign [dict get $path clocks] start_clock end_clock
     set met_without [expr {[dict get $path slack] - [dict get $path hold_delay] >= 0}]
 
-    if {$start_kind eq "register" && $end_kind eq "register"} {
-        if {$start_clock ne $end_clock || [tree_root $start_inst] ne [tree_root $end_inst]} { return crossing }
-    }
     if {[dict get $path through] || ($start_kind eq "port" && $end_kind eq "port")} { return feedthrough }
     if {$end_kind eq "port" && !$met_without} { return output_budget }
     if {$end_kind eq "port" && $credited_outputs} { return output_credit }
     if {$start_kind eq "lane" || $end_kind eq "lane"} { return lane_pin }
     if {$met_without} { return surplus }
     if {$start_kind eq "port"} { return input_budget }
+    if {$start_clock ne $end_clock || [tree_root $start_inst] ne [tree_root $end_inst]} { return crossing }
     if {[clock_gates $end_inst] > [clock_gates $start_inst]} { return clock_gate }
     if {[delay_elements $end_inst] ne [delay_elements $start_inst]} { return hub_delay }
     if {[dict get $path skew] < 0} { return tree_skew }
