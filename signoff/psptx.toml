@@ -65,22 +65,12 @@ reason = "each chain crosses from the aclk flops to the pclk flops through one l
 # ------------------------------------------------------------------------------
 
 # The reset inputs enter the clear pins of the two-stage reset synchronizers
-# (psptx_reset_sync) in psptx_clocks and the lanes' reset pins. The
-# command's reset scheme takes a reset whose synchronizer feeds only
-# flip-flops that sample it, and does not look inside the hardened lanes.
-# Three entries follow from that:
-# - the lanes' reset pins: listed as "other", since the command does not see
-#   the lanes' own synchronizers at this level; the lane's own run passes
-#   them under the reset scheme;
-# - crst_n: its pclk synchronizer feeds one register (pc_rst_n), and the
-#   command verifies it under the reset scheme;
-# - prst_n and arst_n: their synchronizers' outputs assert the pclk and aclk
-#   logic without a clock edge, as the specification requires (the egress
-#   port goes idle at once, and the AXI4-Lite outputs fall while the aclk
-#   divider may be held), so the asynchronous assertion reaches synchronous
-#   logic and the clock gates' enables in psptx_regs, which the reset scheme
-#   does not take; they are listed as "other", which the command takes on
-#   the reason and does not verify.
+# (psptx_reset_sync) in psptx_clocks and the lanes' reset pins. For prst_n
+# and arst_n each synchronizer is followed by two plain flops of its clock,
+# and only the second drives logic, so the top's logic is reset at a clock
+# edge. The pclk copy of crst_n feeds one register (pc_rst_n). The command
+# does not look inside the hardened lanes, whose own run checks their
+# synchronizers under the reset scheme, so their pins are listed as "other".
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
@@ -95,10 +85,10 @@ from   = ["crst_n"]
 reason = "asynchronous lane reset input, asserted at the clear pins of its two-stage pclk synchronizer in psptx_clocks and released synchronously; the synchronizer feeds only the pc_rst_n register"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 modes  = ["func"]
 from   = ["prst_n", "arst_n"]
-reason = "asynchronous reset inputs, asserted at the clear pins of the two-stage reset synchronizers in psptx_clocks and released synchronously; the synchronized resets then assert their logic at once, without a clock edge, and release it on the clock (PSPTX Specification, resets)"
+reason = "asynchronous reset inputs, asserted at the clear pins of the two-stage reset synchronizers in psptx_clocks and released synchronously; each synchronizer feeds only the first of two plain flops of its clock, and the logic takes the reset from the second, at a clock edge (PSPTX Specification, section 3.1)"
 
 [[crossing]]
 scheme = "static"

@@ -28,17 +28,11 @@ module psptx_clocks (
   // Clock muxes and divider
   // ---------------------------------------------------------------------------
 
-  logic divider_clear_n;
   logic aclk_div;
-  logic pa_sync_n;
   logic pc_sync_n;
-
-  // The divider stops only while both pclk and aclk resets are asserted, so an
-  // aclk reset alone still sees aclk edges. The clear is taken from pclk
-  // synchronizers of both ports so that it is released in step with pclk. The
-  // aclk domain's own synchronizer is left out, because it is clocked by the
-  // divider that it would clear.
-  assign divider_clear_n = p_rst_n | pa_sync_n;
+  logic joint_reset;
+  logic joint_reset_q;
+  logic divider_clear;
 
   psptx_clock_mux u_cclk_mux (
     .clk_func    (cclk),
@@ -54,9 +48,9 @@ module psptx_clocks (
     .clk_out     (pclk_int)
   );
 
-  psptx_clock_div2 u_aclk_div (
+  psptx_clock_div2_sync u_aclk_div (
     .clk     (pclk),
-    .arst_n  (divider_clear_n),
+    .clear   (divider_clear),
     .clk_div (aclk_div)
   );
 
@@ -73,14 +67,14 @@ module psptx_clocks (
   // Reset synchronizers
   // ---------------------------------------------------------------------------
 
-  psptx_reset_sync u_prst_sync (
+  psptx_reset_edge u_prst_sync (
     .clk       (pclk_int),
     .arst_n    (prst_n),
     .test_mode (test_mode),
     .rst_n     (p_rst_n)
   );
 
-  psptx_reset_sync u_arst_sync (
+  psptx_reset_edge u_arst_sync (
     .clk       (aclk_int),
     .arst_n    (arst_n),
     .test_mode (test_mode),
@@ -90,11 +84,11 @@ module psptx_clocks (
   // pclk copies of the aclk and lane resets, used as events by the key cache
   // and the cleanup logic rather than as resets of the pclk flops
 
-  psptx_reset_sync u_arst_pclk_sync (
+  psptx_reset_edge u_arst_pclk_sync (
     .clk       (pclk_int),
     .arst_n    (arst_n),
     .test_mode (test_mode),
-    .rst_n     (pa_sync_n)
+    .rst_n     (pa_rst_n)
   );
 
   psptx_reset_sync u_crst_pclk_sync (
@@ -104,19 +98,91 @@ module psptx_clocks (
     .rst_n     (pc_sync_n)
   );
 
-  // One more plain register gives every reader the same cycle of change,
-  // because these levels feed decisions as well as synchronous clears.
   always_ff @(posedge pclk_int) begin
-    pa_rst_n <= pa_sync_n;
     pc_rst_n <= pc_sync_n;
   end
 
+  // ---------------------------------------------------------------------------
+  // Joint reset
+  // ---------------------------------------------------------------------------
+
   // IV counter reset needs both domain resets at once
-  psptx_reset_sync u_iv_rst_sync (
-    .clk       (pclk_int),
-    .arst_n    (divider_clear_n),
+  assign joint_reset = ~p_rst_n & ~pa_rst_n;
+  assign iv_rst_n    = ~joint_reset;
+
+  // The divider keeps running through every reset, because the aclk
+  // synchronizer needs aclk edges to assert. It is cleared for one pclk cycle
+  // at the start of a joint reset, which can only lengthen a low phase.
+  always_ff @(posedge pclk_int) begin
+    joint_reset_q <= joint_reset;
+  end
+
+  assign divider_clear = joint_reset & ~joint_reset_q;
+
+endmodule
+
+// ============================================================================
+// Reset synchronizer asserted at a clock edge
+// ============================================================================
+
+module psptx_reset_edge (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic test_mode,
+  output logic rst_n
+);
+
+  logic sync_n;
+  logic stage0;
+  logic stage1;
+
+  psptx_reset_sync u_sync (
+    .clk       (clk),
+    .arst_n    (arst_n),
     .test_mode (test_mode),
-    .rst_n     (iv_rst_n)
+    .rst_n     (sync_n)
+  );
+
+  // The synchronizer's output falls at any point of the cycle. Two plain
+  // flops resolve that fall before any logic sees it, and keep the stage0
+  // name so that the scan order never ends a chain on the first of them.
+  always_ff @(posedge clk) begin
+    stage0 <= sync_n;
+    stage1 <= stage0;
+  end
+
+  // Test bypass
+  assign rst_n = test_mode ? arst_n : stage1;
+
+endmodule
+
+// ============================================================================
+// Divide-by-two clock with synchronous clear
+// ============================================================================
+
+module psptx_clock_div2_sync (
+  input  logic clk,
+  input  logic clear,
+  output logic clk_div
+);
+
+  logic divided;
+
+  // The toggle sits under !clear so that a clear that is still unknown at
+  // power-up takes the clear branch in four-state simulation and gives the
+  // divided clock a known phase.
+  always_ff @(posedge clk) begin
+    if (!clear) begin
+      divided <= ~divided;
+    end else begin
+      divided <= 1'b0;
+    end
+  end
+
+  // The generated clock is defined on this buffer's output pin
+  BUFx2_ASAP7_75t_R u_buf (
+    .A (divided),
+    .Y (clk_div)
   );
 
 endmodule

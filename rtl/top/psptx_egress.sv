@@ -71,7 +71,9 @@ module psptx_egress (
 
   // Checks start one cycle after the pclk domain leaves reset
   logic checks_on;
-  logic checks_active;
+  // A bit, so that a reset still unknown before its flops have seen two
+  // edges reads as checks off in four-state simulation
+  bit   checks_active;
 
   always_ff @(posedge clk) begin
     checks_on <= rst_n;
@@ -428,7 +430,7 @@ module psptx_egress (
       end
     end
 
-    assign ing_ready[lane]        = ready_q & rst_n;
+    assign ing_ready[lane]        = ready_q;
     assign ing_credit[lane]       = credit_q;
     assign ing_start_credit[lane] = start_q;
 
@@ -626,7 +628,7 @@ module psptx_egress (
     end
   end
 
-  assign eg_tvalid = out_valid & rst_n;
+  assign eg_tvalid = out_valid;
 
   // ===========================================================================
   // Assertions

@@ -409,8 +409,10 @@ module psptx_ingress (
   logic [7:0] ready_seen;
   logic       checks_on;
   logic       iv_checks_on;
-  logic       checks_active;
-  logic       iv_checks_active;
+  // A bit, so that a reset still unknown before its flops have seen two
+  // edges reads as checks off in four-state simulation
+  bit         checks_active;
+  bit         iv_checks_active;
 
   always_ff @(posedge clk) begin
     ready_seen   <= ing_ready;

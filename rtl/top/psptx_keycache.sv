@@ -611,7 +611,9 @@ module psptx_keycache (
 
   // Checks start one cycle after the pclk domain leaves reset
   logic checks_on;
-  logic checks_active;
+  // A bit, so that a reset still unknown before its flops have seen two
+  // edges reads as checks off in four-state simulation
+  bit   checks_active;
 
   always_ff @(posedge clk) begin
     checks_on <= rst_n;

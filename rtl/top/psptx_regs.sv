@@ -65,10 +65,17 @@ module psptx_regs (
   logic [3:0]  w_strb;
   logic        b_valid;
   logic [1:0]  b_resp;
+  logic        port_open;
 
-  assign axil_awready = rst_n & ~aw_held;
-  assign axil_wready  = rst_n & ~w_held;
-  assign axil_bvalid  = rst_n & b_valid;
+  // Port open one cycle after the reset, so every ready and valid output
+  // comes from a flop cleared at the same edge as the rest of the block
+  always_ff @(posedge clk) begin
+    port_open <= rst_n;
+  end
+
+  assign axil_awready = port_open & ~aw_held;
+  assign axil_wready  = port_open & ~w_held;
+  assign axil_bvalid  = b_valid;
   assign axil_bresp   = b_resp;
 
   always_ff @(posedge clk) begin
@@ -281,8 +288,8 @@ module psptx_regs (
   logic [31:0] read_value;
   logic        read_mapped;
 
-  assign axil_arready = rst_n & ~ar_held & ~r_valid;
-  assign axil_rvalid  = rst_n & r_valid;
+  assign axil_arready = port_open & ~ar_held & ~r_valid;
+  assign axil_rvalid  = r_valid;
   assign axil_rdata   = r_data;
   assign axil_rresp   = r_resp;
 
@@ -338,7 +345,9 @@ module psptx_regs (
 
   // Checks start one cycle after the aclk domain leaves reset
   logic checks_on;
-  logic checks_active;
+  // A bit, so that a reset still unknown before its flops have seen two
+  // edges reads as checks off in four-state simulation
+  bit   checks_active;
 
   always_ff @(posedge clk) begin
     checks_on <= rst_n;
