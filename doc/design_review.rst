@@ -14,7 +14,8 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R9
 come from that review, rows S1 to S6 from a second review of the plan, and
 rows N1 to N3 from the writing of the PSPTX Specification, whose failing cases
-are worked in section 2. The rows are listed in the following table with the
+are worked in section 2, and row N4 from a review of the top's resets after
+the RTL freeze. The rows are listed in the following table with the
 test or run that covers it. Every named run passes at the commit that the README
 gives; a cover marked "planned" has not been run yet. Top
 testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
@@ -179,6 +180,25 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
        the requirement and stays open.
      - floorplan check in CI, record 2026-12-25-psptx-place; open, listed in
        signoff/pending
+   * - N4
+     - ``prst_n`` asserted 5 ps before a pclk edge clears its synchronizer
+       at once, and the fall reaches the synchronous resets of the egress
+       state and skid registers inside their setup window. They can go
+       metastable, and ``eg_tvalid`` can be high in that cycle with a
+       corrupt beat. The same fall can pass a runt pulse through the clock
+       gates of ``psptx_regs``, and the asynchronous clear of the aclk
+       divider in a joint reset can cut the last high phase of ``aclk_out``.
+     - high
+     - Each synchronizer of ``prst_n`` and ``arst_n`` in the top is followed
+       by two plain flops of its clock, and the logic is reset at the third
+       edge after the port falls. The divider has no asynchronous clear and
+       runs through every reset. It is cleared synchronously for one pclk
+       cycle at the start of a joint reset, which can only lengthen a low
+       phase. The sign-off command verifies ``prst_n`` and ``arst_n`` under
+       its reset scheme (record 2026-12-27-psptx-reset-edge).
+     - reset_phase (each reset asserted in every cycle phase around an
+       egress beat and an AXI4-Lite transfer) and the ``aclk_out`` phase
+       assertion, planned; crossings
 
 2 Worked cases of the added rows
 ================================
