@@ -86,7 +86,7 @@
       "+test=resets",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
-      "+test=reset_min +seed=3",
+      "+test=reset_phase",
       "+test=keys",
       "+test=lanes",
       "+test=malformed",

@@ -28,21 +28,28 @@ Scheduler model          Keeps a beat-credit and a start-credit count per lane, 
                          or at random, with a set share of idle cycles.
 Reference state          Master key and commit flag of each slot, the IV counter and the
                          count of dropped packets, updated at the same events as the design.
-Egress monitor           Checks the AXI4-Stream rules, assembles frames and matches each one
-                         against the packets in dispatch order.
+Egress monitor           Checks the AXI4-Stream rules and each beat against the frame expected
+                         at its place, assembles frames and matches each one against the
+                         packets in dispatch order.
+Reset monitors           Count the rising edges of pclk after ``prst_n`` falls and of
+                         ``aclk_out`` after ``arst_n`` falls, and check that each port is
+                         idle from the fourth edge until the release.
+``aclk_out`` monitor     Times every phase of ``aclk_out`` in every run.
 AXI4-Lite master         ``psptx_tb_axil_master``, clocked from ``aclk_out``. It drives
                          address and data in either order, delays ``bready`` and ``rready``,
-                         and checks the response rules of the slave.
+                         and checks the response rules of the slave. It abandons its
+                         transfer when the run resets it with the port.
 Watchdog                 Ends a run after 40 us of simulated time as a failure.
 =======================  =====================================================================
 
 Inputs change on the falling edge of their clock. Outputs are sampled 0.125 ns
-before the rising pclk edge and 0.25 ns before the rising ``aclk_out`` edge, so
-a handshake is decided on the values that the design samples. cclk starts at a
-seed-dependent phase against pclk. Idle inputs, bytes beyond ``ing_bytes`` and
-sideband fields on beats other than the first carry random values. sclk runs
-at 10 ns in every run while ``test_mode`` and ``scan_en`` stay low, because
-the specification does not hold it still in functional mode.
+before the rising pclk edge and 1.0 ns after the falling ``aclk_out`` edge
+(0.25 ns before the rising edge, or 1.5 ns in the long low phase of a joint
+reset), so a handshake is decided on the values that the design samples. cclk
+starts at a seed-dependent phase against pclk. Idle inputs, bytes beyond
+``ing_bytes`` and sideband fields on beats other than the first carry random
+values. sclk runs at 10 ns in every run while ``test_mode`` and ``scan_en``
+stay low, because the specification does not hold it still in functional mode.
 
 1.1 Expected frames
 -------------------
@@ -69,6 +76,13 @@ reproduces it.
 -----------------------
 
 The checks in the following table are made in every cycle of every run.
+Edge 1 is the first rising edge of the port's clock after its reset port
+falls, and the release is the fourth edge after the port rises, where the
+registered reset rises (PSPTX Specification, section 3.1). A beat taken at
+edges 1 to 3 of ``prst_n`` is checked against the packets that were in flight
+when it fell, and a frame that ends there must be whole and its (key, IV)
+pair new. ``aclk_out`` is timed from 10 ns after the power-up reset, because
+the divider has no defined state before its first clear.
 
 ===================================================  ==========================================
 Check                                                Interface Specification
@@ -79,6 +93,9 @@ At most 16 beat credits and 2 start credits held     section 2.2
 per lane; exactly 16 and 2 at rest
 ``eg_tvalid`` held with stable beat until            section 4
 ``eg_tready``
+Every beat is the next beat of a frame that may      sections 4, 10
+stand at its place in the dispatch order (data,
+``eg_tkeep``, ``eg_tlast`` and ``eg_tuser``)
 ``eg_tkeep`` all ones except on the last beat,       section 4
 contiguous from bit 0 on it
 ``eg_tuser`` low except on the last beat             section 4
@@ -87,11 +104,17 @@ No unknown value on ``ing_ready``, credits or        section 1
 ``eg_tvalid`` out of reset
 AXI4-Lite responses only for requests, held until    section 8.2
 ready, never before the address and data
-AXI4-Lite ready and valid outputs low while          section 10
-``arst_n`` is asserted (from the second aclk cycle)
-``aclk_out`` period 2.5 ns, and no rising edge       section 9
-later than 5 ns after ``prst_n`` and ``arst_n``
-are both asserted
+``ing_ready``, ``ing_credit``,                       section 10
+``ing_start_credit`` and ``eg_tvalid`` low from
+the fourth pclk edge after ``prst_n`` falls until
+the release
+AXI4-Lite ready and valid outputs low from the       section 10
+fourth ``aclk_out`` edge after ``arst_n`` falls
+until the release, and never unknown
+``aclk_out`` high phases of 1.25 ns, low phases of   section 9
+1.25 ns except one of 2.5 ns within 10 ns of the
+start of a joint reset, no pause, and no unknown
+value after the first joint reset
 ===================================================  ==========================================
 
 1.3 Resets
@@ -106,8 +129,9 @@ specification in the following way:
 
 - ``crst_n``: packets in flight may be missing, the partly sent packet of each
   lane is abandoned, and every lane must show ``ing_ready`` low at least once.
-- ``prst_n``: packets in flight must not appear, a frame being sent is cut,
-  and ``eg_tvalid`` must be low from the second cycle of the reset.
+- ``prst_n``: packets in flight must not appear except as whole beats at the
+  first three pclk edges, a frame being sent is cut at the fourth edge, and
+  the ingress and egress outputs must be low from that edge.
 - ``arst_n``: packets in flight may be missing, both slots become
   uncommitted, and packets that start afterwards are expected to be dropped
   until the next commit.
@@ -175,7 +199,13 @@ Run               Checks and numbers                                            
                   in a seed-dependent order, each at its minimum length and
                   at six points of a sweep, with two packets queued per lane
                   throughout. New master keys after each ``arst_n``.
-                  Seeds 1, 2 and 3 take different points.
+                  Seeds 1 and 2 take different points.
+``reset_phase``   ``prst_n``, ``arst_n`` and both at the minimum lengths, at      sections 4, 9, 10
+                  every phase around an egress beat and around each channel
+                  of an AXI4-Lite transfer (section 2.2). Whole beats and
+                  handshakes before the fourth edge, idle ports from it,
+                  ``aclk_out`` phases in each joint reset, the IV counter
+                  after each joint reset, and traffic again after the last.
 ``keys``          Design review R1 and R2, the parked misses across a commit,    sections 5, 7
                   cases 2 and 6 of section 4 below. Epoch after three commits.
                   Eight pairs of SPIs with equal SPI[31:8] whose cache indexes
@@ -207,8 +237,53 @@ Run               Checks and numbers                                            
 The sweep has 18 points, 0.556 ns apart, over 10 ns from a falling pclk edge.
 10 ns is 8 pclk and 10 cclk cycles, which covers every cycle of a beat's
 transfer through the lane crossing FIFOs and every phase of cclk against pclk.
-Seed N takes points N - 1, N + 2 and so on, so the three ``reset_min`` runs
-cover all 18 points for each of the four reset kinds.
+Seed N takes points N - 1, N + 1 and so on, so the two ``reset_min`` runs
+cover all 18 points for each of the four reset kinds. The sign-off command
+takes twelve runs at most, so the sweep is split over two runs to leave
+room for ``reset_phase``.
+
+2.2 Reset phase sweep
+---------------------
+
+The ``reset_phase`` run places each reset at points that do not coincide with
+a clock edge, so that the simulator never orders an assertion against an edge
+of the same time step. The points are given in the following table.
+
+=================================  ===========  ======  =======================================
+Reset and port                     Step (ns)    Points  Window
+=================================  ===========  ======  =======================================
+``prst_n``, egress, ``eg_tready``  0.156        16      2.5 ns from the edge after a beat that
+high                                                    is at least the fourth of its frame
+``prst_n``, egress, ``eg_tready``  0.156        16      as above
+high in 50% of cycles
+``prst_n`` and ``arst_n``, egress  0.313        8       as above, ``eg_tready`` high and
+                                                        toggling in turn
+``arst_n``, AXI4-Lite              0.313        75      7.5 ns before the transfer's first
+                                                        cycle to 2.5 ns after its last
+                                                        handshake
+``prst_n`` and ``arst_n``,         0.625        37      as above
+AXI4-Lite
+=================================  ===========  ======  =======================================
+
+Each egress point sends a 160-byte and a 96-byte packet with cookie (frames
+of 13 and 9 beats). The fourth edge then finds a frame in mid-transfer or the
+next frame's first beat, and at the late points a frame ends whole at the
+third edge. An ``EPOCH`` read runs across each ``prst_n`` alone. After a
+joint reset the next point waits about 1 us for the sweeps before its commit,
+so the joint egress sweep takes every other point. The ``prst_n`` sweep
+covers every point with both settings of ``eg_tready``, because the egress
+logic is reset by ``prst_n`` alone.
+
+The AXI4-Lite transfer is a write of ``IV_LO`` and a read of ``EPOCH``, with
+the write address, the write data, the read address and the two responses
+in cycles of their own (13.5 ns in all). The master keeps its valid and ready
+outputs up through the reset and is reset with the port when ``arst_n``
+rises. A response taken before the fourth edge must be OKAY, and the read
+data must be the epoch before the reset or its cleared value. The first
+access after the release reads ``EPOCH`` as 0. On the RTL with which the run
+was added, 95 of the 112 AXI4-Lite points took a handshake after ``arst_n``
+fell, and 8 frames of the ``prst_n`` sweep and none of the joint sweep ended
+whole at the third edge. The run takes 30 us of simulated time.
 
 3 Port load
 ===========
@@ -263,6 +338,9 @@ R9      16 one-byte packets back to back, all misses, then 16 misses on one inde
         the credits of those beats return and the new packets are correct.
 6       A miss on SPI 0x0000_5A00 whose derivation runs during ``arst_n``; it must      keys
         not appear. After a new commit of slot 0 that SPI must use the new key.
+N4      ``prst_n``, ``arst_n`` and both at every phase around an egress beat and an     reset_phase
+        AXI4-Lite transfer. Whole transfers at edges 1 to 3, idle ports from edge 4,
+        and no ``aclk_out`` phase shorter than a pclk period in any run.
 ======  ==============================================================================  ========
 
 5 Running the benches
@@ -322,3 +400,14 @@ The following are not checked by the bench:
 - A packet start in the cycle in which an IV load takes effect, and a lookup
   in the cycle of a commit. The bench keeps packets away from both.
 - Shift mode and the scan chains.
+- That the ingress drops the beats that it takes at the first two pclk edges
+  after ``prst_n`` falls and takes none at the third. Those beats belong to
+  packets that are lost anyway, and the bench sends none in ``reset_phase``.
+- That a port works again from the first edge after the release. The bench
+  checks only that traffic and register accesses succeed after the recovery.
+- Unknown values, in Verilator, which has two states. The checks for
+  unknown values act only in the four-state simulator.
+- ``crst_n`` at every phase. It resets the lanes, whose RTL did not change
+  with the top's reset edges, and ``reset_min`` sweeps it at 0.556 ns.
+- Other AXI4-Lite transfer shapes in ``reset_phase``, such as a write with
+  data before address or a response held for several cycles.

@@ -33,6 +33,9 @@ module psptx_tb;
   localparam realtime PRST_MIN = 20.0;
   localparam realtime ARST_MIN = 40.0;
 
+  // Edge of the port's clock after its reset falls from which the port is idle
+  localparam int RESET_IDLE_EDGE = 4;
+
   // ==========================================================================
   // Run control
   // ==========================================================================
@@ -234,6 +237,59 @@ module psptx_tb;
     .rdata         (axil_rdata),
     .rresp         (axil_rresp)
   );
+
+  // ==========================================================================
+  // Reset windows
+  // ==========================================================================
+
+  // Each window opens when the reset port falls and counts the rising edges
+  // of the port's clock. It closes at the fourth edge after the port rises,
+  // when the registered reset is released.
+  int prst_edges;
+  int prst_release_edges;
+  bit prst_window;
+  int arst_edges;
+  int arst_release_edges;
+  bit arst_window;
+
+  always @(negedge prst_n) begin
+    prst_window        = 1'b1;
+    prst_edges         = 0;
+    prst_release_edges = 0;
+  end
+
+  always @(posedge pclk)
+    if (prst_window) begin
+      prst_edges++;
+      if (prst_n === 1'b1)
+        prst_release_edges++;
+      if (prst_release_edges >= 4)
+        prst_window = 1'b0;
+    end
+
+  always @(negedge arst_n) begin
+    arst_window        = 1'b1;
+    arst_edges         = 0;
+    arst_release_edges = 0;
+  end
+
+  always @(posedge aclk_out)
+    if (arst_window) begin
+      arst_edges++;
+      if (arst_n === 1'b1)
+        arst_release_edges++;
+      if (arst_release_edges >= 4)
+        arst_window = 1'b0;
+    end
+
+  // True when the next rising edge is one at which the port must be idle
+  function automatic bit prst_idle();
+    return prst_window && prst_edges + 1 >= RESET_IDLE_EDGE;
+  endfunction
+
+  function automatic bit arst_idle();
+    return arst_window && arst_edges + 1 >= RESET_IDLE_EDGE;
+  endfunction
 
   // ==========================================================================
   // Reference state
@@ -459,6 +515,10 @@ module psptx_tb;
         end
       end
     end
+    if (checks_on && prst_idle() &&
+        (ing_ready !== 8'h00 || ing_credit !== 8'h00 || ing_start_credit !== 8'h00))
+      fail($sformatf("ingress not idle at pclk edge %0d after prst_n fell: ing_ready %b, ing_credit %b, ing_start_credit %b",
+                     prst_edges + 1, ing_ready, ing_credit, ing_start_credit));
     if (checks_on && prst_n === 1'b1 && crst_n === 1'b1 &&
         ($isunknown(ing_ready) || $isunknown(ing_credit) || $isunknown(ing_start_credit)))
       fail($sformatf("unknown value on ing_ready %b, ing_credit %b or ing_start_credit %b",
@@ -469,21 +529,26 @@ module psptx_tb;
   // Egress monitor
   // ==========================================================================
 
-  byte_queue_t  egress_frame;
-  bit           egress_held;
-  logic [127:0] held_tdata;
-  logic [15:0]  held_tkeep;
-  logic         held_tlast;
-  logic         held_tuser;
-  bit           egress_reset_seen;
-  int           prst_low_samples;
-  int           egress_ready_percent = 100;
-  int           egress_stall;
-  int           frames_checked;
-  int           frames_lost;
-  int           malformed_checked;
-  realtime      frame_end_time [$];
-  int           frame_end_bytes [$];
+  byte_queue_t    egress_frame;
+  psptx_tb_packet egress_packet;
+  psptx_tb_packet cut_dispatch [$];
+  bit             egress_beat_failed;
+  int             egress_beat_serial;
+  int             egress_beat_index;
+  bit             egress_beat_last;
+  int             frames_cut_whole;
+  bit             egress_held;
+  logic [127:0]   held_tdata;
+  logic [15:0]    held_tkeep;
+  logic           held_tlast;
+  logic           held_tuser;
+  int             egress_ready_percent = 100;
+  int             egress_stall;
+  int             frames_checked;
+  int             frames_lost;
+  int             malformed_checked;
+  realtime        frame_end_time [$];
+  int             frame_end_bytes [$];
 
   function automatic void report_mismatch(psptx_tb_packet packet, byte_queue_t frame, bit user);
     int first;
@@ -534,6 +599,86 @@ module psptx_tb;
       end
     end
     note("  the frame matches no key derived from a master key committed in this run");
+  endfunction
+
+  // ==========================================================================
+  // Beat checks
+  // ==========================================================================
+
+  // A malformed packet's frame is matched by position alone
+  function automatic bit beat_matches(psptx_tb_packet packet, int offset);
+    int count;
+    if (packet.malformed())
+      return 1'b1;
+    if (offset >= packet.frame.size())
+      return 1'b0;
+    count = packet.frame.size() - offset;
+    if (count > 16)
+      count = 16;
+    if (eg_tkeep !== 16'((32'd1 << count) - 1) || eg_tlast !== (offset + count == packet.frame.size()) ||
+        eg_tuser !== 1'b0)
+      return 1'b0;
+    for (int i = 0; i < count; i++)
+      if (eg_tdata[8*i +: 8] !== packet.frame[offset + i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit prefix_matches(psptx_tb_packet packet);
+    if (packet.malformed())
+      return 1'b1;
+    if (egress_frame.size() > packet.frame.size())
+      return 1'b0;
+    foreach (egress_frame[i])
+      if (egress_frame[i] !== packet.frame[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Every beat must be the next beat of a frame that may stand at this place
+  // in the dispatch order. While prst_n is asserted the candidates are the
+  // packets that were in flight when it fell.
+  function automatic void check_beat();
+    int offset;
+    offset = egress_frame.size();
+    if (egress_beat_failed)
+      return;
+    if (egress_packet != null && beat_matches(egress_packet, offset))
+      return;
+    egress_packet = null;
+    if (prst_window) begin
+      foreach (cut_dispatch[i])
+        if (prefix_matches(cut_dispatch[i]) && beat_matches(cut_dispatch[i], offset)) begin
+          egress_packet = cut_dispatch[i];
+          return;
+        end
+    end else begin
+      foreach (dispatch[i]) begin
+        if (prefix_matches(dispatch[i]) && beat_matches(dispatch[i], offset)) begin
+          egress_packet = dispatch[i];
+          return;
+        end
+        if (!dispatch[i].maybe)
+          break;
+      end
+    end
+    egress_beat_failed = 1'b1;
+    fail($sformatf("egress beat at frame byte %0d (eg_tkeep %04h, eg_tlast %b, eg_tuser %b%s) is not the next beat of any packet expected there",
+                   offset, eg_tkeep, eg_tlast, eg_tuser,
+                   prst_window ? $sformatf(", pclk edge %0d after prst_n fell", prst_edges + 1) : ""));
+  endfunction
+
+  // A frame that ends at one of the edges at which prst_n still lets beats
+  // through is whole, but its packet has left the dispatch order
+  function automatic void cut_frame_done();
+    string pair;
+    if (egress_packet == null || egress_packet.malformed())
+      return;
+    pair = $sformatf("%032h%016h", egress_packet.key, egress_packet.iv);
+    if (key_iv_seen.exists(pair))
+      fail($sformatf("key and IV %016h used twice (%s)", egress_packet.iv, egress_packet.describe()));
+    key_iv_seen[pair] = 1'b1;
+    frames_cut_whole++;
   endfunction
 
   function automatic void frame_done(byte_queue_t frame, bit user);
@@ -614,18 +759,17 @@ module psptx_tb;
     if (!checks_on)
       return;
 
-    // Every flop of the egress is reset by prst_n, mid-frame too
-    if (prst_n !== 1'b1 || egress_reset_seen) begin
-      egress_reset_seen = 1'b0;
+    // From the fourth pclk edge after prst_n falls the port is idle, and the
+    // frame in progress is cut
+    if (prst_idle()) begin
+      if (eg_tvalid !== 1'b0)
+        fail($sformatf("eg_tvalid %b at pclk edge %0d after prst_n fell", eg_tvalid, prst_edges + 1));
       egress_frame.delete();
-      egress_held = 1'b0;
-      if (prst_n !== 1'b1)
-        prst_low_samples++;
-      if (prst_low_samples >= 2 && eg_tvalid !== 1'b0)
-        fail($sformatf("eg_tvalid %b during prst_n (%0d cycles after it fell)", eg_tvalid, prst_low_samples));
+      egress_packet      = null;
+      egress_beat_failed = 1'b0;
+      egress_held        = 1'b0;
       return;
     end
-    prst_low_samples = 0;
 
     if ($isunknown(eg_tvalid)) begin
       fail("eg_tvalid unknown");
@@ -652,6 +796,10 @@ module psptx_tb;
         fail("eg_tuser set on a beat that is not the last of its frame");
       if (eg_tlast && (eg_tkeep == 16'h0 || ((eg_tkeep + 17'd1) & eg_tkeep) != 0))
         fail($sformatf("eg_tkeep %04h on a last beat is not contiguous from bit 0", eg_tkeep));
+      check_beat();
+      egress_beat_serial++;
+      egress_beat_index = egress_frame.size() / 16;
+      egress_beat_last  = eg_tlast;
       for (int i = 0; i < 16; i++)
         if (eg_tkeep[i])
           egress_frame.push_back(eg_tdata[8*i +: 8]);
@@ -660,8 +808,13 @@ module psptx_tb;
         egress_frame.delete();
       end
       if (eg_tlast) begin
-        frame_done(egress_frame, eg_tuser);
+        if (prst_window)
+          cut_frame_done();
+        else
+          frame_done(egress_frame, eg_tuser);
         egress_frame.delete();
+        egress_packet      = null;
+        egress_beat_failed = 1'b0;
       end
     end
   endfunction
@@ -681,46 +834,100 @@ module psptx_tb;
       #0.5;
       sample_ingress();
       sample_egress();
+      check_aclk_running();
       cycle++;
     end
   end
 
-  // aclk_out stops while prst_n and arst_n are both asserted and otherwise
-  // runs at 2.5 ns. The first edge after both resets end starts a new phase.
-  realtime both_low_since;
-  realtime last_aclk_edge;
-  realtime aclk_reported = -1.0;
-  bit      aclk_restart = 1'b1;
+  // ==========================================================================
+  // aclk_out and AXI4-Lite idle checks
+  // ==========================================================================
 
-  always @(posedge aclk_out) begin
-    if (checks_on && prst_n === 1'b0 && arst_n === 1'b0) begin
-      if ($realtime - both_low_since > 5.0 && aclk_reported != both_low_since) begin
-        fail($sformatf("aclk_out rises %0.3f ns after prst_n and arst_n were both asserted",
-                       $realtime - both_low_since));
-        aclk_reported = both_low_since;
+  // aclk_out runs through every reset. Every phase lasts one pclk period,
+  // except that one low phase of two periods is allowed within 10 ns of the
+  // start of each joint reset of prst_n and arst_n, where the divider is
+  // cleared for one pclk cycle. Phases are timed from 10 ns after the
+  // power-up reset falls, because the divider has no defined state before
+  // its first clear.
+  bit      joint_low;
+  bit      joint_seen;
+  realtime first_joint_time;
+  bit      aclk_known;
+  bit      long_low_allowed;
+  realtime long_low_until;
+  bit      aclk_timed;
+  realtime aclk_edge_time;
+  bit      aclk_stop_reported;
+
+  always @(prst_n or arst_n) begin
+    if (prst_n === 1'b0 && arst_n === 1'b0) begin
+      if (!joint_low) begin
+        long_low_allowed = 1'b1;
+        long_low_until   = $realtime + 10.0;
       end
-      aclk_restart = 1'b1;
+      if (!joint_seen)
+        first_joint_time = $realtime;
+      joint_low  = 1'b1;
+      joint_seen = 1'b1;
     end else begin
-      if (checks_on && !aclk_restart && ($realtime - last_aclk_edge < 2.499 || $realtime - last_aclk_edge > 2.501))
-        fail($sformatf("aclk_out period %0.3f ns, 2.5 ns expected", $realtime - last_aclk_edge));
-      aclk_restart = 1'b0;
+      joint_low = 1'b0;
+      if (joint_seen && prst_n === 1'b1 && arst_n === 1'b1)
+        aclk_known = 1'b1;
     end
-    last_aclk_edge = $realtime;
   end
 
-  // AXI4-Lite outputs are held low while arst_n is asserted
-  int arst_low_cycles;
+  always @(aclk_out) begin
+    realtime phase;
+    if (aclk_out !== 1'b0 && aclk_out !== 1'b1) begin
+      if (aclk_known)
+        fail($sformatf("aclk_out is %b", aclk_out));
+      aclk_timed = 1'b0;
+    end else begin
+      phase = $realtime - aclk_edge_time;
+      if (aclk_timed) begin
+        if (phase < 1.249)
+          fail($sformatf("aclk_out %s phase of %0.3f ns, shorter than a pclk period",
+                         aclk_out ? "low" : "high", phase));
+        else if (aclk_out === 1'b0 && phase > 1.251)
+          fail($sformatf("aclk_out high phase of %0.3f ns, 1.25 ns expected", phase));
+        else if (aclk_out === 1'b1 && phase > 1.251) begin
+          if (phase < 2.501 && long_low_allowed && $realtime <= long_low_until)
+            long_low_allowed = 1'b0;
+          else
+            fail($sformatf("aclk_out low phase of %0.3f ns, 1.25 ns expected%s", phase,
+                           phase < 2.501 ? " away from the start of a joint reset" : ""));
+        end
+      end
+      aclk_timed         = joint_seen && $realtime > first_joint_time + 10.0;
+      aclk_edge_time     = $realtime;
+      aclk_stop_reported = 1'b0;
+    end
+  end
 
+  // Called at every pclk sample: aclk_out must not stop
+  function automatic void check_aclk_running();
+    if (!aclk_known || aclk_stop_reported)
+      return;
+    if (aclk_out !== 1'b0 && aclk_out !== 1'b1)
+      fail($sformatf("aclk_out is %b", aclk_out));
+    else if ($realtime - aclk_edge_time > 2.5) begin
+      fail($sformatf("aclk_out has not changed for %0.3f ns (prst_n %b, arst_n %b)",
+                     $realtime - aclk_edge_time, prst_n, arst_n));
+      aclk_stop_reported = 1'b1;
+    end
+  endfunction
+
+  // The AXI4-Lite ready and valid outputs are low from the fourth aclk edge
+  // after arst_n falls until its release, and never unknown
   always @(negedge aclk_out) begin
     #1.0;
-    if (arst_n === 1'b0)
-      arst_low_cycles++;
-    else
-      arst_low_cycles = 0;
-    if (checks_on && arst_low_cycles >= 2 &&
+    if (checks_on && arst_idle() &&
         (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_bvalid !== 1'b0 ||
          axil_arready !== 1'b0 || axil_rvalid !== 1'b0))
-      fail($sformatf("AXI4-Lite output high during arst_n: awready %b wready %b bvalid %b arready %b rvalid %b",
+      fail($sformatf("AXI4-Lite not idle at aclk edge %0d after arst_n fell: awready %b wready %b bvalid %b arready %b rvalid %b",
+                     arst_edges + 1, axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid));
+    else if (checks_on && $isunknown({axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid}))
+      fail($sformatf("unknown AXI4-Lite output: awready %b wready %b bvalid %b arready %b rvalid %b",
                      axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid));
   end
 
@@ -965,8 +1172,8 @@ module psptx_tb;
         foreach (dispatch[i])
           dispatch[i].maybe = 1'b1;
       if (packet_reset) begin
+        cut_dispatch = dispatch;
         dispatch.delete();
-        egress_reset_seen = 1'b1;
       end
       if (register_reset) begin
         committed[0]  = 1'b0;
@@ -999,10 +1206,6 @@ module psptx_tb;
         arst_n = 1'b0;
       lane_reset_seen   = lane_reset;
       packet_reset_seen = packet_reset;
-      if (packet_reset && register_reset) begin
-        both_low_since = $realtime;
-        aclk_restart   = 1'b1;
-      end
       reset_asserted(lane_reset, packet_reset, register_reset);
 
       // Each lane is held from here until its ing_ready has fallen and risen,
@@ -1088,8 +1291,6 @@ module psptx_tb;
       crst_n = 1'b0;
       prst_n = 1'b0;
       arst_n = 1'b0;
-      both_low_since = $realtime;
-      aclk_restart   = 1'b1;
       fork
         begin
           #(crst_length);
@@ -1616,9 +1817,9 @@ module psptx_tb;
         begin
           wait_cycles(300);
           foreach (kinds[k])
-            for (int point = 0; point < 6; point++) begin
+            for (int point = 0; point < 9; point++) begin
               realtime phase;
-              phase = (point * 3 + (seed - 1) % 3) * (10.0 / 18.0);
+              phase = (point * 2 + (seed - 1) % 2) * (10.0 / 18.0);
               reset_pulse(kinds[k][0], kinds[k][1], kinds[k][2], CRST_MIN, PRST_MIN, ARST_MIN, phase);
               if (kinds[k][2]) begin
                 wait_full_sweep();
@@ -1944,6 +2145,223 @@ module psptx_tb;
       check_iv_register("at the end");
     endtask
 
+    // --------------------------------------------------------------------------
+    // reset_phase: prst_n, arst_n and both at every phase around an egress
+    // beat and around the channels of an AXI4-Lite transfer
+    // --------------------------------------------------------------------------
+
+    localparam int      EGRESS_STEPS   = 16;
+    localparam realtime EGRESS_STEP_NS = 1.25 / 8;
+    localparam realtime AXIL_STEP_NS   = 1.25 / 4;
+    localparam realtime AXIL_LEAD_NS   = 7.5;
+
+    logic [31:0] phase_spi;
+    logic [31:0] epoch_model;
+    realtime     phase_fall_time;
+    int          axil_points;
+    int          axil_late_points;
+
+    // Holds each reset for its minimum length from the given delay on
+    task phase_reset(bit packet_reset, bit register_reset, realtime delay);
+      #(delay);
+      if (packet_reset)
+        prst_n = 1'b0;
+      if (register_reset)
+        arst_n = 1'b0;
+      lane_reset_seen   = 1'b0;
+      packet_reset_seen = packet_reset;
+      phase_fall_time   = $realtime;
+      reset_asserted(1'b0, packet_reset, register_reset);
+      fork
+        begin
+          if (packet_reset) begin
+            #(PRST_MIN);
+            prst_n = 1'b1;
+          end
+        end
+        begin
+          if (register_reset) begin
+            #(ARST_MIN);
+            arst_n = 1'b1;
+          end
+        end
+      join
+    endtask
+
+    // Returns at the falling pclk edge after a beat that is neither among the
+    // first three of its frame nor the last
+    task wait_egress_beat();
+      int serial;
+      int waited;
+      serial = egress_beat_serial;
+      waited = 0;
+      forever begin
+        @(negedge pclk);
+        if (egress_beat_serial != serial && egress_beat_index >= 3 && !egress_beat_last)
+          break;
+        serial = egress_beat_serial;
+        waited++;
+        if (waited > 4000) begin
+          fail("reset_phase: no egress beat to place the reset around");
+          break;
+        end
+      end
+    endtask
+
+    function void next_epoch();
+      epoch_model[8:0]   = epoch_model[8:0] + 9'd1;
+      epoch_model[24:16] = epoch_model[24:16] + 9'd1;
+    endfunction
+
+    // The reset falls at one of EGRESS_STEPS points over the two pclk cycles
+    // after the next rising edge. Frames of 13 and 9 beats alternate, so the
+    // fourth edge finds a frame in mid-transfer or the start of the next one,
+    // and late points let a frame end at the third edge. An EPOCH read runs
+    // across prst_n alone.
+    task egress_point(bit register_reset, int step);
+      realtime delay;
+      for (int lane = 0; lane < 2; lane++)
+        queue_packet(make_packet((step + 4 * lane) % 8, (step + lane) % 2 ? 96 : 160, 0, 0, 1'b1, phase_spi));
+      while (traffic_pending() > 0)
+        wait_cycles(1);
+      wait_egress_beat();
+      delay = 0.625 + (step + 0.5) * EGRESS_STEP_NS;
+      fork
+        phase_reset(1'b1, register_reset, delay);
+        begin
+          if (!register_reset) begin
+            #(delay);
+            read_check(ADDR_EPOCH, epoch_model, 32'h01ff_01ff);
+          end
+        end
+      join
+      if (register_reset) begin
+        check_iv_cleared();
+        epoch_model = '0;
+      end
+      reset_recovery(1'b1);
+      if (register_reset) begin
+        commit_random();
+        next_epoch();
+      end
+    endtask
+
+    // One write and one read, each channel in a cycle of its own
+    task axil_transfer(output logic [1:0] write_resp, output logic [31:0] data, output logic [1:0] read_resp);
+      axil.transact(1'b1, ADDR_IV_LO, random32(), 4'hf, 0, 1, 1, 1'b1, ADDR_EPOCH, 2, 1,
+                    write_resp, data, read_resp);
+    endtask
+
+    // The reset falls at the given offset from the transfer's first cycle.
+    // The master is reset with the port when arst_n rises. A handshake taken
+    // before the fourth aclk edge must carry an OKAY response and, for the
+    // read, the epoch before the reset or its cleared value.
+    task axil_point(bit packet_reset, realtime offset);
+      logic [1:0]  write_resp;
+      logic [1:0]  read_resp;
+      logic [31:0] data;
+      logic [31:0] epoch_before;
+      epoch_before = epoch_model;
+      @(negedge aclk_out);
+      fork
+        phase_reset(packet_reset, 1'b1, 4 * 2.5 + offset);
+        begin
+          repeat (3) @(negedge aclk_out);
+          axil_transfer(write_resp, data, read_resp);
+        end
+        begin
+          wait (arst_n === 1'b0);
+          wait (arst_n === 1'b1);
+          axil.abort = 1'b1;
+        end
+      join
+      axil.abort  = 1'b0;
+      epoch_model = '0;
+
+      axil_points++;
+      if ((axil.done_aw && axil.time_aw > phase_fall_time) || (axil.done_w && axil.time_w > phase_fall_time) ||
+          (axil.done_b && axil.time_b > phase_fall_time) || (axil.done_ar && axil.time_ar > phase_fall_time) ||
+          (axil.done_r && axil.time_r > phase_fall_time))
+        axil_late_points++;
+      if (axil.done_b && write_resp !== OKAY)
+        fail($sformatf("write response %02b taken before arst_n idled the port", write_resp));
+      if (axil.done_r && (read_resp !== OKAY ||
+                          ((data & 32'h01ff_01ff) !== epoch_before && (data & 32'h01ff_01ff) !== 32'h0)))
+        fail($sformatf("EPOCH read taken before arst_n idled the port returned %08h (%02b), %08h or 0 expected",
+                       data, read_resp, epoch_before));
+
+      // the first access after the release
+      read_check(ADDR_EPOCH, 32'h0, 32'h01ff_01ff);
+      if (packet_reset) begin
+        check_iv_cleared();
+        reset_recovery(1'b1);
+      end
+    endtask
+
+    task run_reset_phase();
+      realtime     span;
+      int          axil_steps;
+      int          frames_before;
+      logic [1:0]  write_resp;
+      logic [1:0]  read_resp;
+      logic [31:0] data;
+
+      power_up(CRST_MIN, PRST_MIN, ARST_MIN);
+      wait_full_sweep();
+      commit_random();
+      epoch_model = 32'h0001_0001;
+      gap_percent = 0;
+      burst_mode  = 0;
+      phase_spi   = fresh_spi(1'b0);
+      queue_packet(make_packet(0, 64, 0, 0, 1'b1, phase_spi));
+      drain();
+
+      // egress beat, prst_n alone with eg_tready high and toggling. The
+      // egress logic sees only prst_n, and each joint reset waits about 1 us
+      // for the sweeps before the next commit, so the joint sweep takes every
+      // other point, with eg_tready high and toggling in turn.
+      for (int toggling = 0; toggling < 2; toggling++) begin
+        egress_ready_percent = toggling ? 50 : 100;
+        for (int step = 0; step < EGRESS_STEPS; step++)
+          egress_point(1'b0, step);
+      end
+      note($sformatf("reset_phase: prst_n sweep done, %0d frames ended whole in its first three edges", frames_cut_whole));
+      frames_before = frames_cut_whole;
+      for (int step = 0; step < EGRESS_STEPS; step += 2) begin
+        egress_ready_percent = step % 4 ? 50 : 100;
+        egress_point(1'b1, step);
+      end
+      egress_ready_percent = 100;
+      note($sformatf("reset_phase: joint sweep done, %0d frames ended whole in the first three edges",
+                     frames_cut_whole - frames_before));
+      drain();
+
+      // AXI4-Lite transfer, arst_n alone and with prst_n, from AXIL_LEAD_NS
+      // before its first cycle to one aclk cycle after its last handshake
+      @(negedge aclk_out);
+      axil_transfer(write_resp, data, read_resp);
+      span = (axil.time_b > axil.time_r ? axil.time_b : axil.time_r) - axil.time_start;
+      axil_steps = int'((AXIL_LEAD_NS + span + 2.5) / AXIL_STEP_NS);
+      note($sformatf("reset_phase: AXI4-Lite transfer spans %0.3f ns, %0d points from %0.3f ns before it",
+                     span, axil_steps, AXIL_LEAD_NS));
+      for (int step = 0; step < axil_steps; step++)
+        axil_point(1'b0, (step + 0.5) * AXIL_STEP_NS - AXIL_LEAD_NS);
+      note("reset_phase: arst_n sweep done");
+      for (int step = 0; step < axil_steps / 2; step++)
+        axil_point(1'b1, (step + 0.5) * 2 * AXIL_STEP_NS - AXIL_LEAD_NS);
+      note($sformatf("reset_phase: %0d of %0d AXI4-Lite points took a handshake after arst_n fell",
+                     axil_late_points, axil_points));
+
+      // traffic again after the last reset
+      wait_full_sweep();
+      commit_random();
+      default_pool();
+      gap_percent = 10;
+      queue_random(16, 1, 400);
+      drain();
+      check_iv_register("after the phase sweeps");
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -1991,6 +2409,7 @@ module psptx_tb;
       "lanes"        : runs.run_lanes();
       "malformed"    : runs.run_malformed();
       "iv"           : runs.run_iv();
+      "reset_phase"  : runs.run_reset_phase();
       default        : fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

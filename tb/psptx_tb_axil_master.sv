@@ -33,6 +33,24 @@ module psptx_tb_axil_master (
   int      error_count;
   int      transfer_count;
   bit      busy;
+
+  // Set to abandon the transaction in progress at the next falling edge,
+  // as the master must when arst_n takes the slave's transfer with it
+  bit      abort;
+
+  // Start of the last transaction and the samples that took its handshakes
+  realtime time_start;
+  bit      done_aw;
+  bit      done_w;
+  bit      done_b;
+  bit      done_ar;
+  bit      done_r;
+  realtime time_aw;
+  realtime time_w;
+  realtime time_b;
+  realtime time_ar;
+  realtime time_r;
+
   longint unsigned random_state = 64'h2545_f491_4f6c_dd1d;
 
   function automatic int unsigned random32();
@@ -116,8 +134,18 @@ module psptx_tb_axil_master (
     b_wait     = 0;
     r_wait     = 0;
 
+    done_aw    = 1'b0;
+    done_w     = 1'b0;
+    done_b     = 1'b0;
+    done_ar    = 1'b0;
+    done_r     = 1'b0;
+
     while (!(aw_done && w_done && b_done && ar_done && r_done)) begin
       @(negedge aclk);
+      if (abort)
+        break;
+      if (cycle == 0)
+        time_start = $realtime;
 
       // drive
       awvalid = !aw_done && cycle >= aw_delay;
@@ -144,15 +172,26 @@ module psptx_tb_axil_master (
       end
       b_held = 1'b0;
       r_held = 1'b0;
-      if (awvalid && awready === 1'b1)
+      if (awvalid && awready === 1'b1) begin
         aw_done = 1'b1;
-      if (wvalid && wready === 1'b1)
-        w_done = 1'b1;
-      if (arvalid && arready === 1'b1)
+        done_aw = 1'b1;
+        time_aw = $realtime;
+      end
+      if (wvalid && wready === 1'b1) begin
+        w_done  = 1'b1;
+        done_w  = 1'b1;
+        time_w  = $realtime;
+      end
+      if (arvalid && arready === 1'b1) begin
         ar_done = 1'b1;
+        done_ar = 1'b1;
+        time_ar = $realtime;
+      end
       if (!b_done && bvalid === 1'b1) begin
         if (bready) begin
           b_done     = 1'b1;
+          done_b     = 1'b1;
+          time_b     = $realtime;
           write_resp = bresp;
         end else begin
           b_held     = 1'b1;
@@ -163,6 +202,8 @@ module psptx_tb_axil_master (
       if (!r_done && rvalid === 1'b1) begin
         if (rready) begin
           r_done    = 1'b1;
+          done_r    = 1'b1;
+          time_r    = $realtime;
           read_data = rdata;
           read_resp = rresp;
         end else begin
@@ -179,7 +220,8 @@ module psptx_tb_axil_master (
       end
     end
 
-    @(negedge aclk);
+    if (!abort)
+      @(negedge aclk);
     awvalid = 1'b0;
     wvalid  = 1'b0;
     bready  = 1'b0;
