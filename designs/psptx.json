@@ -3,7 +3,6 @@
   "files": [
     "rtl/common/psptx_aes_sbox.sv",
     "rtl/common/psptx_afifo.sv",
-    "rtl/common/psptx_clock_div2.sv",
     "rtl/common/psptx_clock_mux.sv",
     "rtl/common/psptx_icg.sv",
     "rtl/common/psptx_reset_handshake.sv",
@@ -21,12 +20,14 @@
     "rtl/lane/psptx_lane_tag.sv",
     "rtl/lane/psptx_lane_tx.sv",
     "rtl/top/psptx.sv",
+    "rtl/top/psptx_clock_div2_sync.sv",
     "rtl/top/psptx_clocks.sv",
     "rtl/top/psptx_cmac.sv",
     "rtl/top/psptx_egress.sv",
     "rtl/top/psptx_ingress.sv",
     "rtl/top/psptx_keycache.sv",
-    "rtl/top/psptx_regs.sv"
+    "rtl/top/psptx_regs.sv",
+    "rtl/top/psptx_reset_edge.sv"
   ],
   "inc": [],
   "clocks": [

@@ -3,7 +3,6 @@
   "files": [
     "rtl/common/psptx_aes_sbox.sv",
     "rtl/common/psptx_afifo.sv",
-    "rtl/common/psptx_clock_div2.sv",
     "rtl/common/psptx_clock_mux.sv",
     "rtl/common/psptx_icg.sv",
     "rtl/common/psptx_reset_handshake.sv",

@@ -360,7 +360,9 @@ the loaded value plus one. Software must not load a value that has already
 been used with the same master key.
 
 The counter is reset to 0 only when ``prst_n`` and ``arst_n`` are asserted at
-the same time. A reset of one domain alone leaves it unchanged, so that no
+the same time, or when one is asserted within three pclk periods (3.75 ns)
+after the other is released (PSPTX Specification, section 3.2). A reset of one
+domain alone, further from the other, leaves it unchanged, so that no
 (key, IV) pair repeats across such a reset. Reading ``IV_LO`` returns bits
 [31:0] of the live counter and captures bits [63:32], which a following read of
 ``IV_HI`` returns.

@@ -123,9 +123,9 @@ falls, and the logic of the domain is reset at a clock edge. Counting the
 first rising edge after the port falls as edge 1, the registered reset is low
 after edge 2 and the logic is cleared at edge 3. The release takes four edges
 of the clock after the port rises. The pclk copy of ``arst_n``, which the key
-cache and the IV counter use, is built in the same way on pclk. The pclk copy
-of ``crst_n`` has one plain flop after its synchronizer and is used only as
-an event. In test mode each registered reset follows its reset port.
+cache and the IV counter use, and the pclk copy of ``crst_n``, which the
+cleanup logic uses as an event, are built in the same way on pclk. In test
+mode each registered reset follows its reset port.
 
 Each lane has one two-way reset handshake between its cclk core and its pclk
 side, whose outputs reset both halves of each crossing FIFO of the lane along
@@ -143,7 +143,10 @@ registered pclk reset and the pclk copy of ``arst_n`` are both asserted, the
 divider is cleared synchronously for one cycle. The clear can only hold aclk
 low for one more pclk period, so neither phase of aclk is ever shorter than
 a pclk period (1.25 ns), and the longest low phase is 2.50 ns. The clear gives
-aclk a known phase in four-state simulation.
+aclk a known phase in four-state simulation of the RTL. The register that
+marks the start of the joint reset has no reset of its own, so in four-state
+simulation of a netlist the clear, and with it aclk, stays unknown; in silicon
+any phase of the divider is a valid one.
 
 3.2 Effect of each reset
 ------------------------
@@ -210,8 +213,11 @@ no transfer (PSPTX Interface Specification, section 10).
 The IV counter is reset at a pclk edge at which the registered pclk reset
 and the registered pclk copy of ``arst_n`` are both asserted. Each of them is
 asserted from the third edge after its port falls to the fourth edge after it
-rises, so such an edge exists whenever the two port pulses overlap. A reset of one domain alone leaves the counter as it is, so no
-(key, IV) pair can repeat after it.
+rises, so such an edge exists whenever the two port pulses overlap. Because
+the registered resets outlast their ports, two pulses may also count as one
+joint reset when one begins within three pclk periods (3.75 ns) after the
+other ends. Pulses further apart never do. A reset of one domain alone leaves
+the counter as it is, so no (key, IV) pair can repeat after it.
 
 3.3 Minimum lengths
 -------------------
@@ -898,8 +904,10 @@ supply along its length.
 10 Test
 =======
 
-All flops are scan flops except the divider and the reset synchronizers,
-which need an asynchronous clear. The clock gates are ICG wrappers whose test
+All flops are scan flops except two kinds. The first two stages of each reset
+synchronizer need an asynchronous clear, which no scan flop has. The aclk
+divider is clocked from the ``pclk`` port ahead of the test clock muxes, so it
+gets no sclk edge in shift mode. The clock gates are ICG wrappers whose test
 enable is ``scan_en``. The chains are listed in the following table.
 
 =================  ============  ================================

@@ -29,7 +29,6 @@ module psptx_clocks (
   // ---------------------------------------------------------------------------
 
   logic aclk_div;
-  logic pc_sync_n;
   logic joint_reset;
   logic joint_reset_q;
   logic divider_clear;
@@ -91,16 +90,12 @@ module psptx_clocks (
     .rst_n     (pa_rst_n)
   );
 
-  psptx_reset_sync u_crst_pclk_sync (
+  psptx_reset_edge u_crst_pclk_sync (
     .clk       (pclk_int),
     .arst_n    (crst_n),
     .test_mode (test_mode),
-    .rst_n     (pc_sync_n)
+    .rst_n     (pc_rst_n)
   );
-
-  always_ff @(posedge pclk_int) begin
-    pc_rst_n <= pc_sync_n;
-  end
 
   // ---------------------------------------------------------------------------
   // Joint reset
@@ -118,71 +113,5 @@ module psptx_clocks (
   end
 
   assign divider_clear = joint_reset & ~joint_reset_q;
-
-endmodule
-
-// ============================================================================
-// Reset synchronizer asserted at a clock edge
-// ============================================================================
-
-module psptx_reset_edge (
-  input  logic clk,
-  input  logic arst_n,
-  input  logic test_mode,
-  output logic rst_n
-);
-
-  logic sync_n;
-  logic stage0;
-  logic stage1;
-
-  psptx_reset_sync u_sync (
-    .clk       (clk),
-    .arst_n    (arst_n),
-    .test_mode (test_mode),
-    .rst_n     (sync_n)
-  );
-
-  // The synchronizer's output falls at any point of the cycle. Two plain
-  // flops resolve that fall before any logic sees it, and keep the stage0
-  // name so that the scan order never ends a chain on the first of them.
-  always_ff @(posedge clk) begin
-    stage0 <= sync_n;
-    stage1 <= stage0;
-  end
-
-  // Test bypass
-  assign rst_n = test_mode ? arst_n : stage1;
-
-endmodule
-
-// ============================================================================
-// Divide-by-two clock with synchronous clear
-// ============================================================================
-
-module psptx_clock_div2_sync (
-  input  logic clk,
-  input  logic clear,
-  output logic clk_div
-);
-
-  logic divided;
-
-  // The toggle sits under !clear so that a clear that is still unknown at
-  // power-up takes the clear branch in four-state simulation and gives the
-  // divided clock a known phase.
-  always_ff @(posedge clk) begin
-    if (!clear) begin
-      divided <= ~divided;
-    end else begin
-      divided <= 1'b0;
-    end
-  end
-
-  // The generated clock is defined on this buffer's output pin
-  BUFx2_ASAP7_75t_R u_buf (
-    .A (divided),
-    .Y (clk_div)
-  );
 
 endmodule

@@ -1,21 +1,24 @@
 // ============================================================================
-// psptx_clock_div2.sv
-// Divide-by-two clock with asynchronous clear
+// psptx_clock_div2_sync.sv
+// Divide-by-two clock with synchronous clear
 // ============================================================================
 
-module psptx_clock_div2 (
+module psptx_clock_div2_sync (
   input  logic clk,
-  input  logic arst_n,
+  input  logic clear,
   output logic clk_div
 );
 
   logic divided;
 
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      divided <= 1'b0;
-    end else begin
+  // The toggle sits under !clear so that a clear that is still unknown at
+  // power-up takes the clear branch in four-state simulation and gives the
+  // divided clock a known phase.
+  always_ff @(posedge clk) begin
+    if (!clear) begin
       divided <= ~divided;
+    end else begin
+      divided <= 1'b0;
     end
   end
 
