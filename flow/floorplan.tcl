@@ -60,47 +60,80 @@ if {$level eq "psptx"} {
         place_macro -macro_name u_lane$lane -location [list $x 0] -orientation R0 -exact
     }
 
-    # SRAMs: one row across the hub, upright in R0 with their pins facing
-    # west, the tag and key SRAMs nearest the west edge and the egress
-    # buffers after them in lane order.
-    set tag_rams [instances_of fakeram7_256x34]
-    set key_rams {}
-    set egress_rams {}
+    # SRAMs: the arrangement of the settings. The row's SRAMs stand upright
+    # in R0 with their pins facing west, in the order given, at the south
+    # edge, the center line or the north edge. The others stand along the
+    # north or south edge from the west; turned ones face their pins away
+    # from the edge, towards the logic between them and the row.
+    set rams {}
+    foreach inst [instances_of fakeram7_256x34] { dict set rams tag $inst }
+    set egress 0
     foreach inst [instances_of fakeram_256x128] {
         if {[string match -nocase *key* [$inst getName]]} {
-            lappend key_rams $inst
+            dict set rams key $inst
         } else {
-            lappend egress_rams $inst
+            dict set rams egress$egress $inst
+            incr egress
         }
     }
-    if {[llength $tag_rams] != 1 || [llength $key_rams] != 1 || [llength $egress_rams] != 8} {
-        error "floorplan: expected 1 tag, 1 key and 8 egress SRAMs, found [llength $tag_rams], [llength $key_rams] and [llength $egress_rams]"
+    set roles [concat $ram_row [lmap item [concat $ram_north $ram_south] {lindex $item 0}]]
+    if {[dict size $rams] != 10 || [llength $roles] != 10 || [llength [lsort -unique $roles]] != 10} {
+        error "floorplan: the arrangement places [lsort $roles], the design has [lsort [dict keys $rams]]"
     }
 
-    # Each SRAM steps down the 48 nm pin grid from the strip's center line
-    # until the first rail outside its halo, below and above, keeps the
-    # clearance. Closer, the rail gets no strap over the halo's length.
+    # Each SRAM steps on the 48 nm pin grid, away from the edge that it
+    # stands at, until the first rail outside its halo, below and above,
+    # keeps the clearance. Closer, the rail gets no strap over the halo's
+    # length.
     set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] / 1000.0}]
     proc rail_below {edge} { expr {fmod($edge + 1e-6, $::row_height) - 1e-6} }
     proc rail_above {edge} { expr {$::row_height - fmod($edge - 1e-6, $::row_height) - 1e-6} }
+    proc clear_of_rails {y height step} {
+        global macro_halo ram_rail_clearance die_height
+        for {set tries 0} {$tries < 100} {incr tries} {
+            set below [expr {$y - $macro_halo}]
+            set above [expr {$y + $height + $macro_halo}]
+            if {($below < 1e-6 || [rail_below $below] >= $ram_rail_clearance) &&
+                ($above > $die_height - 1e-6 || [rail_above $above] >= $ram_rail_clearance)} {
+                return $y
+            }
+            set y [expr {$y + $step}]
+        }
+        error "floorplan: no SRAM position clear of the rails near $y"
+    }
 
-    set x $hub_west_gap
-    foreach inst [concat $tag_rams $key_rams $egress_rams] {
+    proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
+
+    proc place_ram {inst x side orientation} {
+        global macro_halo die_height
         set master [$inst getMaster]
         set width  [expr {[$master getWidth] / 1000.0}]
         set height [expr {[$master getHeight] / 1000.0}]
-        set y [snap_down [expr {($die_height - $height) / 2}] 0.048]
-        while {[rail_below [expr {$y - $macro_halo}]] < $ram_rail_clearance ||
-               [rail_above [expr {$y + $height + $macro_halo}]] < $ram_rail_clearance} {
-            set y [expr {$y - 0.048}]
+        if {$orientation in {R90 R270}} { lassign [list $height $width] width height }
+        switch $side {
+            south  { set y [clear_of_rails [snap_up $macro_halo 0.048] $height 0.048] }
+            north  { set y [clear_of_rails [snap_down [expr {$die_height - $macro_halo - $height}] 0.048] $height -0.048] }
+            center { set y [clear_of_rails [snap_down [expr {($die_height - $height) / 2}] 0.048] $height -0.048] }
         }
-        place_macro -macro_name [$inst getName] -location [list [snap_down $x 0.048] $y] -orientation R0 -exact
-        set x [expr {$x + $width + $ram_gap}]
+        place_macro -macro_name [$inst getName] -location [list [snap_down $x 0.048] $y] -orientation $orientation -exact
+        return $width
+    }
+
+    set x $hub_west_gap
+    foreach role $ram_row {
+        set x [expr {$x + [place_ram [dict get $rams $role] $x $ram_row_side R0] + $ram_gap}]
+    }
+    foreach {side items} [list north $ram_north south $ram_south] {
+        set x $hub_west_gap
+        foreach item $items {
+            lassign $item role orientation
+            set x [expr {$x + [place_ram [dict get $rams $role] $x $side $orientation] + $ram_gap}]
+        }
     }
 
     # Standard cells keep the halo clear of every macro. The rows under the
     # 4 um channels vanish, so the channels carry wires only.
-    foreach inst [concat $tag_rams $key_rams $egress_rams] {
+    foreach inst [dict values $rams] {
         $inst setPlacementStatus FIRM
     }
     for {set lane 0} {$lane < 8} {incr lane} {

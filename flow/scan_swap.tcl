@@ -17,12 +17,22 @@ if {$scan_enable eq "NULL"} {
 
 # Each DFFHQN becomes the SDFH of its drive and threshold under the same
 # name, so that registers still pair with the RTL. SI stays open until the
-# chains are stitched after global placement. The divider and the reset
-# synchronizers use DFFASRHQN, which has no scan twin, and stay as they are.
+# chains are stitched after global placement. The reset synchronizers use
+# DFFASRHQN, which has no scan twin, and stay as they are, as do the flops
+# of the settings' scan_plain list.
+if {![info exists scan_plain]} { set scan_plain {} }
 set swapped 0
 set names {}
+set kept {}
 foreach inst [$block getInsts] {
-    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} continue
+    set plain 0
+    foreach pattern $scan_plain {
+        if {[string match $pattern [$inst getName]]} { set plain 1 }
+    }
+    if {$plain} {
+        lappend kept [$inst getName]
+    } else {
         lappend names [$inst getName]
     }
 }
@@ -48,7 +58,7 @@ foreach name $names {
 
 set left 0
 foreach inst [$block getInsts] {
-    if {[string match DFFHQN* [[$inst getMaster] getName]]} { incr left }
+    if {[string match DFFHQN* [[$inst getMaster] getName]] && [$inst getName] ni $kept} { incr left }
 }
 if {$left} {
     error "scan_swap: $left plain flops are left"
@@ -58,6 +68,7 @@ global_connect
 
 set out [open $results/scan_swap.txt w]
 puts $out "swapped $swapped"
+puts $out "kept [llength $kept] [lsort $kept]"
 close $out
 puts "scan_swap: $swapped flops swapped to SDFH"
 

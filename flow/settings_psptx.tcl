@@ -25,6 +25,13 @@ set signal_layers   M2-M7
 set clock_layers    M4-M7
 set macro_halo      2.0
 
+# SRAM arrangement: the row from the west and its side, then the SRAMs
+# along the north and south edges from the west, each with its orientation
+set ram_row         {tag key egress0 egress1 egress2 egress3 egress4 egress5 egress6 egress7}
+set ram_row_side    center
+set ram_north       {}
+set ram_south       {}
+
 # The grid generator ends a core M5 strap short of a row rail that lies
 # within about 0.1 um outside a halo edge, so that rail is fed from one end.
 set ram_rail_clearance 0.12
@@ -57,6 +64,9 @@ set strap_m9        {width 1.600 spacing 1.000 pitch 43.200 offset 4.000}
 
 set place_density   0.62
 set scan_chains     2
+# The aclk divider's flop is clocked by pclk ahead of the test clock muxes,
+# so it gets no sclk edge in shift mode and stays out of the chains.
+set scan_plain      {u_clocks.u_aclk_div.divided*}
 set scan_first_band south
 set scan_en_fanout  24
 set buffer_cell     BUFx4_ASAP7_75t_R
@@ -89,8 +99,8 @@ set cts_buffers     {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # sclk input is delayed by buffers of test_delay_cell too. The SRAM clock
 # pins join the register tree after it is built. The cclk and pclk muxes
 # stand beside the clock pins; the divider and the aclk mux stay in the hub
-# by the synchronizers that clear the divider, whose recovery path would
-# otherwise cross the hub from the late end of the pclk tree to the root.
+# by the registers that clear the divider, whose path would otherwise cross
+# the hub from the late end of the pclk tree to the root.
 set spine_clocks      {cclk pclk}
 set spine_master      psptx_lane
 set spine_lines       {cclk 0.7 pclk 0.3}

@@ -334,7 +334,15 @@ def trace_chains(design, level):
 
 def check_scan(report, level, design):
     scan_flops = [name for name, c in design["components"].items() if c["master"].startswith("SDFH")]
-    plain_flops = [name for name, c in design["components"].items() if c["master"].startswith("DFFHQN")]
+    # At the top, where every other flop is clocked through the test clock
+    # muxes, a plain flop may stay only where its clock comes straight from
+    # an input port (the aclk divider), since it gets no sclk in shift mode.
+    port_clocked = set()
+    if level == "psptx":
+        port_clocked = {inst for terms in design["nets"].values() if any(term[0] == "PIN" for term in terms)
+                        for inst, pin in terms if pin == "CLK"}
+    plain = [name for name, c in design["components"].items() if c["master"].startswith("DFFHQN")]
+    plain_flops = [name for name in plain if name not in port_clocked]
     chains = trace_chains(design, level)
     lengths = [len(chain["flops"]) for chain in chains]
     complete = all(chain["end"] for chain in chains)
@@ -343,7 +351,8 @@ def check_scan(report, level, design):
                  if complete else "a chain does not reach its scan_out")
     covered = sum(lengths)
     report.check(f"{level}_scan_coverage", covered == len(scan_flops) and not plain_flops,
-                 f"{covered} of {len(scan_flops)} scan flops in chains, {len(plain_flops)} plain flops left")
+                 f"{covered} of {len(scan_flops)} scan flops in chains, {len(plain_flops)} plain flops left"
+                 f" ({len(plain) - len(plain_flops)} clocked from a port)")
     balanced = lengths and max(lengths) - min(lengths) <= max(2, 0.01 * max(lengths))
     report.check(f"{level}_scan_lengths", bool(balanced), f"chain lengths {lengths}")
     ends = [chain["flops"][-1] for chain in chains if chain["flops"]]
@@ -476,6 +485,24 @@ def check_layers(report, level, design):
                  f"signal pins at or below {TOP_LAYER[level]}" if not high else f"{len(high)} pins above {TOP_LAYER[level]}")
 
 
+
+def union_area(boxes):
+    """Area covered by a list of (x0, y0, x1, y1) rectangles."""
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
 def check_top(report, build, sizes, path):
     design = read_def(path)
     die = design["die"]
@@ -490,10 +517,30 @@ def check_top(report, build, sizes, path):
     lanes = {name: c for name, c in components.items() if c["master"] == "psptx_lane"}
     rams = {name: c for name, c in components.items() if c["master"].startswith("fakeram")}
     lane_size = sizes.get("psptx_lane")
-    orientation_bad = [name for name, c in list(lanes.items()) + list(rams.items()) if c["orient"] != "N"]
+    # Lanes stand in R0. SRAMs stand in R0, or turned with their pins away
+    # from the edge that they stand at: R90 (W) at the north edge, R270 (E)
+    # at the south edge.
+    def ram_size(c):
+        w, h = sizes[c["master"]]
+        return (h, w) if c["orient"] in ("W", "E") else (w, h)
+
+    def ram_orientation_good(c):
+        w, h = ram_size(c)
+        if c["orient"] == "N":
+            return True
+        if c["orient"] == "W":
+            return c["y"] + h + SRAM_HALO >= die[3] - 0.5
+        if c["orient"] == "E":
+            return c["y"] - SRAM_HALO <= die[1] + 0.5
+        return False
+
+    orientation_bad = [name for name, c in lanes.items() if c["orient"] != "N"]
+    orientation_bad += [name for name, c in rams.items() if not ram_orientation_good(c)]
+    turned = sum(1 for c in rams.values() if c["orient"] != "N")
     report.check("psptx_macro_orientation", not orientation_bad and len(lanes) == LANES and len(rams) == 10,
-                 f"{len(lanes)} lanes and {len(rams)} SRAMs in R0" if not orientation_bad else
-                 f"not in R0: {', '.join(n.replace(chr(92), '') for n in orientation_bad)}")
+                 f"{len(lanes)} lanes in R0, {len(rams) - turned} SRAMs in R0 and {turned} turned towards the logic"
+                 if not orientation_bad else
+                 f"not as planned: {', '.join(n.replace(chr(92), '') for n in orientation_bad)}")
 
     # Lanes: one row, lane 0 next to the hub, channels of 4 to 12 um
     ordered = sorted(lanes.items(), key=lambda item: item[1]["x"])
@@ -507,24 +554,27 @@ def check_top(report, build, sizes, path):
     band = height - (ordered[0][1]["y"] + lane_size[1])
     report.check("psptx_band", band >= BAND_MIN - 0.01, f"{band:.2f} um band above the lanes")
 
-    # SRAMs: one row in the hub, tag and key first, egress buffers in lane order
-    ram_order = sorted(rams.items(), key=lambda item: item[1]["x"])
-    expected = [r"u_keycache.u_tag_sram", r"u_keycache.u_key_sram"] + [f"gen_lane\\[{i}\\]" for i in range(LANES)]
-    order_good = len(ram_order) == 10 and all(
-        expect.replace("\\", "") in name.replace("\\", "") for expect, (name, _) in zip(expected, ram_order))
-    report.check("psptx_sram_order", order_good,
-                 "tag, key, egress 0 to 7 from the west" if order_good else
-                 f"west to east: {', '.join(n.replace(chr(92), '') for n, _ in ram_order)}")
+    # SRAMs: the upright 256x128 SRAMs in one row in the hub, the key SRAM
+    # and the egress buffers in lane order from the west; the rest at an edge
     hub_edge = ordered[0][1]["x"]
-    in_hub = all(c["x"] + sizes[c["master"]][0] <= hub_edge for c in rams.values())
-    centres = [c["y"] + sizes[c["master"]][1] / 2 for c in rams.values()]
-    report.check("psptx_sram_row", in_hub and max(centres) - min(centres) < 0.5,
-                 f"SRAMs in one row west of lane 0 (hub {hub_edge:.1f} um)")
+    upright = {name: c for name, c in rams.items() if c["orient"] == "N" and c["master"] == "fakeram_256x128"}
+    row_names = [name for name, _ in sorted(upright.items(), key=lambda item: item[1]["x"])]
+    expected = [r"u_keycache.u_key_sram"] + [f"gen_lane[{i}]" for i in range(LANES)]
+    expected = [e for e in expected if any(e in n.replace("\\", "") for n in row_names)]
+    order_good = len(row_names) == len(expected) and all(
+        expect in name.replace("\\", "") for expect, name in zip(expected, row_names))
+    report.check("psptx_sram_order", order_good and len(row_names) >= 1,
+                 f"{len(row_names)} upright SRAMs in the row, key first and egress buffers in lane order from the west"
+                 if order_good else f"west to east: {', '.join(n.replace(chr(92), '') for n in row_names)}")
+    in_hub = all(c["x"] + ram_size(c)[0] <= hub_edge for c in rams.values())
+    centres = [c["y"] + ram_size(c)[1] / 2 for c in upright.values()]
+    report.check("psptx_sram_row", in_hub and centres and max(centres) - min(centres) < 0.5,
+                 f"SRAMs west of lane 0 (hub {hub_edge:.1f} um), the upright ones in one row")
 
     # Macros: inside the die, apart from each other
     macros = []
     for name, c in list(rams.items()) + list(lanes.items()):
-        w, h = sizes[c["master"]]
+        w, h = ram_size(c) if c["master"].startswith("fakeram") else sizes[c["master"]]
         macros.append((name.replace("\\", ""), c["x"], c["y"], c["x"] + w, c["y"] + h))
     outside = [m[0] for m in macros if m[1] < die[0] or m[2] < die[1] or m[3] > die[2] + 1e-6 or m[4] > die[3] + 1e-6]
     overlaps = [f"{a[0]} and {b[0]}" for i, a in enumerate(macros) for b in macros[i + 1:]
@@ -536,7 +586,7 @@ def check_top(report, build, sizes, path):
     # Keep-outs: no standard cell within the halo of an SRAM or over a lane
     boxes = []
     for name, c in rams.items():
-        w, h = sizes[c["master"]]
+        w, h = ram_size(c)
         boxes.append((name, c["x"] - SRAM_HALO + 0.01, c["y"] - SRAM_HALO + 0.01,
                       c["x"] + w + SRAM_HALO - 0.01, c["y"] + h + SRAM_HALO - 0.01))
     for name, c in lanes.items():
@@ -556,11 +606,11 @@ def check_top(report, build, sizes, path):
 
     # Utilization over the outline less lanes, channels, SRAMs and halos
     lane_row_width = len(lanes) * (lane_size[0] + float(outline["channel"])) + float(outline["east_margin"])
-    ram_left = min(c["x"] for c in rams.values()) - SRAM_HALO
-    ram_right = max(c["x"] + sizes[c["master"]][0] for c in rams.values()) + SRAM_HALO
-    ram_bottom = min(c["y"] for c in rams.values()) - SRAM_HALO
-    ram_top = max(c["y"] + sizes[c["master"]][1] for c in rams.values()) + SRAM_HALO
-    free = width * height - lane_row_width * lane_size[1] - (ram_right - ram_left) * (ram_top - ram_bottom)
+    halos = []
+    for c in rams.values():
+        w, h = ram_size(c)
+        halos.append((c["x"] - SRAM_HALO, c["y"] - SRAM_HALO, c["x"] + w + SRAM_HALO, c["y"] + h + SRAM_HALO))
+    free = width * height - lane_row_width * lane_size[1] - union_area(halos)
     start = 100.0 * area_file["cell_area"] / free
     report.check("psptx_utilization", abs(start - TOP_UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"synthesized cells {start:.1f}% of the free area {free:.0f} um2 (target {TOP_UTILIZATION:.0f}%)")
