@@ -54,8 +54,9 @@ set_max_transition 280 [current_design]
 # against a reference in the hub. Where the flow sets a lead, the hold of
 # outputs also takes strip_hold_credit: in run T8, whose flow took the lead
 # alone and found every hold met, flat timing read 97 outputs short of hold
-# at FF in shift mode, by up to 7.7 ps.
-set strip_hold_credit 20
+# at FF in shift mode, by up to 7.7 ps. At 20 ps, in run T13, each of the 163
+# outputs that then took hold cells met hold at sign-off without them.
+set strip_hold_credit 10
 
 # The lead of the strip's mean for the clock of a reference, and whether
 # the flow gave one: {lead known}.
@@ -131,7 +132,7 @@ set reset_inputs [get_ports {crst_n prst_n arst_n}]
 set reset_ends   [concat [all_registers -async_pins] [get_pins {u_lane*/crst_n u_lane*/prst_n}]]
 
 # crst_n, prst_n and arst_n assert asynchronously at the clear pins of the
-# reset synchronizers, of the aclk divider and of the lanes' synchronizers
+# reset synchronizers and of the lanes' synchronizers
 # behind their reset pins. Their delay to those pins is bounded to one cclk
 # period, which covers the strip from the west edge to lane 7. The bound
 # names the clear pins alone, because the test bypass behind each
