@@ -81,8 +81,10 @@ falls, and the release is the fourth edge after the port rises, where the
 registered reset rises (PSPTX Specification, section 3.1). A beat taken at
 edges 1 to 3 of ``prst_n`` is checked against the packets that were in flight
 when it fell, and a frame that ends there must be whole and its (key, IV)
-pair new. ``aclk_out`` is timed from 10 ns after the power-up reset, because
-the divider has no defined state before its first clear.
+pair new. A reset that falls within 3.75 ns after the other rises starts a
+joint reset as well (PSPTX Specification, section 3.2). ``aclk_out`` is timed
+from 10 ns after the power-up reset, because the divider has no defined state
+before its first clear.
 
 ===================================================  ==========================================
 Check                                                Interface Specification

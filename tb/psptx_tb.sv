@@ -846,18 +846,39 @@ module psptx_tb;
   // aclk_out runs through every reset. Every phase lasts one pclk period,
   // except that one low phase of two periods is allowed within 10 ns of the
   // start of each joint reset of prst_n and arst_n, where the divider is
-  // cleared for one pclk cycle. Phases are timed from 10 ns after the
-  // power-up reset falls, because the divider has no defined state before
-  // its first clear.
+  // cleared for one pclk cycle. A reset that falls within 3.75 ns of the
+  // other's rise counts as joint too, because the registered resets outlast
+  // their ports. Phases are timed from 10 ns after the power-up reset falls,
+  // because the divider has no defined state before its first clear.
   bit      joint_low;
   bit      joint_seen;
   realtime first_joint_time;
+  realtime prst_rise_time = -100.0;
+  realtime arst_rise_time = -100.0;
   bit      aclk_known;
   bit      long_low_allowed;
   realtime long_low_until;
   bit      aclk_timed;
   realtime aclk_edge_time;
   bit      aclk_stop_reported;
+
+  always @(posedge prst_n)
+    prst_rise_time = $realtime;
+
+  always @(posedge arst_n)
+    arst_rise_time = $realtime;
+
+  always @(negedge prst_n)
+    if (arst_n === 1'b1 && $realtime - arst_rise_time <= 3.75) begin
+      long_low_allowed = 1'b1;
+      long_low_until   = $realtime + 10.0;
+    end
+
+  always @(negedge arst_n)
+    if (prst_n === 1'b1 && $realtime - prst_rise_time <= 3.75) begin
+      long_low_allowed = 1'b1;
+      long_low_until   = $realtime + 10.0;
+    end
 
   always @(prst_n or arst_n) begin
     if (prst_n === 1'b0 && arst_n === 1'b0) begin
