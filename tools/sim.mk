@@ -54,7 +54,7 @@ LANE_RUNS ?= $(call design_runs,designs/psptx_lane.json)
 
 ifeq ($(strip $(TOP_RUNS)),)
 TOP_RUNS  := +test=frames +test=regs +test=workload +test=backpressure +test=resets \
-             +test=reset_min,+seed=1 +test=reset_min,+seed=2 +test=reset_min,+seed=3 \
+             +test=reset_min,+seed=1 +test=reset_min,+seed=2 +test=reset_phase \
              +test=keys +test=lanes +test=malformed +test=iv
 endif
 ifeq ($(strip $(LANE_RUNS)),)
