@@ -86,23 +86,40 @@ proc order_back {net what} {
 }
 
 # Back from a net to the scan flop that feeds it through buffers and
-# inverter pairs: {flop load}, where load is the terminal on the flop's
-# output net that leads to the net, or {"" ""} where no flop feeds it.
+# inverter pairs: {flop load}, where load is the terminal that the run's new
+# last flop takes over, or {"" ""} where no flop feeds it. Repair can share
+# an inverter of the flop's output between the chain end and the flop's
+# logic, and moving that inverter would move the logic too. So the load is
+# the one farthest from the chain end whose cells drive nothing else and
+# pass an even number of inverters, so that the new flop keeps the polarity.
 proc order_exit {net load} {
+    set steps {}
     set inverters 0
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver [order_driver $net]
         if {$driver eq ""} { return {"" ""} }
+        set sinks [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
         set master [[$driver getMaster] getName]
         if {[string match SDFH* $master]} {
             if {$inverters % 2} { error "scan_order: [$driver getName] feeds a chain end through an odd number of inverters" }
-            return [list $driver $load]
+            lappend steps [list $load $sinks 0]
+            set chosen ""
+            set downstream 0
+            foreach step $steps {
+                lassign $step step_load step_sinks step_inverter
+                if {$downstream % 2 == 0 && $step_load ne ""} { set chosen $step_load }
+                if {$step_sinks != 1} break
+                incr downstream $step_inverter
+            }
+            if {$chosen eq ""} { error "scan_order: no load of [$driver getName] leads to its chain end alone" }
+            return [list $driver $chosen]
         }
-        if {[string match INV* $master]} {
-            incr inverters
-        } elseif {![regexp {^(BUF|HB)} $master]} {
+        set inverter [string match INV* $master]
+        if {!$inverter && ![regexp {^(BUF|HB)} $master]} {
             return {"" ""}
         }
+        lappend steps [list $load $sinks $inverter]
+        incr inverters $inverter
         set load [$driver findITerm A]
         set net [$load getNet]
     }
