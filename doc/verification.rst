@@ -190,7 +190,10 @@ Run               Checks and numbers                                            
                   as soon as credits return after ``ing_ready`` rises. Three
                   and two beats (sop and non-sop) to lanes 2 and 5 while
                   their ``ing_ready`` is low, which must be ignored. A read
-                  of ``EPOCH`` during ``prst_n``. A
+                  of ``EPOCH`` during ``prst_n``. ``crst_n`` at its minimum
+                  length with the dispatch order empty, after which
+                  ``ing_ready`` must rise on every lane and one packet a
+                  lane must pass. A
                   write of ``IV_LO`` and a read of ``STATUS`` in the first
                   aclk cycle after ``arst_n`` (slots uncommitted, full sweep
                   running). ``DROP_COUNT`` at least the number of packets
@@ -231,6 +234,8 @@ Run               Checks and numbers                                            
                   ``DROP_COUNT`` 2), ``IV_LOAD`` refused while committed, the
                   counter kept by ``arst_n`` and by ``prst_n`` alone, a load
                   after ``arst_n``, 24 back-to-back starts across bit 32.
+                  ``prst_n`` and ``arst_n`` one after the other over the
+                  joint-reset window (section 2.3).
 ================  =============================================================  =====================
 
 2.1 Reset sweep
@@ -286,6 +291,36 @@ access after the release reads ``EPOCH`` as 0. On the RTL with which the run
 was added, 95 of the 112 AXI4-Lite points took a handshake after ``arst_n``
 fell, and 8 frames of the ``prst_n`` sweep and none of the joint sweep ended
 whole at the third edge. The run takes 30 us of simulated time.
+
+2.3 Joint-reset window sweep
+----------------------------
+
+The ``iv`` run ends with 46 pairs of pulses, in which one of ``prst_n`` and
+``arst_n`` is held for its minimum length and the other falls a set gap after
+its release and is also held for its minimum length. The gap runs from
+-0.625 ns to 6.25 ns in steps of 0.3125 ns (a quarter pclk period), with
+``prst_n`` first and then with ``arst_n`` first. A negative gap makes the
+pulses overlap. The first pair finds the counter where the run's traffic
+left it. Before each later pair the counter is loaded with a random value
+that is neither 0 nor exhausted, which is allowed because the preceding
+``arst_n`` has left both slots uncommitted. The counter is read through
+``IV_LO`` and ``IV_HI`` once the lanes are back, and the outcome is judged as
+in the following table.
+
+=========================  ================================================
+Gap                        IV counter after the pair
+=========================  ================================================
+Below 0 (overlap)          0
+0 to 3.75 ns               0 or the value before the pair
+Above 3.75 ns              The value before the pair
+=========================  ================================================
+
+The first reset is released 0.1 ns after a falling pclk edge when ``prst_n``
+leads and 0.7 ns after it when ``arst_n`` leads. No assertion then falls on a
+pclk edge. The run prints the widest gap at which the counter was cleared
+for each order. On the RTL with which the sweep was added these were
+1.5625 ns with ``prst_n`` first and 2.1875 ns with ``arst_n`` first. The sweep
+adds about 6 us of simulated time.
 
 3 Port load
 ===========
@@ -367,10 +402,13 @@ a two-flop reset synchronizer made of it then loses a stage in Verilator.
 The sign-off command draws mutants from the RTL and runs both benches on each.
 Both levels meet its bars (run ``signoff run --only coverage,mutants`` of
 2026-12-25; the lane caught 96.7% of its draw and all of its control draw,
-with 99.6% of lines and 98.9% of branches covered). The mutants that survive
-are listed in the following table with the reason that no test was added.
-Each reason rests on the specification and on monitors in scratch runs, not
-on a proof.
+with 99.6% of lines and 98.9% of branches covered). The top's run of
+2026-12-27, made with the empty-order ``crst_n`` of ``resets`` and the sweep
+of section 2.3, caught 28 of the 30 mutants of the full draw and 18 of the 20
+of the control draw, with 99.5% of lines and 98.7% of branches covered. The
+mutants that survive are listed in the following table with the reason that
+no test was added. Each reason rests on the specification and on monitors in
+scratch runs, not on a proof.
 
 ==================================================  ==================================================
 Survivor                                            Reason
@@ -411,5 +449,12 @@ The following are not checked by the bench:
   unknown values act only in the four-state simulator.
 - ``crst_n`` at every phase. It resets the lanes, whose RTL did not change
   with the top's reset edges, and ``reset_min`` sweeps it at 0.556 ns.
+- The joint-reset window at other phases of pclk and with first pulses longer
+  than the minimum. The sweep of section 2.3 releases the first reset at one
+  phase for each order, so the widest joint gap is found at those two phases
+  only.
+- Frames across the pairs of section 2.3. The slots stay uncommitted through
+  the sweep, so the counter is judged by its register alone and no (key, IV)
+  pair is formed there.
 - Other AXI4-Lite transfer shapes in ``reset_phase``, such as a write with
   data before address or a response held for several cycles.

@@ -855,6 +855,8 @@ module psptx_tb;
   realtime first_joint_time;
   realtime prst_rise_time = -100.0;
   realtime arst_rise_time = -100.0;
+  logic    prst_last = 1'b1;
+  logic    arst_last = 1'b1;
   bit      aclk_known;
   bit      long_low_allowed;
   realtime long_low_until;
@@ -862,25 +864,21 @@ module psptx_tb;
   realtime aclk_edge_time;
   bit      aclk_stop_reported;
 
-  always @(posedge prst_n)
-    prst_rise_time = $realtime;
-
-  always @(posedge arst_n)
-    arst_rise_time = $realtime;
-
-  always @(negedge prst_n)
-    if (arst_n === 1'b1 && $realtime - arst_rise_time <= 3.75) begin
-      long_low_allowed = 1'b1;
-      long_low_until   = $realtime + 10.0;
-    end
-
-  always @(negedge arst_n)
-    if (prst_n === 1'b1 && $realtime - prst_rise_time <= 3.75) begin
-      long_low_allowed = 1'b1;
-      long_low_until   = $realtime + 10.0;
-    end
-
+  // One process keeps the rise times and judges each fall, so that a fall
+  // in the same time step as the other port's rise sees that rise whatever
+  // order the simulator runs the two changes in.
   always @(prst_n or arst_n) begin
+    if (prst_n === 1'b1 && prst_last !== 1'b1)
+      prst_rise_time = $realtime;
+    if (arst_n === 1'b1 && arst_last !== 1'b1)
+      arst_rise_time = $realtime;
+
+    if ((prst_n === 1'b0 && prst_last !== 1'b0 && arst_n === 1'b1 && $realtime - arst_rise_time <= 3.75) ||
+        (arst_n === 1'b0 && arst_last !== 1'b0 && prst_n === 1'b1 && $realtime - prst_rise_time <= 3.75)) begin
+      long_low_allowed = 1'b1;
+      long_low_until   = $realtime + 10.0;
+    end
+
     if (prst_n === 1'b0 && arst_n === 1'b0) begin
       if (!joint_low) begin
         long_low_allowed = 1'b1;
@@ -895,6 +893,9 @@ module psptx_tb;
       if (joint_seen && prst_n === 1'b1 && arst_n === 1'b1)
         aclk_known = 1'b1;
     end
+
+    prst_last = prst_n;
+    arst_last = arst_n;
   end
 
   always @(aclk_out) begin
@@ -1762,6 +1763,14 @@ module psptx_tb;
       wait_cycles(300);
       drain();
 
+      // crst_n with the dispatch order empty
+      // The cleanup then finds no lost packet to remove, and ing_ready must
+      // still rise. Every other lane reset in the runs has packets in flight.
+      reset_pulse(1'b1, 1'b0, 1'b0, CRST_MIN, 0.0, 0.0, random_range(0, 1249) * 0.001);
+      for (int lane = 0; lane < 8; lane++)
+        queue_packet(random_packet(lane, 16, 200, pool_spi()));
+      drain();
+
       // prst_n alone, with a register read during it
       queue_random(40, 16, 600);
       wait_cycles(400);
@@ -2117,8 +2126,15 @@ module psptx_tb;
     endtask
 
     // --------------------------------------------------------------------------
-    // iv: load, read-back, exhaustion, back-to-back uniqueness
+    // iv: load, read-back, exhaustion, back-to-back uniqueness, joint-reset window
     // --------------------------------------------------------------------------
+
+    localparam realtime JOINT_WINDOW_NS     = 3.75;
+    localparam realtime JOINT_STEP_NS       = 1.25 / 4;
+    localparam int      JOINT_GAP_STEPS     = 20;
+    localparam int      JOINT_OVERLAP_STEPS = 2;
+
+    realtime widest_joint_gap [2] = '{-1.0, -1.0};
 
     task run_iv();
       power_up(50.0, 50.0, 50.0);
@@ -2163,7 +2179,94 @@ module psptx_tb;
       for (int i = 0; i < 8; i++)
         queue_packet(make_packet(i, 30, 0, 0, 1'b1, 32'h0000_0d00));
       drain();
-      check_iv_register("at the end");
+      check_iv_register("after prst_n alone and traffic");
+
+      // prst_n and arst_n apart by a swept gap, in both orders
+      for (int order = 0; order < 2; order++)
+        for (int step = -JOINT_OVERLAP_STEPS; step <= JOINT_GAP_STEPS; step++)
+          joint_gap_point(order == 0, step * JOINT_STEP_NS);
+      note($sformatf("IV counter cleared up to a gap of %0.4f ns with prst_n first, %0.4f ns with arst_n first",
+                     widest_joint_gap[1], widest_joint_gap[0]));
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Joint-reset window of the IV counter
+    // --------------------------------------------------------------------------
+
+    // One reset at its minimum length, the other from the given time after
+    // its release; a negative gap overlaps the pulses.
+    // The release lies 0.1 ns after a falling pclk edge for prst_n first and
+    // 0.7 ns for arst_n first. Every point is then a multiple of 0.3125 ns
+    // away and never meets a pclk edge in the same time step.
+    task staggered_reset(bit prst_first, realtime gap);
+      realtime first_length;
+      realtime second_length;
+      first_length  = prst_first ? PRST_MIN : ARST_MIN;
+      second_length = prst_first ? ARST_MIN : PRST_MIN;
+      sop_hold          = 1'b1;
+      lane_reset_seen   = 1'b0;
+      packet_reset_seen = 1'b1;
+      @(negedge pclk);
+      #(prst_first ? 0.1 : 0.7);
+      fork
+        begin
+          if (prst_first)
+            prst_n = 1'b0;
+          else
+            arst_n = 1'b0;
+          reset_asserted(1'b0, prst_first, !prst_first);
+          #(first_length);
+          if (prst_first)
+            prst_n = 1'b1;
+          else
+            arst_n = 1'b1;
+        end
+        begin
+          #(first_length + gap);
+          if (prst_first)
+            arst_n = 1'b0;
+          else
+            prst_n = 1'b0;
+          reset_asserted(1'b0, !prst_first, prst_first);
+          #(second_length);
+          if (prst_first)
+            arst_n = 1'b1;
+          else
+            prst_n = 1'b1;
+        end
+      join
+      reset_recovery(1'b1);
+    endtask
+
+    // Overlapping pulses must clear the counter and pulses more than 3.75 ns
+    // apart must leave it. Within the window it may be either, but nothing else.
+    task joint_gap_point(bit prst_first, realtime gap);
+      logic [63:0] held;
+      logic [63:0] read_back;
+      string       point;
+      if (!committed[0] && !committed[1]) begin
+        held     = random64();
+        held[63] = 1'b0;
+        held[0]  = 1'b1;
+        load_iv(held);
+      end
+      held = iv_model;
+      point = $sformatf("%s then %s, gap %0.4f ns", prst_first ? "prst_n" : "arst_n",
+                        prst_first ? "arst_n" : "prst_n", gap);
+
+      staggered_reset(prst_first, gap);
+      read_iv(read_back);
+
+      if (gap < 0.0 && read_back !== 64'h0)
+        fail($sformatf("%s: IV counter reads %016h after overlapping pulses, 0 expected", point, read_back));
+      else if (gap > JOINT_WINDOW_NS && read_back !== held)
+        fail($sformatf("%s: IV counter reads %016h, %016h expected because the pulses are not joint",
+                       point, read_back, held));
+      else if (read_back !== held && read_back !== 64'h0)
+        fail($sformatf("%s: IV counter reads %016h, expected %016h or 0", point, read_back, held));
+      if (gap >= 0.0 && read_back === 64'h0 && gap > widest_joint_gap[prst_first])
+        widest_joint_gap[prst_first] = gap;
+      iv_model = read_back;
     endtask
 
     // --------------------------------------------------------------------------
