@@ -29,7 +29,7 @@ proc clock_root {iterm} {
         set inst   [$driver getInst]
         set master [[$inst getMaster] getName]
         switch -glob $master {
-            DFFASRHQN* { return aclk }
+            DFF*       { return aclk }
             ICG*       { set net [[$inst findITerm CLK] getNet] }
             AO22*      { set net [[$inst findITerm A1] getNet] }
             default {
