@@ -63,9 +63,8 @@ if {$level eq "psptx"} {
     # SRAMs: the arrangement of the settings. The row's SRAMs stand upright
     # in R0 with their pins facing west, in the order given, at the south
     # edge, the center line or the north edge. The others stand along the
-    # north or south edge from the west, or from the x that an item gives;
-    # turned ones face their pins away from the edge, towards the logic
-    # between them and the row.
+    # north or south edge from the west; turned ones face their pins away
+    # from the edge, towards the logic between them and the row.
     set rams {}
     foreach inst [instances_of fakeram7_256x34] { dict set rams tag $inst }
     set egress 0
@@ -127,8 +126,7 @@ if {$level eq "psptx"} {
     foreach {side items} [list north $ram_north south $ram_south] {
         set x $hub_west_gap
         foreach item $items {
-            lassign $item role orientation at
-            if {$at ne ""} { set x $at }
+            lassign $item role orientation
             set x [expr {$x + [place_ram [dict get $rams $role] $x $side $orientation] + $ram_gap}]
         }
     }

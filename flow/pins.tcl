@@ -85,33 +85,9 @@ if {$level eq "psptx_lane"} {
     set west_pins [concat cclk pclk sclk crst_n prst_n arst_n test_mode scan_en aclk_out \
                           [port_names axil_*] [port_names scan_in*] [port_names scan_out*]]
 
-    # With an SRAM row at the north or south edge, the west pins keep to the
-    # longest stretch of the west edge that no SRAM near it faces. Their
-    # wires then stay out of the escape room west of the row, which the
-    # SRAM pins fill.
-    set west_region *
-    if {[info exists west_pins_clear_of_rams] && $west_pins_clear_of_rams} {
-        set blocked {}
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {![string match fakeram* [[$inst getMaster] getName]]} continue
-            set box [$inst getBBox]
-            if {[$box xMin] / 1000.0 > 2 * $hub_west_gap} continue
-            lappend blocked [list [expr {[$box yMin] / 1000.0 - $macro_halo}] [expr {[$box yMax] / 1000.0 + $macro_halo}]]
-        }
-        set best {0 0}
-        set low 2.0
-        foreach span [lsort -real -index 0 [concat $blocked [list [list [expr {$strip_height - 2.0}] $strip_height]]]] {
-            lassign $span span_low span_high
-            if {$span_low - $low > [lindex $best 1] - [lindex $best 0]} { set best [list $low $span_low] }
-            set low [expr {max($low, $span_high)}]
-        }
-        set west_region [format %.3f-%.3f {*}$best]
-        puts "pins: west pins from $west_region um"
-    }
-
     set_io_pin_constraint -pin_names [port_names ing_*] -region top:2.0-$hub_edge
     set_io_pin_constraint -pin_names [port_names eg_*]  -region bottom:2.0-$hub_edge
-    set_io_pin_constraint -pin_names $west_pins         -region left:$west_region
+    set_io_pin_constraint -pin_names $west_pins         -region left:*
     place_pins -hor_layers $side_pin_layer -ver_layers $north_pin_layer -corner_avoidance 2.0
 
     # --------------------------------------------------------------------------

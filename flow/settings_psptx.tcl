@@ -27,12 +27,10 @@ set macro_halo      2.0
 
 # SRAM arrangement: the row from the west and its side, then the SRAMs
 # along the north and south edges from the west, each with its orientation
-set ram_row         {key egress0 egress1 egress2 egress3 egress4 egress5 egress6 egress7}
-set ram_row_side    north
+set ram_row         {tag key egress0 egress1 egress2 egress3 egress4 egress5 egress6 egress7}
+set ram_row_side    center
 set ram_north       {}
-# The tag SRAM stands under the key SRAM, clear of the west edge, so that
-# the west pins keep the stretch of the edge below the row.
-set ram_south       {{tag R0 14.0}}
+set ram_south       {}
 
 # The grid generator ends a core M5 strap short of a row rail that lies
 # within about 0.1 um outside a halo edge, so that rail is fed from one end.
@@ -45,7 +43,6 @@ set ram_rail_clearance 0.12
 # Ingress on the north edge and egress on the south edge, both over the
 # hub; clocks, resets, test and AXI4-Lite on the west edge.
 set side_pin_layer  M4
-set west_pins_clear_of_rams 1
 set north_pin_layer M5
 
 # North and south pins stay this far from the M5 strap pairs.
