@@ -6,16 +6,8 @@
 PD      ?= build/pd
 THREADS ?= 8
 
-# The layout stages of each level run at a fixed thread count, because the
-# placer and router repeat a run exactly only at the same count: the lane's
-# signed-off layout was made at 8 threads and the top's at 7.
-THREADS_psptx_lane ?= $(THREADS)
-THREADS_psptx      ?= 7
-
 GATESYN := gatesyn
 LAYPNR  := env FLOW_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -no_splash -exit
-LAYPNR_psptx_lane := env FLOW_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS_psptx_lane) -no_splash -exit
-LAYPNR_psptx      := env FLOW_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS_psptx) -no_splash -exit
 EQCHECK := eqcheck
 
 LANE := psptx_lane
@@ -127,7 +119,7 @@ STAGE_INPUTS_$(TOP)_8_clock_tree := flow/spines.tcl
 define stage_rules
 $(PD)/$(1)/$(2).stamp: $(3) $(PD)/outline.stamp $$(ABSTRACT_$(1)) FORCE
 	$$(call run_stage,$$@,$(FLOW_COMMON) flow/settings_$(1).tcl $$(SCRIPT_$(2)) $$(STAGE_INPUTS_$(2)) $$(STAGE_INPUTS_$(1)_$(2)) $$(SDC_FILES_$(1)) $$(OUTLINE_$(1)) $(3) $$(wildcard $$(ABSTRACT_$(1))),\
-	    $(PD)/$(1)/$(2).odb,env FLOW_LEVEL=$(1) FLOW_RESULTS=$(PD)/$(1) FLOW_STAGE=$(2) $(LAYPNR_$(1)) $$(SCRIPT_$(2)),\
+	    $(PD)/$(1)/$(2).odb,env FLOW_LEVEL=$(1) FLOW_RESULTS=$(PD)/$(1) FLOW_STAGE=$(2) $(LAYPNR) $$(SCRIPT_$(2)),\
 	    $(PD)/$(1)/$(2).log,STA-03(49|51|54|61|63|66))
 endef
 
