@@ -372,9 +372,10 @@ proc leaf_of_root {net root} {
 # pins, by the hub's delay elements, until the clock's mean arrival at the
 # registers comes within half a unit of the targets, on the mean over the
 # scenes of targets {scene target ...}. With a reach, a unit is a pair of
-# elements, out and back, so that the delay grows with each unit; a first
-# unit measures what one gives, and each later round adds as many as fit
-# below the targets.
+# elements, out and back, so that the delay grows with each unit. Each round
+# adds one unit and measures what it gave. A round that added as many units
+# as the last measure fitted overshot aclk by 170 ps in run T14: its first
+# unit gave 32 ps and each later one 73 ps.
 proc delay_trees {clock root_net exclude targets} {
     global delay_step delay_buffer_cell delay_reach
     set unit [expr {$delay_reach > 0 ? 2 : 1}]
@@ -389,7 +390,7 @@ proc delay_trees {clock root_net exclude targets} {
         puts [format "spines: %s registers %s against %s, %d delay elements so far" \
                   $clock [delay_figures $now] [delay_figures $targets] $total]
         if {$gap < $step / 2.0} break
-        set count [expr {$round ? max(1, int(round($gap / $step))) : 1}]
+        set count 1
         insert_delay $root_net [expr {$count * $unit}] -exclude $exclude ${clock}_delay $delay_buffer_cell $delay_reach
         incr total [expr {$count * $unit}]
         balance_parasitics
