@@ -14,8 +14,9 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Rows R1 to R9
 come from that review, rows S1 to S6 from a second review of the plan, and
 rows N1 to N3 from the writing of the PSPTX Specification, whose failing cases
-are worked in section 2, and row N4 from a review of the top's resets after
-the RTL freeze. The rows are listed in the following table with the
+are worked in section 2, row N4 from a review of the top's resets after
+the RTL freeze, and rows V1 to V12 from an independent review of the plan for
+the narrower hub and of the reset change, made before their layout runs. The rows are listed in the following table with the
 test or run that covers it. Every named run passes at the commit that the README
 gives; a cover marked "planned" has not been run yet. Top
 testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
@@ -176,7 +177,11 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - The hub is held to the row (199.68 um) and the outline is
        834.432 x 139.050 um, from the first synthesis. No fix reaches 52% at
        the top with a one-row hub of full strip height: the placed top starts
-       at 33.6% (record 2026-12-25-psptx-place). The figure is reported against
+       at 33.6% (record 2026-12-25-psptx-place), and at 32.8% in run T14 over
+       the union of the SRAM halos. Seven other arrangements were laid out
+       (records 2026-12-27-psptx-outline-trials and
+       2026-12-27-psptx-outline); none reached 52%, and the one that met the
+       die goal missed the clock-pin spread. The figure is reported against
        the requirement and stays open.
      - floorplan check in CI, record 2026-12-25-psptx-place; open, listed in
        signoff/pending
@@ -198,7 +203,109 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
        its reset scheme (record 2026-12-27-psptx-reset-edge).
      - reset_phase (each reset asserted in every cycle phase around an
        egress beat and an AXI4-Lite transfer) and the ``aclk_out`` phase
-       assertion, planned; crossings
+       checks of every top run; crossings on the layout of run T14
+
+   * - V1
+     - The arrangement that starts the top at 52% (trial A52) counts the
+       band over the lanes as free area, although the floorplan keeps the
+       hub's logic out of it. The hub is left 6,225 um2 for about 5,830 um2
+       of placed cells.
+     - high
+     - None reaches 52%: the trial's hold repair found no room after the
+       tree (record 2026-12-27-psptx-outline-trials). Utilization stays
+       open.
+     - floorplan check in CI; open, listed in signoff/pending
+   * - V2
+     - The floorplan trials ran on the netlist from before the reset change,
+       so the new reset flops, the divider kept out of scan and a new
+       arrangement were never laid out together.
+     - high
+     - The north-row arrangement was built whole from the current RTL (runs
+       R7, T15 and T16), and so was T13's arrangement (run T14). Those runs
+       found two faults of the scan stitch and order with the divider kept
+       plain, which were fixed (record 2026-12-27-psptx-reset-edge).
+     - whole sign-off runs of T14 and of R7, the sign-off checks of T16
+       named in record 2026-12-27-psptx-outline, ``check-scan-shift``
+   * - V3
+     - Every smaller outline changes the lane's outline, so R6's sign-off
+       no longer covers the lane, and a wider lane lengthens the
+       feedthroughs against their 90 ps budget.
+     - high
+     - The north-row outline kept the lane's width and took two rows of
+       its height (run R7, signed off at its own level). The outline that
+       is kept is T13's, with the lane of run R6.
+     - whole sign-off run of R7 (record 2026-12-27-psptx-outline)
+   * - V4
+     - With the SRAM row at the south edge, lane 0's west pins below the
+       row's top face the SRAMs, and their wires pass only the gap east of
+       the row (trial B: 1,128 nets for 1,249 tracks).
+     - high
+     - With the row at the north edge, global and detailed routing closed
+       in run T16. The west pins then had to keep below the row, and the
+       clock muxes beside them lengthened the spines.
+     - record 2026-12-27-psptx-outline (T15, T16)
+   * - V5
+     - The north-row outline starts the lane at 52.9% of its core, against
+       52%.
+     - low
+     - Two rows less of height keep the strip within its die goal. The
+       floorplan check takes 52% with 1.5 points either way. The outline
+       that is kept starts the lane at 52.0%.
+     - floorplan check in CI (lane utilization)
+   * - V6
+     - A turned SRAM's M4 supply pins run along the M5 straps, and its
+       signal pins are reached only by vias from M5.
+     - medium
+     - No SRAM is turned. Trial D, with the tag SRAM turned, failed the
+       power grid's connectivity.
+     - floorplan check (macro orientation), record
+       2026-12-27-psptx-outline-trials
+   * - V7
+     - Rails in thin strips of rows between two halos may be fed from one
+       end.
+     - medium
+     - The rail clearance of the PSPTX Specification, section 8.1, applies
+       to every SRAM, and the floorplan check reads the feed of every rail.
+     - floorplan check's rail-feed item on each placed DEF, sign-off ir
+   * - V8
+     - With the row at one edge, the paths of the port on that edge cross
+       the SRAMs: in trial B2 ``eg_tready`` missed setup by 84.8 ps.
+     - medium
+     - The centered row of T14 leaves rows north and south of it for the
+       two ports' logic.
+     - sign-off slack of T14 at SS in both modes
+   * - V9
+     - The registered resets outlast their ports, so a ``prst_n`` pulse
+       and an ``arst_n`` pulse that do not overlap can still count as a
+       joint reset and clear the IV counter.
+     - medium
+     - The window is stated in the PSPTX Specification, section 3.2, and
+       in the interface specification: pulses within 3.75 ns may count as
+       joint, and pulses further apart never do.
+     - iv (sweep of the gap between the two resets, both orders)
+   * - V10
+     - The divider's first clear comes from a register without a reset, so
+       in four-state simulation of a netlist aclk stays unknown.
+     - low
+     - In silicon any phase of the divider is a valid one. The RTL resolves
+       the phase, and the netlist simulations of the project (scan shift)
+       do not use aclk. Stated in the PSPTX Specification, section 3.1.
+     - ``check-unknown`` on the RTL; no four-state netlist simulation is run
+   * - V11
+     - The pclk copy of ``crst_n`` had one plain flop after its
+       synchronizer, so its assertion could reach the cleanup logic
+       unresolved.
+     - medium
+     - It passes two plain flops, as the other synchronized resets do.
+     - resets, reset_min; crossings (reset scheme)
+   * - V12
+     - Halving the output hold credit and cutting the hold margin together
+       with the floorplan change mixes their effects, and a margin of 3 ps
+       leaves 0.6 ps over the flow's worst gap to sign-off.
+     - low
+     - The hold margin stays at 5 ps. The credit falls from 20 to 10 ps,
+       which covers the 7.7 ps that flat timing found short without one.
+     - flat timing at FF and TT in both modes, hold-buffer check by cause
 
 2 Worked cases of the added rows
 ================================
