@@ -1,20 +1,20 @@
 name,figure,value
 psptx,bench_port_gbps,102.93
-psptx,bench_workload_end_ns,10635.5
-psptx,bench_workload_start_ns,4815.5
-psptx,cell_area_um2,7147.99
+psptx,bench_workload_end_ns,10208
+psptx,bench_workload_start_ns,4388
+psptx,cell_area_um2,7181.47
 psptx,core_area_um2,115874
 psptx,die_area_um2,116028
-psptx,excepted_endpoints,154
+psptx,excepted_endpoints,144
 psptx,exceptions,11
-psptx,hold_slack_ns,0.012339
+psptx,hold_slack_ns,0.009809
 psptx,max_delays_ns,3
 psptx,period_ns,1
-psptx,power_mw,132.395
-psptx,setup_slack_ns,0.116903
-psptx,synth_cells,31329
-psptx,timed_endpoints,47127
-psptx,wire_length_um,597555
+psptx,power_mw,54.2385
+psptx,setup_slack_ns,0.088592
+psptx,synth_cells,31963
+psptx,timed_endpoints,47147
+psptx,wire_length_um,604112
 psptx_lane,bench_lane_frame_cycles,945
 psptx_lane,cell_area_um2,6376.68
 psptx_lane,core_area_um2,9727.08
