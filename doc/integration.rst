@@ -82,19 +82,26 @@ The three resets are active low and may be asserted and released at any time,
 because each is synchronized inside the block. Each must last at least its
 minimum (16 ns for ``crst_n``, 20 ns for ``prst_n``, 40 ns for ``arst_n``),
 with the clocks that it clears running. At power-up all three must be asserted
-together for at least 40 ns, which is also the only case that returns the IV
-counter to 0. ``test_mode`` and ``scan_en`` must be held at 0 in functional
-operation.
+together for at least 40 ns. The IV counter returns to 0 only when ``prst_n``
+and ``arst_n`` overlap, or when one is asserted within 3.75 ns after the
+other is released (PSPTX Specification, section 3.2). ``test_mode`` and
+``scan_en`` must be held at 0 in functional operation.
 
-The following behavior at the boundary must be allowed for:
+Each reset reaches the block's logic at a clock edge. Counting the first
+rising edge of a port's clock after its reset falls as edge 1, the ingress,
+egress and AXI4-Lite ports may still complete whole transfers at edges 1 to
+3, and transfer nothing from edge 4 until the reset is released (PSPTX
+Interface Specification, section 10). The following behavior at the boundary
+must be allowed for:
 
-* ``prst_n`` takes ``eg_tvalid`` low at once, even in mid-frame, so the MAC
-  must discard a frame that ends without ``eg_tlast``, or be reset with
-  ``prst_n``.
-* ``arst_n`` loses any AXI4-Lite transfer in progress, so the AXI4-Lite master
-  must be reset with it.
-* ``aclk_out`` stops while ``prst_n`` and ``arst_n`` are both asserted, and
-  runs during a reset of either domain alone.
+* ``prst_n`` takes ``eg_tvalid`` low at edge 3, even in mid-frame and even
+  while ``eg_tready`` is low, so the MAC must discard a frame that ends
+  without ``eg_tlast``, or be reset with ``prst_n``.
+* ``arst_n`` loses any AXI4-Lite transfer that has not completed by edge 3,
+  so the AXI4-Lite master must be reset with it.
+* ``aclk_out`` runs through every reset. At the start of a joint reset its
+  low phase may last two pclk periods (2.5 ns) once; no phase is ever
+  shorter than one pclk period.
 
 4 Port timing budgets
 =====================

@@ -672,8 +672,8 @@ that budget, plus the clocks' own 10 ps, as the uncertainty between them.
 Flat timing across the hierarchy (section 11) judges the result, and the
 project's clock-tree check measures the spread at the pins themselves, less
 the path that both pins share up to the muxes' sclk net: on the layout of
-run T13 it is 54.8 ps at SS, 45.0 ps at TT and 40.3 ps at FF, each at lane
-``u_lane7``, so the FF budget keeps 9.7 ps.
+run T14 it is 59.4 ps at SS, 48.4 ps at TT and 42.9 ps at FF, each at lane
+``u_lane7``, so the FF budget keeps 7.1 ps.
 
 The port budgets (PSPTX Integration Notes, port timing budgets) count from
 the mean clock arrival at the block's registers. Read by itself, with the
@@ -777,18 +777,28 @@ one and a half times what 52% would give. The figure is reported against the
 52% requirement by the floorplan check in CI and is listed in the PSPTX Design
 Review.
 
-The die areas that follow from this outline, as goals for ``die_area_um2``,
-are given in the following table (record 2026-12-25-psptx-place; the outline
-is unchanged since).
+The die areas of this outline are given against their goals in the
+following table (record 2026-12-25-psptx-place; the outline is unchanged
+since). Top utilization here is taken over the union of the SRAM halos, as
+the floorplan check takes it.
 
-==========  ======================  ============  ==========================================
-Level       Die                     Area          Utilization at the start
-==========  ======================  ============  ==========================================
-psptx_lane  74.304 x 133.920 um     9,950.8 um2   52.0%, the target
-psptx       834.432 x 139.050 um    116,027.8     33.6%; at 52% the top's cells would need
-                                    um2           5,320 um2 less free area, about 110,700 um2
-                                                  of die, which the SRAM row does not allow
-==========  ======================  ============  ==========================================
+==========  ======================  ============  ============  ==============================
+Level       Die                     Area (um2)    Goal (um2)    Utilization at the start
+==========  ======================  ============  ============  ==============================
+psptx_lane  74.304 x 133.920 um     9,950.8       9,951         52.0%, the target
+psptx       834.432 x 139.050 um    116,027.8     111,500       32.8% (run T14), against 52%
+==========  ======================  ============  ============  ==============================
+
+The top's goal is missed. Seven other arrangements of the SRAMs were laid
+out to find a smaller strip (records 2026-12-27-psptx-outline-trials and
+2026-12-27-psptx-outline). At 52% the hub cannot hold the top's cells,
+because a third of the free area is the band over the lanes, which the
+floorplan keeps for the spines, resets and scan. With the row at the south
+edge, the wires to lane 0 or the egress paths failed. With the row at the
+north edge and the west pins below it (run T16, 111,492 um2), the layout
+met sign-off's slack, but the clock muxes beside those pins started both
+spines about 90 um south of the band, and the spread between a lane's clock
+pins in shift mode read 102.3 ps at SS against 75 ps.
 
 8.3 Pins
 --------
@@ -958,37 +968,38 @@ Key-cache hit to lane port                                        5 pclk cycles
 ``bench_port_gbps``                                               at least 100
 ============================================  ==================  ==================
 
-Each sign-off run reports hold buffers per level, with count and area by cause
-(domain crossing, macro pin and scan chain).
+The project's hold-buffer check reports the hold buffers of each level, with
+count and area by cause, and fails on a buffer without one (Phuket-PSPTX
+project checks, section 4.1).
 
-The targets that runs R6 and T13 measured are given in the following
+The targets that runs R6 and T14 measured are given in the following
 table; the full table with its sources is in Phuket-PSPTX,
 section 1.
 
 =====================================  ===============  ===============  ======================================
 Target                                 ``psptx_lane``   ``psptx``        Run
 =====================================  ===============  ===============  ======================================
-Cells after synthesis                  31,241           31,329 own       the sign-off command's synthesis in
-                                                                         the levels' runs (R6 and T13)
-Setup and hold, every mode and corner  +18.9 / +11.0    +116.9 / +12.3   the levels' whole sign-off runs (R6
-                                       ps               ps               and T13)
-Hold-buffer area, share of cell area   5.67%            6.67%            project check, FF
-SLVT cells                             7.01%            11.46%           project check
+Cells after synthesis                  31,241           31,963 own       the sign-off command's synthesis in
+                                                                         the levels' runs (R6 and T14)
+Setup and hold, every mode and corner  +18.9 / +11.0    +88.6 / +9.8     the levels' whole sign-off runs (R6
+                                       ps               ps               and T14)
+Hold-buffer area, share of cell area   5.67%            5.98%            project check, FF
+SLVT cells                             7.01%            11.44%           project check
 Static IR drop, larger supply          0.28%            0.78%            sign-off runs
-Skew                                   16.4 ps cclk,    57.7 ps SS,      project checks (across the hierarchy
-                                       8.1 ps pclk      61.7 ps FF       for the top)
-Insertion, SS                          221.7 ps cclk    575.1 ps pclk,   flat timing check
-                                       in the lane      536.7 ps cclk,
-                                                        566.5 ps aclk
+Skew                                   16.4 ps cclk,    58.5 ps SS,      project checks (across the hierarchy
+                                       8.1 ps pclk      49.6 ps FF       for the top)
+Insertion, SS                          221.7 ps cclk    575.3 ps pclk,   flat timing check
+                                       in the lane      541.9 ps cclk,
+                                                        577.0 ps aclk
 Flat timing, both modes, every corner                   met, worst hold  flat timing check
-                                                        +11.1 ps (FF)
-Lane clock-pin spread, shift mode                       54.8 ps SS,      project check, clock tree
-(75 ps SS, 50 ps FF)                                    40.3 ps FF
+                                                        +9.9 ps (FF)
+Lane clock-pin spread, shift mode                       59.4 ps SS,      project check, clock tree
+(75 ps SS, 50 ps FF)                                    42.9 ps FF
 Frame time of the workload packet      945 cclk cycles                   lane testbench, run ``workload``
 ``bench_port_gbps``                                     102.93           top testbench, run ``workload``
 =====================================  ===============  ===============  ======================================
 
-The sign-off command counts the cells of its own synthesis: 31,329 at the
+The sign-off command counts the cells of its own synthesis: 31,963 at the
 top against the 31,207 of section 1, which the flow's synthesis gave at the
 top's first placement. The two counts were not reconciled.
 

@@ -1,6 +1,6 @@
 .. ============================================================================
 .. 2026-12-27-psptx-outline.rst
-.. The north-row arrangement through routing (runs R7, T15, T16)
+.. The north-row arrangement through routing (runs R8, T15, T16)
 .. ============================================================================
 
 The north-row arrangement through routing
@@ -18,11 +18,11 @@ the hub's least width for a row of nine upright SRAMs at the north edge
 the strip stays within its goal of 111,500 um2: the lane is 74.304 x 131.760
 um and the strip 814.464 x 136.890 um (5.95:1).
 
-The lane at that size, run R7, was built from its synthesis and signed off
+The lane at that size, run R8, was built from its synthesis and signed off
 at its own level (the lock check was not applicable in the worktree):
 
 ====================================  ==================  ==================
-Figure                                R6                  R7
+Figure                                R6                  R8
 ====================================  ==================  ==================
 Die (um2)                             9,950.8             9,790.3
 Start utilization                     52.0%               52.9%
@@ -89,9 +89,9 @@ Figure                                T14                 T16
 ====================================  ==================  ==================
 Die (um2), goal 111,500               116,028             111,492
 Top start utilization                 32.8%               41.5%
-Sign-off setup and hold               see the README      +133.6 and +9.9 ps
-pclk insertion at SS (600 ps)         see the README      598.9 ps
-Clock-pin spread, shift, SS and FF    see the README      102.3 and 64.7 ps
+Sign-off setup and hold               +88.6 and +9.8 ps   +133.6 and +9.9 ps
+pclk insertion at SS (600 ps)         575.3 ps            598.9 ps
+Clock-pin spread, shift, SS and FF    59.4 and 42.9 ps    102.3 and 64.7 ps
 Detailed routing violations           0                   0
 ====================================  ==================  ==================
 

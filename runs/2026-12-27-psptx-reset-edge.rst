@@ -75,11 +75,65 @@ a scratch copy of the testbench (not committed), all 17 runs passed. The
 checks were left in the repository's testbench, which is being rewritten
 for the new tests. (b) The README's figure, not run again here.
 
-4 Not run
----------
+4 Not run at first
+------------------
 
-No layout was made from this RTL, so timing, the scan chains (the divider's
-flop and the new plain flops are now scan flops), equivalence and the
-whole crossings check on a layout are open. The new testbench runs
-(reset_phase and the ``aclk_out`` phase assertion) were not run. The
-growth of 668 cells in synthesis was not traced.
+No layout was made from this RTL at first, so timing, the scan chains,
+equivalence and the whole crossings check on a layout were open. The growth
+of 668 cells in synthesis was not traced.
+
+5 Layout (run T14)
+------------------
+
+The RTL was laid out on T13's floorplan as run T14, after three more
+changes: the pclk copy of ``crst_n`` passes two plain flops as the others
+do (commit 7d3d0df), the divider's flop, clocked by the ``pclk`` port ahead
+of the test clock muxes, stays out of the scan chains (commit fe40344), and
+the outputs' hold credit of the flow is 10 ps (commit 6d112b4). Three
+builds failed before the fourth, each at a fault that the new netlist
+showed in the flow:
+
+- The first build's equivalence check failed: 16 registers of the fields
+  queue took ``iv_stage[42]`` in place of ``port_vc[27]``. Repair had
+  shared an inverter of ``port_vc[27]`` between its logic and its chain
+  end, and the scan order, which gives a run's chain end to its new last
+  flop, moved that inverter with the logic. The scan order now moves only
+  cells that drive nothing else (commit 7848df7). The lane's clock-tree
+  stage with the fix gave R6's DEF again, byte for byte.
+- The second build's structure check failed on the lockup latches'
+  ``[[allow]]`` entry, which matched nothing: the stitch had found the aclk
+  tree by the divider's asynchronous-clear flop, so with a plain divider it
+  took the aclk flops for pclk flops and put no lockup latch in the chains
+  (commit 0d16ff2 fixes it).
+- The third build passed every sign-off check that it reached, the reset
+  scheme for ``prst_n`` and ``arst_n`` among them, but the project's
+  clock-tree check read 763.1 ps of aclk insertion at SS against 700 ps.
+  The clock balance had added ten delay elements at once after a first unit
+  of 32 ps, and each gave 73 ps. It now adds one unit a round (commit
+  8d829ad).
+
+The fourth build is run T14. Its whole sign-off run passed every check
+but two: the die goal, which stays open (record
+2026-12-27-psptx-outline), and ``levels``, because the lane's own last run
+had been stopped before it ended; the lane's run was repeated. The figures
+before and after are given in the following table.
+
+====================================  ==================  ==================
+Figure                                T13                 T14
+====================================  ==================  ==================
+Setup and hold slack (sign-off)       +116.9 and +12.3    +88.6 and +9.8 ps
+                                      ps
+Reset scheme, prst_n and arst_n       other, not          passes (6
+                                      verified            crossings)
+Cell area (um2)                       7,148.0             7,181.5
+Hold-buffer area                      6.67%               5.98%
+Flat pclk and aclk insertion, SS      575.1 and 566.5 ps  575.3 and 577.0 ps
+Clock-pin spread, shift, SS and FF    54.8 and 40.3 ps    59.4 and 42.9 ps
+Flat hold at FF, both modes           +11.1 ps            +9.9 ps
+Static IR drop, VDD and VSS           0.78% and 0.72%     0.78% and 0.71%
+Power, workload at TT (sign-off)      132.4 mW            54.2 mW
+====================================  ==================  ==================
+
+The sign-off command's power figure fell with the macros' share, from 125.0
+to 46.6 mW, while the lanes and SRAMs are unchanged; the cause was not
+traced.

@@ -56,6 +56,26 @@ T12   psptx        psptx-hub-leaves    sign-off PASS    +113.5     0          +1
                    (12-26)
 T13   psptx        psptx-rail-feed     sign-off PASS    +116.9     0          +12.3      2 gcells  0     7,148
                    (12-27)
+A52   psptx        psptx-outline-      clock tree,      -194.5     -26,937    -166.9     not run   -     -
+                   trials (12-27)      stopped
+B     psptx        psptx-outline-      clock tree       not run    not run    not run    yes       -     -
+                   trials (12-27)      failed
+C     psptx        psptx-outline-      global route     +12.0      0          +5.0       not rep.  -     -
+                   trials (12-27)
+D     psptx        psptx-outline-      power grid       not run    not run    not run    not run   -     -
+                   trials (12-27)      failed
+B2    psptx        psptx-outline-      global route     -84.8      -9,793     +5.3       1,261     -     -
+                   trials (12-27)
+C2    psptx        psptx-outline-      global route     -10.4      -13        -110.6     2,043     -     -
+                   trials (12-27)      failed
+R8    psptx_lane   psptx-outline       sign-off PASS    +21.0      0          +9.2       0         0     6,267
+                   (12-27)
+T15   psptx        psptx-outline       detailed route,  +18.9      0          +3.3       0         60    n/r
+                   (12-27)             60 violations
+T16   psptx        psptx-outline       sign-off, some   +133.6     0          +9.9       0         0     6,941
+                   (12-27)             checks
+T14   psptx        psptx-reset-edge    sign-off OPEN    +88.6      0          +9.8       n/r       0     7,181
+                   (12-27)
 ====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
 
 A clean rebuild of commit a9806ba with ``make signoff`` gave R6's and T9's
@@ -73,9 +93,14 @@ area is the placement tool's design area too. Records marked (12-26) are
 those of 2026-12-26, and (12-27) of 2026-12-27. T2, T3 and T7 give the flow's own figures after
 extraction, and T7's DRC count is the router's (T7, a trial that was not
 kept, is described in section 4 of its record). R4, R5, R6, T4, T5, T6, T8,
-T9, T11, T12 and T13 give sign-off's figures, whose DRC count comes from the sign-off
-deck. Not recorded (n/r) means that the run's report was overwritten by a
-later one. T10 and R7 were stopped before routing, so they have no DRC
+T9, T11, T12, T13, T14 and R8 give sign-off's figures, whose DRC count comes from the sign-off
+deck. The trials of record 2026-12-27-psptx-outline-trials give the flow's
+own figures at the last stage that they reached, after the tree for A52 and
+C2 and after global routing for C and B2. T15 gives the flow's figures at
+global routing and the router's violation count. T16 gives the slack of the
+sign-off checks that were run on it, the router's DRC count and sign-off's
+cell area. Not recorded (n/r) means that the run's report was overwritten by a
+later one. T14's run is OPEN on the die goal alone. T10 and R7 were stopped before routing, so they have no DRC
 count or area (-). T8's one sign-off run failed only its exceptions check,
 on a constraint file that was edited while the run read it (section 1 of
 its record).
