@@ -221,10 +221,10 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
        arrangement were never laid out together.
      - high
      - The north-row arrangement was built whole from the current RTL (runs
-       R7, T15 and T16), and so was T13's arrangement (run T14). Those runs
+       R8, T15 and T16), and so was T13's arrangement (run T14). Those runs
        found two faults of the scan stitch and order with the divider kept
        plain, which were fixed (record 2026-12-27-psptx-reset-edge).
-     - whole sign-off runs of T14 and of R7, the sign-off checks of T16
+     - whole sign-off runs of T14 and of R8, the sign-off checks of T16
        named in record 2026-12-27-psptx-outline, ``check-scan-shift``
    * - V3
      - Every smaller outline changes the lane's outline, so R6's sign-off
@@ -232,9 +232,9 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
        feedthroughs against their 90 ps budget.
      - high
      - The north-row outline kept the lane's width and took two rows of
-       its height (run R7, signed off at its own level). The outline that
+       its height (run R8, signed off at its own level). The outline that
        is kept is T13's, with the lane of run R6.
-     - whole sign-off run of R7 (record 2026-12-27-psptx-outline)
+     - whole sign-off run of R8 (record 2026-12-27-psptx-outline)
    * - V4
      - With the SRAM row at the south edge, lane 0's west pins below the
        row's top face the SRAMs, and their wires pass only the gap east of
