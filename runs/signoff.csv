@@ -10,7 +10,7 @@ psptx,exceptions,11
 psptx,hold_slack_ns,0.009809
 psptx,max_delays_ns,3
 psptx,period_ns,1
-psptx,power_mw,54.2385
+psptx,power_mw,132.634
 psptx,setup_slack_ns,0.088592
 psptx,synth_cells,31963
 psptx,timed_endpoints,47147
