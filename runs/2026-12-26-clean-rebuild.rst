@@ -129,3 +129,43 @@ and ended with exit status 0 after 98 minutes.
   them the flat pclk insertion of 575.1 ps at SS, the worst flat hold of
   +11.1 ps (FF), the top's hold-buffer area of 6.67%, the pin spread of
   40.3 ps at FF, and all 2 lane and 18 top scan chains.
+
+7 Rebuild of run T14
+--------------------
+
+After the reset change (run T14, record 2026-12-27-psptx-reset-edge), a
+clean clone of commit c35f6aa, which holds T14's flow, was given an empty
+build folder and run with ``make signoff`` (8 threads) beside the project's
+checkout, in an environment that held only ``PATH``, an empty ``HOME``,
+``TERM`` and ``FLOW_HOME``. It ran 89 minutes. The make step was held
+between the top's GDS and the top's sign-off run until T14's recorded
+figures had been committed (commit 042a87c) and pulled into the clone,
+which changed ``runs/signoff.csv`` alone.
+
+- The lane's final DEF has the SHA-256 177e3d75..., that of run R6, and the
+  top's final DEF and SPEF are byte for byte those of run T14 (d126076e...
+  and acde0438...).
+- The lane's whole sign-off run passed, and the top's passed every check
+  but two::
+
+      SIGNOFF PASS psptx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+      OPEN  goals        1 of 2 items passed, 0 s
+      FAIL  record       17 of 18 items passed, 0 s
+              fail power_mw: 132.63, recorded as 54.239 (within 1.08)
+
+  The die goal is open (signoff/pending). The recorded power had been
+  taken from a run that lacked the lane's own sign-off report (record
+  2026-12-27-psptx-reset-edge, section 5). With the figure recorded again
+  (commit daa69b6) and pulled into the clone, the top's whole sign-off run
+  in the clone ended::
+
+      PASS  levels       1 of 1 items passed, 0 s
+      OPEN  goals        1 of 2 items passed, 0 s
+      PASS  record       18 of 18 items passed, 0 s
+      SIGNOFF OPEN psptx (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+- Every item of the project's own checks passed, with T14's figures: among
+  them the flat pclk insertion of 575.3 ps and aclk insertion of 577.0 ps
+  at SS, the worst flat hold of +9.9 ps (FF), the top's hold-buffer area of
+  5.98%, the pin spread of 59.4 ps at SS and 42.9 ps at FF, and all 2 lane
+  and 18 top scan chains.

@@ -131,9 +131,11 @@ Flat pclk and aclk insertion, SS      575.1 and 566.5 ps  575.3 and 577.0 ps
 Clock-pin spread, shift, SS and FF    54.8 and 40.3 ps    59.4 and 42.9 ps
 Flat hold at FF, both modes           +11.1 ps            +9.9 ps
 Static IR drop, VDD and VSS           0.78% and 0.72%     0.78% and 0.71%
-Power, workload at TT (sign-off)      132.4 mW            54.2 mW
+Power, workload at TT (sign-off)      132.4 mW            132.6 mW
 ====================================  ==================  ==================
 
-The sign-off command's power figure fell with the macros' share, from 125.0
-to 46.6 mW, while the lanes and SRAMs are unchanged; the cause was not
-traced.
+The first record of T14 gave 54.2 mW of power, with the macros' share at
+46.6 mW against 125.0 mW in T13. That run was made while the lane's own
+sign-off run had been stopped, so the top's power check lacked the lanes'
+own figures; with the lane's run repeated, ``--only power --record`` gave
+132.6 mW.

@@ -81,8 +81,8 @@ T14   psptx        psptx-reset-edge    sign-off OPEN    +88.6      0          +9
 A clean rebuild of commit a9806ba with ``make signoff`` gave R6's and T9's
 final DEF again, byte for byte, and SIGNOFF PASS at both levels, and one of
 commit e6e6e61 did the same for R6 and T11, one of commit 3d6209d for
-R6 and T12, and one of commit ea2c39a for R6 and T13 (record
-2026-12-26-clean-rebuild).
+R6 and T12, one of commit ea2c39a for R6 and T13, and one of commit
+c35f6aa for R6 and T14 (record 2026-12-26-clean-rebuild).
 
 R1 timed the port budgets against a reference register, R2 as numbers, and
 R3 added the shift scenes and the port buffers. The DRC count of R1, R2 and
