@@ -178,6 +178,23 @@ $(PD)/$(TOP)/abstract.stamp: $(PD)/$(TOP)/11_finish.stamp FORCE
 	    sh -c 'for corner in ss tt ff; do env FLOW_LEVEL=$(TOP) FLOW_RESULTS=$(PD)/$(TOP) FLOW_CORNER=$$corner $(LAYPNR) flow/abstract.tcl || exit 1; done',\
 	    $(PD)/$(TOP)/abstract.log)
 
+# Constraints of each mode and corner, resolved on the routed level, for
+# hand-off: the mode files count port budgets from the mean clock arrival by
+# a helper that the receiver does not have. The top's sessions read the
+# lane's views of their corner.
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := ss tt ff
+define handoff_sdc_rules
+$(PD)/$(1)/handoff_sdc.stamp: $(PD)/$(1)/11_finish.stamp $$(ABSTRACT_$(1)) FORCE
+	$$(call run_stage,$$@,$(FLOW_COMMON) flow/settings_$(1).tcl flow/handoff_sdc.tcl $$(SDC_FILES_$(1)) $(PD)/$(1)/11_finish.stamp $$(wildcard $$(ABSTRACT_$(1))),\
+	    $(PD)/$(1)/handoff/$(1)_shift_ff.sdc,\
+	    sh -c 'for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	        env FLOW_LEVEL=$(1) FLOW_RESULTS=$(PD)/$(1) FLOW_MODE=$$$$mode FLOW_CORNER=$$$$corner $(LAYPNR) flow/handoff_sdc.tcl || exit 1; done; done',\
+	    $(PD)/$(1)/handoff_sdc.log,STA-03(49|51|54|61|63|66))
+endef
+$(eval $(call handoff_sdc_rules,$(LANE)))
+$(eval $(call handoff_sdc_rules,$(TOP)))
+
 # ------------------------------------------------------------------------------
 # Equivalence of the synthesized netlists
 # ------------------------------------------------------------------------------
