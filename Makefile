@@ -71,38 +71,42 @@ top-gds:  $(PD)/psptx/final.gds
 # Hand-off
 # ------------------------------------------------------------------------------
 
-# Each level's layout, abstract, timing views, netlist, parasitics and
-# constraints, under the level's name. The SDC sources the sign-off helper
-# for its port budgets, which the receiver needs as well.
+# Each level's layout, abstract, timing views of each corner, netlist,
+# parasitics and constraints, under the level's name. The constraints are
+# the mode files resolved on the routed level for each corner, since the
+# files in constraints/ need a helper of the sign-off command to count the
+# port budgets.
 HANDOFF := build/handoff
 
-HANDOFF_psptx_lane := $(PD)/psptx_lane/final.gds $(PD)/psptx_lane/abstract.stamp \
-                      $(PD)/psptx_lane/final.v $(PD)/psptx_lane/final.spef \
-                      constraints/psptx_lane_func.sdc constraints/psptx_lane_shift.sdc \
-                      constraints/psptx_lane_ports.sdc
-HANDOFF_psptx      := $(PD)/psptx/final.gds $(PD)/psptx/abstract.stamp \
-                      $(PD)/psptx/final.v $(PD)/psptx/final.spef \
-                      constraints/psptx_func.sdc constraints/psptx_shift.sdc \
-                      constraints/psptx_ports.sdc
+HANDOFF_VIEWS = $(PD)/$(1)/final.gds $(PD)/$(1)/final.v $(PD)/$(1)/final.spef \
+                $(PD)/$(1)/$(1).lef $(foreach c,ss tt ff,$(PD)/$(1)/$(1)_$(c).lib) \
+                $(foreach m,func shift,$(foreach c,ss tt ff,$(PD)/$(1)/handoff/$(1)_$(m)_$(c).sdc))
 
 $(PD)/%/final.v $(PD)/%/final.spef: $(PD)/%/11_finish.stamp ;
 
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1): $$(HANDOFF_$(1))
-	mkdir -p $(HANDOFF)/$(1)
-	for file in $$(filter-out %.stamp,$$^) $(PD)/$(1)/$(1).lef $(PD)/$(1)/$(1)_ss.lib \
-	        $(PD)/$(1)/$(1)_tt.lib $(PD)/$(1)/$(1)_ff.lib; do \
+handoff-$(1): $(PD)/$(1)/final.gds $(PD)/$(1)/abstract.stamp $(PD)/$(1)/handoff_sdc.stamp
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	for file in $$(call HANDOFF_VIEWS,$(1)); do \
 	    name=$$$$(basename $$$$file); \
 	    case $$$$name in final.*) name=$(1).$$$${name#final.};; esac; \
-	    cp $$$$file $(HANDOFF)/$(1)/$$$$name; \
+	    cp $$$$file $(HANDOFF)/$(1)/$$$$name || exit 1; \
 	done
+	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
 endef
 $(eval $(call handoff_rules,psptx_lane))
 $(eval $(call handoff_rules,psptx))
 
 .PHONY: handoff
 handoff: handoff-psptx_lane handoff-psptx
+
+# The integration notes' tables of pins, supply pins, blockages and scan
+# chains, read from the hand-off views of the run named by DATASHEET_RUN.
+DATASHEET_RUN ?= T14
+.PHONY: datasheet
+datasheet: handoff
+	$(PYTHON) scripts/datasheet.py --handoff $(HANDOFF) --pd $(PD) --run $(DATASHEET_RUN) doc/integration_tables.inc
 
 # ------------------------------------------------------------------------------
 # Checks of the placed design
