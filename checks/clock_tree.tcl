@@ -104,6 +104,36 @@ proc tree_pins {source} {
 # Clocks
 # ------------------------------------------------------------------------------
 
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# The registers that take a data input port or drive a data output port,
+# through logic or not: the clock arrival there is what a neighbor's port
+# timing meets. The clock and reset ports are left out.
+proc port_register_cells {} {
+    set clock_sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
+    }
+    set cells {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $clock_sources || [string match *rst_n $name]} continue
+        if {[get_property $port direction] eq "input"} {
+            set ends [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set ends [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin $ends {
+            if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+            dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    return $cells
+}
+set port_cells [port_register_cells]
+
 set clocks [all_clocks]
 if {![llength $clocks]} {
     fail_input clock_tree/$level/$mode "the SDC defines no clock"
@@ -132,7 +162,18 @@ foreach clock $clocks {
     set pins {}
     foreach source $sources { lappend pins {*}[tree_pins $source] }
     if {![llength $sinks]} {
-        if {[get_property $clock is_generated] && [llength [get_ports -quiet [get_full_name [lindex $sources 0]]]]} continue
+        set port [get_ports -quiet [get_full_name [lindex $sources 0]]]
+        if {[get_property $clock is_generated] && [llength $port]} {
+            # Its arrival at the port, from which the neighbor's budgets count
+            set late  [get_property $port arrival_max_rise]
+            set early [get_property $port arrival_min_rise]
+            # A port that the clock does not reach reads 0, which no tree gives.
+            if {![string is double -strict $late] || ![string is double -strict $early] || $early <= 0.0} {
+                fail_input $item/port_arrival "no arrival at port [get_full_name $port]"
+            }
+            info_line $item/port_arrival [format "%.1f ps (early %.1f ps)" $late $early]
+            continue
+        }
         if {![llength $pins]} {
             fail_input $item "no clock pins reached"
         }
@@ -175,6 +216,22 @@ foreach clock $clocks {
 
         # The same spread with the early derate on the earliest pin
         info_line $item/skew_with_derates [format "%.1f ps" [expr {$latest - $earliest_early}]]
+
+        # Arrival at the port registers of this clock
+        set arrivals {}
+        foreach pin $sinks {
+            if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+                lappend arrivals [get_property $pin arrival_max_rise]
+            }
+        }
+        if {[llength $arrivals]} {
+            set arrivals [lsort -real $arrivals]
+            info_line $item/port_registers [format "%.1f to %.1f ps, mean %.1f (%d pins)" \
+                [lindex $arrivals 0] [lindex $arrivals end] \
+                [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+        } else {
+            info_line $item/port_registers "no port registers"
+        }
     }
 
     # Slew along the tree
