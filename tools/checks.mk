@@ -9,9 +9,9 @@ CHECK_SIM   := poppy sim
 CORNERS     := ss tt ff
 MODES       := func shift
 
-.PHONY: own-checks check-unknown check-slvt check-clock-tree check-hold check-flat check-scan-shift
+.PHONY: own-checks check-unknown check-slvt check-clock-tree check-hold check-flat check-scan-shift report-leakage
 
-own-checks: check-unknown check-slvt check-clock-tree check-hold check-flat check-scan-shift
+own-checks: check-unknown check-slvt check-clock-tree check-hold check-flat check-scan-shift report-leakage
 
 # ------------------------------------------------------------------------------
 # Unknown control outputs after reset (RTL, four states)
@@ -43,6 +43,15 @@ check-clock-tree:
 	  env $(TOP_CHECK) CHECK_LIBS=$(PD)/psptx_lane/psptx_lane_$$c.lib CHECK_CORNER=$$c CHECK_SDC=constraints/psptx_$$m.sdc \
 	      $(CHECK_TOOL) checks/clock_tree.tcl || failed=1; \
 	done; done; exit $$failed
+
+# Leakage of each level at each corner, for the integration notes; the top's
+# sessions read the lane's views, which carry no power.
+report-leakage:
+	@failed=0; for c in $(CORNERS); do \
+	  env $(LANE_CHECK) CHECK_CORNER=$$c CHECK_SDC=constraints/psptx_lane_func.sdc $(CHECK_TOOL) checks/leakage.tcl || failed=1; \
+	  env $(TOP_CHECK) CHECK_LIBS=$(PD)/psptx_lane/psptx_lane_$$c.lib CHECK_CORNER=$$c CHECK_SDC=constraints/psptx_func.sdc \
+	      $(CHECK_TOOL) checks/leakage.tcl || failed=1; \
+	done; exit $$failed
 
 check-hold:
 	env $(LANE_CHECK) CHECK_CORNER=ff CHECK_SDC=constraints/psptx_lane_func.sdc $(CHECK_TOOL) checks/hold_buffers.tcl
