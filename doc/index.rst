@@ -16,8 +16,10 @@ PSPTX Specification                Design, clocks, resets, units, sizes and marg
                                    floorplan, power grid, test and sign-off targets
 PSPTX Interface Specification      Ports, protocols, frame format, registers, and the
                                    ordering of requests that meet
-PSPTX Integration Notes            Hand-off views, boundary clocks and resets, port budgets
-                                   and the obligations of the neighbors
+PSPTX Integration Notes            Datasheet for the chip: hand-off views, pins, layers,
+                                   supplies, measured clock insertion, resets, port budgets,
+                                   scan, power and the open items that integration must
+                                   allow for
 PSPTX Design Review                Findings against the plan, their fixes and the tests that
                                    cover them
 =================================  ==========================================================

@@ -190,10 +190,18 @@ def scan_table(top_chains, lane_chains):
                 raise DatasheetError(f"top chain {index}: cannot read '{last}'")
             inner = lane[int(match.group(2))]
             rows.append((index, f"``{match.group(1)}`` chain {match.group(2)}", inner[1], inner[2],
-                         inner[3].replace(",", ", ")))
+                         inner[3].replace(",", ", "), polarity(inner[1])))
         else:
-            rows.append((index, "hub", flops, lockups, trees.replace(",", ", ")))
+            rows.append((index, "hub", flops, lockups, trees.replace(",", ", "), polarity(flops)))
     return rows
+
+
+def polarity(flops):
+    """Each scan flop passes its bit on from QN, so an odd chain inverts."""
+    if not flops.isdigit():
+        raise DatasheetError(f"chain length '{flops}' is not a number")
+    return "inverted" if int(flops) % 2 else "true"
+
 
 
 # ------------------------------------------------------------------------------
@@ -233,8 +241,9 @@ def main():
                   rst_table(("Layer", "Blocked"), obstruction_table(width, height, blocked)), ""]
     top_chains = read_chains(f"{args.pd}/psptx/scan_chains.txt")
     lane_chains = read_chains(f"{args.pd}/psptx_lane/scan_chains.txt")
-    parts += ["Scan chains of the block; chain N runs from ``scan_in[N]`` to ``scan_out[N]``:", "",
-              rst_table(("Chain", "Part", "Flops", "Lockups", "Clock trees"),
+    parts += ["Scan chains of the block; chain N runs from ``scan_in[N]`` to ``scan_out[N]``, and "
+              "each scan flop passes its bit on inverted:", "",
+              rst_table(("Chain", "Part", "Flops", "Lockups", "Clock trees", "Output"),
                         scan_table(top_chains, lane_chains)), ""]
     with open(args.out, "w") as out:
         out.write("\n".join(parts))
