@@ -5,15 +5,8 @@
 
 source [file join [file dirname [info script]] inputs.tcl]
 
-set level  [input CHECK_LEVEL]
 set corner [input CHECK_CORNER ss]
-if {$level ni {psptx psptx_lane}} {
-    fail_input input/CHECK_LEVEL "unknown level $level"
-}
-
-read_design
-read_timing
-read_mode
+set level  [read_level]
 set mode [mode_name]
 
 # Insertion delay and skew are targets at the slow corner. Other corners

@@ -92,6 +92,18 @@ proc kit_libs {corner} {
 
 # CHECK_DB is an .odb, or a DEF read over the kit's LEFs and those of
 # CHECK_LEFS (the lane abstract at the top).
+# The level of CHECK_LEVEL, read with its design, Liberty and mode.
+proc read_level {} {
+    set level [input CHECK_LEVEL]
+    if {$level ni {psptx psptx_lane}} {
+        fail_input input/CHECK_LEVEL "unknown level $level"
+    }
+    read_design
+    read_timing
+    read_mode
+    return $level
+}
+
 proc read_design {} {
     set design [existing CHECK_DB [input CHECK_DB]]
     if {[string match *.odb $design]} {
