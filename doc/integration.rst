@@ -137,8 +137,12 @@ check, functional mode, one corner a session, commit 0f905fb); the latest
 arrivals are those of flat timing across the hierarchy (own checks of the
 clean rebuild of T14); the budget reference is the sign-off command's mean
 clock arrival at the top's registers, from which the port budgets count
-(the top's sign-off run of that rebuild). Each figure is the late arrival
-with the 5% derate.
+(the top's sign-off run of that rebuild). The port-register, hub and
+lane figures are late arrivals with the 5% derate; the budget reference
+lies midway between early and late arrival, as the sign-off command takes
+it. The top's sign-off run also checks how far the port registers lie
+from that reference at every corner (its clocks check: 25.7 ps at most in
+T14).
 
 =======  ======  ============================  ===========  ==========  ============
 Clock    Corner  Port registers (mean, pins)   Latest, hub  Lanes       Budget
@@ -174,7 +178,7 @@ which neighbors build. The port budgets of section 6 count from the budget
 reference of the table: an input budget of 500 ps at SS means that data
 launched by the neighbor from the pclk edge at the block's ``pclk`` port
 must arrive within 500 ps after that edge reaches the reference, that is
-1,029.5 ps after the edge at the port, less the setup uncertainty inside.
+1,029.5 ps after the edge at the port.
 A neighbor whose own tree to its port registers matches the reference at
 each corner sees the budgets as written; every picosecond of mismatch moves
 from one side of the budget to the other. The Liberty views carry the
@@ -257,7 +261,7 @@ of the top's sign-off run of T14 is +88.6 ps and the worst hold slack
 The AXI4-Lite master must clock its interface from ``aclk_out``, which is aclk
 after its clock mux, taken from a leaf of the block's aclk tree, so that it
 leaves the port in phase with the block's aclk registers. The budgets of
-section 4 count from the clock at that port; whatever the master's own tree
+section 6 count from the clock at that port; whatever the master's own tree
 adds after the pin comes out of those budgets. A master on any other clock, or on a local pclk / 2, can be in the
 wrong phase after a reset. The master handles one outstanding write and one
 outstanding read. The responses to ``COMMIT`` and ``IV_LOAD`` are held until
@@ -275,9 +279,10 @@ shift mode is signed off at SS, TT and FF. A capture cycle (``test_mode``
 at 1 and ``scan_en`` at 0) is no mode of the sign-off runs, so its timing
 is not verified; the clock gates take ``scan_en`` as their test enable.
 
-Every flop is a scan flop except 13: the two stages of each reset
-synchronizer (four in the top, two in each lane) and the aclk divider, whose
-clock comes from the ``pclk`` port ahead of the clock muxes. The top holds
+Every flop is a scan flop except the two stages of each reset
+synchronizer (eight flops in the top, four in each lane) and the aclk
+divider's flop, whose clock comes from the ``pclk`` port ahead of the clock
+muxes. The top holds
 9,605 scan flops and each lane 9,414. The 18 chains run from
 ``scan_in[N]`` to ``scan_out[N]`` on the west edge, as in the scan table
 of section 3: chains 0 and 1 in the hub and two chains in each lane. Each
@@ -320,7 +325,9 @@ estimate; for IR drop the limits count them at 2.5 mW for each
 
 Leakage does not depend on activity and was read at every corner by the
 project's leakage report on the layouts of T14 (commit e46ee02); the block's
-figure is the top's plus eight times the lane's. The SRAMs' 1,289.0 uW
+figure is the top's plus eight times the lane's. The kit's corners are SS
+(0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), so the FF figure
+lies below the TT one. The SRAMs' 1,289.0 uW
 comes from their typical view at every corner, so the SS and FF totals are
 estimates.
 
@@ -352,9 +359,9 @@ their runs.
 - Capture timing in test mode is not verified (section 8).
 - The pclk insertion at SS keeps 24.7 ps to its 600 ps ceiling, and the
   spread between a lane's clock pins in shift mode keeps 7.1 ps to its
-  50 ps budget at FF. A chip-level clock that adds skew between the block's
-  ``cclk`` and ``pclk`` ports in shift mode, where both come from ``sclk``,
-  does not reach the lanes' pins, since the muxes take sclk from one net.
+  50 ps budget at FF. In shift mode the chip drives ``sclk`` alone, and
+  the three clock muxes take it from one net, so the chip's own tree adds
+  nothing to that spread.
 - The aclk divider's first clear comes from a register without a reset, so
   a four-state gate-level simulation of the netlist keeps ``aclk`` and
   ``aclk_out`` unknown until it is initialized; the RTL resolves it.

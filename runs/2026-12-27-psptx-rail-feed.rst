@@ -142,4 +142,4 @@ register sets it. The aclk insertion rose by 22.3 ps and the FF clock-pin
 spread by 3.1 ps, for reasons that were not traced. The sign-off drop is
 computed with every M9 strap of each supply held at the supply along its
 length, which the chip's grid must provide (PSPTX Integration Notes,
-power and IR drop).
+pins, layers, blockages and supplies).
