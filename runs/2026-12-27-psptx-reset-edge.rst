@@ -130,7 +130,7 @@ Hold-buffer area                      6.67%               5.98%
 Flat pclk and aclk insertion, SS      575.1 and 566.5 ps  575.3 and 577.0 ps
 Clock-pin spread, shift, SS and FF    54.8 and 40.3 ps    59.4 and 42.9 ps
 Flat hold at FF, both modes           +11.1 ps            +9.9 ps
-Static IR drop, VDD and VSS           0.78% and 0.72%     0.78% and 0.71%
+Static IR drop, VDD and VSS           0.78% and 0.72%     0.78% and 0.72%
 Power, workload at TT (sign-off)      132.4 mW            132.6 mW
 ====================================  ==================  ==================
 
@@ -139,3 +139,45 @@ The first record of T14 gave 54.2 mW of power, with the macros' share at
 sign-off run had been stopped, so the top's power check lacked the lanes'
 own figures; with the lane's run repeated, ``--only power --record`` gave
 132.6 mW.
+
+The T14 figure of the ``VSS`` drop, 0.71714%, was first given here as
+0.71%; it rounds to 0.72%.
+
+6 Growth in synthesis, traced
+-----------------------------
+
+The top grew in synthesis with this change: the sign-off command's own
+synthesis counts 668 cells more than for T13, and the flow's synthesis
+(``make synth-top``) 31,981 cells against 31,347 for the RTL of commit
+1c7a251, the last before the change, with 9,614 registers against 9,608.
+To find where, the RTL of commit 1c7a251 was synthesized in scratch copies
+of the checkout (not committed), each time with one changed file of the
+current RTL in place of the old one, and the flow's synthesis counted the
+cells, as the following table gives.
+
+=========================================  ========  =========  ==========
+RTL                                        Cells     Registers  Area (um2)
+=========================================  ========  =========  ==========
+Commit 1c7a251                             31,347    9,608      17,805.7
+With the new clock and reset files (a)     31,955    9,613      17,850.7
+With the new egress file                   31,316    9,608      17,805.6
+With the new register file                 31,321    9,609      17,806.3
+With the new ingress or key-cache file     31,347    9,608      17,805.7
+Current RTL                                31,981    9,614      17,839.2
+=========================================  ========  =========  ==========
+
+(a) ``psptx_clocks.sv`` with ``psptx_reset_edge.sv`` and
+``psptx_clock_div2_sync.sv`` in place of the old divider.
+
+The growth comes from the clock and reset files. The register names in
+the netlists show how: with the old RTL the synthesis takes the reset of
+2,676 registers as a synchronous reset (names ending ``$_SDFF_PP0_``,
+``$_SDFFE_PP0P_`` and the like), and with the new RTL none, since each
+reset now comes from the second of two plain flops through the test
+bypass mux, and the reset is mapped as data logic ahead of plain flops
+(``$_DFF_P_`` 7,584 against 6,571, ``$_DFFE_PP_`` 2,018 against 350). The
+kit has no flop with a synchronous reset, so in both netlists the reset
+ends as logic ahead of the same flops; the new mapping takes 608 cells
+(1.9%) and 45 um2 (0.25%) more. The other files changed the count by
+less than 32 cells each.
+
