@@ -304,6 +304,7 @@ proc cause_of {inst} {
     if {"scan" in $kinds}  { return scan_chain }
 
     set path [hold_path $inst]
+    set ::last_path $path
 
     # Without a timed hold path the cone must cross between trees, as cclk
     # and pclk do in the lane's functional mode, which has no hold check
@@ -344,8 +345,18 @@ proc cause_of {inst} {
 # Only the top's flow adds the strip's lead and a hold credit to its outputs.
 set credited_outputs [expr {$level eq "psptx"}]
 
+# CHECK_HOLD_LIST names a file for each buffer's cause, with the worst hold
+# slack through it and the delay of that path's hold cells (ps), or "-" for
+# a cause that needs no path, so that sessions of other modes and corners
+# can be compared buffer by buffer.
+set list_file [input CHECK_HOLD_LIST none]
+if {$list_file ne "none"} {
+    set list_channel [open $list_file w]
+    puts $list_channel "# buffer cause slack_ps hold_delay_ps; [mode_name] at [input CHECK_CORNER ss]"
+}
 set unread 0
 foreach inst $hold_buffers {
+    set ::last_path {}
     if {[catch {cause_of $inst} cause]} {
         incr unread
         if {$unread <= 5} { puts "hold_buffers/$level: [$inst getName]: $cause" }
@@ -353,7 +364,17 @@ foreach inst $hold_buffers {
     }
     dict incr count $cause
     dict set area $cause [expr {[dict get $area $cause] + [area_of [$inst getMaster]]}]
+    if {$list_file ne "none"} {
+        if {[llength $::last_path]} {
+            # The timer's path objects give seconds.
+            puts $list_channel [format "%s %s %.2f %.2f" [$inst getName] $cause \
+                [expr {[dict get $::last_path slack] * 1e12}] [expr {[dict get $::last_path hold_delay] * 1e12}]]
+        } else {
+            puts $list_channel "[$inst getName] $cause - -"
+        }
+    }
 }
+if {$list_file ne "none"} { close $list_channel }
 
 # ------------------------------------------------------------------------------
 # Report
