@@ -93,8 +93,12 @@ $(eval $(call synth_rules,$(TOP)))
 # Outline
 # ------------------------------------------------------------------------------
 
-$(PD)/outline.stamp: $(PD)/$(LANE)/synth.stamp FORCE
-	$(call run_stage,$@,flow/outline.tcl $(PD)/$(LANE)/synth/area.txt $(wildcard $(PD)/$(TOP)/synth/area.txt),\
+# The outline reads both synthesized areas, so both syntheses come first:
+# with the top's not yet run, the outline took the top's area from an
+# estimate, and a later make run, with the top synthesized, gave a new
+# outline file and laid the top out again.
+$(PD)/outline.stamp: $(PD)/$(LANE)/synth.stamp $(PD)/$(TOP)/synth.stamp FORCE
+	$(call run_stage,$@,flow/outline.tcl $(PD)/$(LANE)/synth/area.txt $(PD)/$(TOP)/synth/area.txt,\
 	    $(PD)/outline.tcl,tclsh flow/outline.tcl $(PD)/$(LANE)/synth $(PD)/$(TOP)/synth $(PD)/outline.tcl,$(PD)/outline.log)
 	@grep -E "^set (lane_width|lane_height|lane_margin) " $(PD)/outline.tcl > $(PD)/outline_lane.txt
 
