@@ -111,7 +111,14 @@ lane's own in run R6 is 0.28% and 0.25% against 1.5%. Both figures assume
 that every supply strap of the level is held at the supply along its whole
 length, as the sign-off command computes by default. The chip grid must
 deliver the supply to every M9 strap along its length, or budget the
-drop of a sparser feed outside the block's 3% (section 10).
+drop of a sparser feed outside the block's 3% (section 10). M9 is thin,
+so the drop grows fast with the distance from a feed point along a strap.
+Scratch runs of the sign-off command's IR check on T14 with the straps fed
+at points (record 2026-12-27-psptx-ir-feed) read, for ``VDD`` and
+``VSS``: 1.01% and 0.92% with pads 16 um long on every strap at three rows
+50 um apart; 1.63% and 3.00% with single points at those rows; and 5.64%
+and 23.44% with one point on every other strap. These are estimates at
+assumed feed points, not a chip's bump plan.
 
 .. include:: integration_tables.inc
 
@@ -351,9 +358,10 @@ their runs.
   with a smaller strip would change the outline, the pins' positions and
   the views.
 - The top starts at 32.8% utilization against the 52% of the requirements.
-- The IR-drop figures assume a feed along every M9 strap. A chip grid
-  that feeds the strip at fewer points adds its own drop, which no run here
-  estimates.
+- The IR-drop figures assume a feed along every M9 strap. Fed at points,
+  the top's drop stays within 1.5% with pads of about 16 um on every strap
+  at rows 50 um apart, and misses it with single points or unfed straps
+  (section 3).
 - The SRAM arcs of the top's SS and FF timing models, and the SRAMs' power
   and leakage, rest on their one typical view.
 - Capture timing in test mode is not verified (section 8).
