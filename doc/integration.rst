@@ -75,7 +75,7 @@ typical delay, with the 10% early and late derate that the top's SDC puts
 on the SRAMs at every corner, and is an estimate. (b) The kit has one set of extraction
 rules, so one SPEF serves every corner. (c) The SDC files in
 ``constraints/`` count each port budget from the block's mean clock
-arrival at its registers through a helper of the sign-off command, which a
+arrival at its registers through procedures of the sign-off command, which a
 receiver does not have. The hand-off files are written by the layout tool
 from those files on the routed level, one corner a session, with each
 budget resolved against that corner's mean arrival, either as a delay that
