@@ -9,7 +9,7 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ------------------------------------------------------------------------------
 
-# In shift mode the three clock muxes at the west edge pass sclk in place of
+# In shift mode the three clock muxes pass sclk in place of
 # cclk, pclk and aclk, so sclk is the only clock and reaches every flop. The
 # aclk mux sits after the divider, so sclk bypasses it.
 create_clock -name sclk -period 10000 [get_ports sclk]

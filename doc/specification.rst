@@ -593,16 +593,19 @@ scripts once the clock trees are built.
      - Structure and split
    * - cclk and pclk insertion
      - 600 ps
-     - The clock muxes and the divider stand beside the clock pins. A spine
-       from the west edge to the middle of the lane row, then a balanced
-       binary tree along the north band to the eight lanes, each clock on
-       its own line of the band, up to 400 ps to the lane clock pins. Up to
-       200 ps inside a lane, whose tree is built of LVT buffers.
+     - The clock pins stand at the foot of the west edge and reach the
+       cclk and pclk muxes at the band's west end through routes of the
+       same repeaters. A spine from the muxes to the middle of the lane
+       row, then a balanced binary tree along the band under the lanes to
+       the eight lanes, each clock on its own line of the band, up to
+       400 ps to the lane clock pins. Up to 200 ps inside a lane, whose
+       tree is built of LVT buffers.
    * - aclk insertion
      - 700 ps
-     - Divider and aclk mux at the west edge, driven from the pclk tree in
-       the hub, and a short tree in the hub. aclk arrives at its registers
-       within 100 ps of the pclk arrival in the hub.
+     - Divider and aclk mux in the hub near the west pins, the divider
+       clocked from the pclk port's net, and a short tree in the hub. aclk
+       arrives at its registers within 100 ps of the pclk arrival in the
+       hub.
    * - Skew within a lane
      - 80 ps
      - Lane clock tree
@@ -635,8 +638,8 @@ slows less from the fast to the slow corner than cells do: on the routed
 top of run T5, a hub delayed by a chain of RVT buffers to meet the lanes at
 SS came out 45 ps ahead of them at SS and 86 ps at FF in flat timing. The
 hub's delay is therefore made of pairs of ``BUFx16f`` elements, one beside
-the tree's root and one 100 um east of it, so that each drives a wire of
-that length, with RVT buffers beside the root to trim the rest; the pclk
+the tree's root and one 100 um east of it, or west where east would leave
+the hub, so that each drives a wire of that length, with RVT buffers beside the root to trim the rest; the pclk
 trees aim at the mean of the slow and fast corners' gaps, and the arrivals
 for the balance come from a global route of the whole top. The aclk tree is
 balanced at the slow corner alone, because a session with both corners
@@ -644,9 +647,9 @@ loaded gives a generated clock the wrong latency at the fast corner. ``aclk_out`
 leaves the aclk tree through a buffer of the leaf's cell, driven from the
 net ahead of the leaf nearest its pin, so that the forwarded clock keeps in
 phase with the aclk registers at every corner. The clock muxes take their
-clocks straight from the ports, ahead of the tree that the builder grows on
-the port's net toward the divider. In shift mode sclk enters the aclk mux
-without the divider's path, so the mux's sclk input is delayed by RVT
+clocks from the ports' nets, ahead of the tree that the builder grows on
+the pclk port's net toward the divider. In shift mode sclk enters the aclk
+mux without the divider's path, so the mux's sclk input is delayed by RVT
 buffers, added and measured in the shift mode until they make up the
 divider's path in functional mode, and the aclk tree keeps its place
 against the pclk tree in both modes. The SRAM clock pins
@@ -658,22 +661,55 @@ whose insertion differs by the divider path and the hierarchy, and lockup
 latches (section 10) cover those hops.
 
 In shift mode sclk reaches each lane's two clock pins through the two
-spines, which share nothing after the clock muxes, so a lane's paths between
-its pclk tree and its cclk tree see the spread between the pins, early
-against late, which the lane alone, with one clock on both pins, does not.
-On the layout of run T6, where the tree that the tree builder grew on the
-sclk port put two more buffers ahead of the cclk mux than ahead of the pclk
-mux, the pclk pins' earliest arrival led the cclk pins' latest by 113.9 ps
-at SS, 89.0 ps at TT and 74.7 ps at FF. The three muxes' sclk inputs
-therefore share one net, that of the pclk mux, and the top's budget for the
-spread is 75 ps at SS and 50 ps at FF either way. The lane's layout repairs
-hold in shift mode with each pin's sclk taken as a clock of its own and
-that budget, plus the clocks' own 10 ps, as the uncertainty between them.
-Flat timing across the hierarchy (section 11) judges the result, and the
-project's clock-tree check measures the spread at the pins themselves, less
-the path that both pins share up to the muxes' sclk net: on the layout of
-run T14 it is 59.4 ps at SS, 48.4 ps at TT and 42.9 ps at FF, each at lane
-``u_lane7``, so the FF budget keeps 7.1 ps.
+spines, so a lane's paths between its pclk tree and its cclk tree see the
+spread between the pins, early against late, which the lane alone, with one
+clock on both pins, does not. The top's budget for the spread is 75 ps at
+SS and 50 ps at FF either way. The lane's layout repairs hold in shift mode
+with each pin's sclk taken as a clock of its own and that budget, plus the
+clocks' own 10 ps, as the uncertainty between them. Flat timing across the
+hierarchy (section 11) judges the result, and the project's clock-tree
+check measures the spread at the pins themselves, less the path that both
+pins share up to the muxes' sclk net.
+
+The spread has two parts. The first is the difference of the two pins'
+mean arrivals. The second comes from the derates of 5% early and late on
+the path that the pins do not share, about a tenth of that path's delay.
+On the layout of run T14, whose clock muxes stood at the west edge beside
+pins level with the band, the spread was 59.4 ps at SS, of which 17.5 ps
+was the pclk pins' mean lag behind the cclk pins and the rest came from
+about 360 ps of unshared path. On the layout of run T16, whose muxes stood
+beside pins about 90 um south of the band, the two spines climbed to the
+band on unmatched paths and the spread was 102.3 ps. The structure is
+therefore laid out as follows.
+
+* The cclk, pclk and sclk pins take the lowest 2 um of the west pins'
+  stretch, and each reaches the band's west end through a route of SLVT
+  repeaters (``BUFx12f``) at the same steps of at most 80 um, on the rule
+  of the spine's nets.
+* The cclk and pclk muxes stand at the band's west end, in the channel west
+  of lane 0. Their sclk inputs share the end of the sclk route, so the
+  path that the two spines share in shift mode runs up to the band, and
+  their unshared path is the muxes and the spines alone.
+* The aclk mux's sclk input is tapped from the sclk port's net, and its
+  delay buffers, which stand beside the aclk mux, make it lag the pclk
+  mux's sclk input as the divider's path makes aclk lag pclk in functional
+  mode.
+* After the hub's trees are balanced, the cclk spine gets RVT buffers at
+  its trunk's input until the mean arrivals at the lanes' two pins, over
+  the shift mode at SS and FF, differ by less than half a buffer. The pclk
+  mux drives the hub's tree as well, so the pclk spine is expected to be
+  the later, as on run T14. cclk and pclk are asynchronous in functional
+  mode and the hub has no cclk registers, so this changes only cclk's
+  insertion. A pclk spine that comes out the earlier is not delayed,
+  because that would undo the hub's balance, and the spread check then
+  shows the gap.
+* Each clock pin's route has its last repeater beside the pin, so that the
+  port's driving cell drives no long wire.
+
+With the spine's trunk from the band's west end, the unshared path is
+about 200 um shorter than on run T14, and the derate part is expected near
+30 ps at SS. The clock-tree check judges each layout by its spread at SS
+and FF in shift mode, its insertion and its skew across the hierarchy.
 
 The port budgets (PSPTX Integration Notes, port timing budgets) count from
 the mean clock arrival at the block's registers. Read by itself, with the
@@ -703,104 +739,113 @@ the SDC without the lead.
 8.1 SRAM row and hub
 --------------------
 
-The hub at the west end of the strip holds the ten SRAMs upright in one row,
-all in R0. A ``fakeram_256x128`` is 16.72 x 84 um and a ``fakeram7_256x34`` is
-8.93 x 42 um. Each macro has a halo of 2 um, and neighbors share a gap of
-2.016 um. The least hub width is derived in the following table.
+The hub at the west end of the strip holds nine ``fakeram_256x128`` SRAMs
+upright in one row at the north edge, all in R0 with their pins facing west,
+the key SRAM first and the eight egress buffers in lane order. The
+``fakeram7_256x34`` tag SRAM stands at the south edge under the key SRAM,
+14 um from the west edge. A ``fakeram_256x128`` is 16.72 x 84 um and a
+``fakeram7_256x34`` is 8.93 x 42 um. Each macro has a halo of 2 um, and
+neighbors share a gap of 2.016 um. The least hub width is derived in the
+following table.
 
 =============================================  ===========
 Item                                           Width (um)
 =============================================  ===========
-9 x 16.72 + 8.93 (macros)                      159.41
-9 gaps of 2.016 between neighbors              18.14
-Row                                            177.55
+9 x 16.72 (macros)                             150.48
+8 gaps of 2.016 between neighbors              16.13
+Row                                            166.61
 Escape room at the west end                    6.05
-Escape room at the east end                    10.18
-Least hub width                                193.78
+Escape room at the east end                    7.06
+Least hub width                                179.71
 =============================================  ===========
 
-The floorplan run holds the hub to no less than this width. The row is 88 um
-high with its halos (46 um at the tag SRAM) and is centered in the strip,
-which leaves about 25.5 um of rows north and south of it in run
-2026-12-25-psptx-place. Each SRAM is then moved south on the 48 nm pin grid
-until the first row rail outside its halo, south and north, lies at least
-0.12 um from the halo's edge. Closer, the grid generator ends the M5 straps
-short of that rail, which is then fed from one end only (record
-2026-12-27-psptx-rail-feed). This moves the tag SRAM 48 nm south of center
-and leaves the others in place.
+Each SRAM is moved on the 48 nm pin grid, away from its edge, until the
+first row rail outside its halo, south and north, lies at least 0.12 um
+from the halo's edge. Closer, the grid generator ends the M5 straps short
+of that rail, which is then fed from one end only (record
+2026-12-27-psptx-rail-feed).
 
-The tag and key SRAMs are nearest the west edge, beside ``psptx_regs`` and
-``psptx_cmac``, and the eight egress buffers follow in lane order. The SRAM
-pins leave the left edge on M4 and escape on M5 over the SRAMs, which block
-only M1 to M4, to the rows north and south. The ingress port registers, the
-lookup logic and the CMAC are placed in the rows north of the SRAMs under the
-ingress pins, and the drain and the AXI4-Stream port in the rows south of them
-above the egress pins.
+The SRAM pins leave the left edge on M4 and escape on M5 over the SRAMs,
+which block only M1 to M4. The hub's logic is placed in the rows south of
+the row, between the ingress pins, which reach it over the SRAMs, and the
+egress pins on the south edge. The west pins keep to the stretch of the
+west edge below the row (2.0 to 47.9 um), so that their wires stay out of
+the escape room west of the row, which the SRAM pins fill (record
+2026-12-27-psptx-outline, run T15).
 
 8.2 Outline
 -----------
 
 The lanes stand in one row east of the hub, lane 0 next to it, with channels of
 4.032 um between the hub and lane 0 and between neighboring lanes, and a margin
-of 8.064 um east of lane 7. A band of 5.13 um along the north edge of the lane
-row carries the clock spines, resets, test controls and scan wires to pins on
-each lane's north edge. Lane edges lie on a grid of 1.728 um in x and 1.08 um
-in y, so that lane tracks and top tracks line up.
+of 8.064 um east of lane 7. The lanes reach the north edge, and a band along
+the south edge of the lane row carries the clock muxes, the spines, resets,
+test controls and scan wires to pins on each lane's south edge. Lane edges
+lie on a grid of 1.728 um in x and 1.08 um in y, so that lane tracks and top
+tracks line up, and the band's height is a multiple of 1.08 um.
 
-The outline is computed from the synthesized cell areas. The lane is sized for
-52% of its core, which is inset 0.54 um from its edges, the lane is as tall as
-the strip less the band, and the strip is 6:1. The strip height at which the
-top would start at 52% gives a hub narrower than its SRAM row, so the strip is
-made taller until the hub holds the row. The figures of run
-2026-12-25-psptx-place, whose lane is that of record 2026-12-25-psptx_lane-place,
-are given in the following table.
+The band is sized to what it carries, as derived in the following table.
+Cells and wires are counted on the bands of runs T14 and T16, which ran
+along the north edge of the lane row with the same contents.
 
-==================================  ==========================  ===========  ===========
-Item                                Value                       Start        Placed
-==================================  ==========================  ===========  ===========
-Outline                             834.432 x 139.050 um (6:1)
-Hub                                 199.680 x 139.050 um
-Lane                                74.304 x 133.920 um         52.0%        59.7%
+====================================  ==========================================
+Item                                  Value
+====================================  ==========================================
+Cells in the band                     272 (T14) and 621 (T16), with 122.2 and
+                                      278.3 um of cell width over 626.7 um
+Rows that those cells fill            0.19 and 0.44 at full density
+Nets along the band at its west end   2 spines at double width and spacing,
+                                      4 resets and test controls, 32 lane scan
+                                      ports, about 40 in all
+Band of 3.24 um (3 x 1.08 um)         12 rows, of which 4 lie outside the
+                                      lanes' 2 um halo: 2,507 um of row for
+                                      278 um of cells (11%)
+Horizontal tracks in 3.24 um          67 on M4 and 50 on M6, less one M6
+                                      strap pair, for about 40 nets
+====================================  ==========================================
+
+A band of 2.16 um would leave no row outside the halo, so the band is
+3.24 um. The outline is then computed from the synthesized cell areas. The
+lane keeps the width of 74.304 um on which the feedthrough budget was
+measured, the hub takes the least width of its SRAM arrangement, and the
+lane is the tallest on the 1.08 um grid at which the strip stays within its
+die goal. The figures are given in the following table (make outline on the
+synthesized netlists of commit 669c822).
+
+==================================  ==========================  ===========
+Item                                Value                       Start
+==================================  ==========================  ===========
+Outline (5.99:1)                    814.464 x 136.080 um
+Hub                                 179.712 x 136.080 um
+Lane                                74.304 x 132.840 um         52.5%
 Lane cell area after synthesis      5,061 um2
 Channels                            8 x 4.032 um
-North band                          5.13 um over the lane row
-Top free area                       15,045 um2 (outline less
-                                    lanes, channels, east
-                                    margin, SRAMs and halos)
-Top cell area after synthesis       5,057 um2                   33.6%        40.4%
-==================================  ==========================  ===========  ===========
+Band                                3.24 um under the lane row
+Top cell area after synthesis       5,090 um2                   46.7%
+==================================  ==========================  ===========
 
-Top utilization is the top's cell area over the top free area. The top starts
-at 33.6% against its target of 52%, because the hub cannot be narrower than its
-SRAM row. At 52% the top's cells would fill 9,725 um2, and at this height that
-needs a hub of about 161 um, well below the 193.78 um of the row. The strip's
-height is set by the lanes at 52% and the 6:1 ratio, so the free area is about
-one and a half times what 52% would give. The figure is reported against the
-52% requirement by the floorplan check in CI and is listed in the PSPTX Design
-Review.
-
-The die areas of this outline are given against their goals in the
-following table (record 2026-12-25-psptx-place; the outline is unchanged
-since). Top utilization here is taken over the union of the SRAM halos, as
-the floorplan check takes it.
+Top utilization is the top's cell area over the top free area, which is the
+outline less the lanes, their channels, the east margin and the union of
+the SRAM halos. That free area includes the band under the lane row
+(2,056.6 um2), which soft blockages keep from the hub's logic, so the
+hub's logic starts at 57.5% of the hub's own free area of 8,846.9 um2
+(run T16 started at 56.6% and routed). The die areas of this outline are given against their goals
+in the following table.
 
 ==========  ======================  ============  ============  ==============================
 Level       Die                     Area (um2)    Goal (um2)    Utilization at the start
 ==========  ======================  ============  ============  ==============================
-psptx_lane  74.304 x 133.920 um     9,950.8       9,951         52.0%, the target
-psptx       834.432 x 139.050 um    116,027.8     111,500       32.8% (run T14), against 52%
+psptx_lane  74.304 x 132.840 um     9,870.5       9,951         52.5%, against 52%
+psptx       814.464 x 136.080 um    110,832.3     111,500       46.7%, against 52%
 ==========  ======================  ============  ============  ==============================
 
-The top's goal is missed. Seven other arrangements of the SRAMs were laid
-out to find a smaller strip (records 2026-12-27-psptx-outline-trials and
-2026-12-27-psptx-outline). At 52% the hub cannot hold the top's cells,
-because a third of the free area is the band over the lanes, which the
-floorplan keeps for the spines, resets and scan. With the row at the south
-edge, the wires to lane 0 or the egress paths failed. With the row at the
-north edge and the west pins below it (run T16, 111,492 um2), the layout
-met sign-off's slack, but the clock muxes beside those pins started both
-spines about 90 um south of the band, and the spread between a lane's clock
-pins in shift mode read 102.3 ps at SS against 75 ps.
+The top starts below its 52% because the hub cannot be narrower than its
+SRAM row, and at 52% the hub's logic found no room after the clock tree
+(trial A52, record 2026-12-27-psptx-outline-trials). Seven arrangements of
+the SRAMs were laid out before this one (records
+2026-12-27-psptx-outline-trials and 2026-12-27-psptx-outline). The
+outline of release 1.0 (run T14, 834.432 x 139.050 um, 116,027.8 um2) had
+the row in the middle of the hub and the band along the north edge.
 
 8.3 Pins
 --------
@@ -812,12 +857,13 @@ ends.
 ==========================  ======  ======  =====  ==========================================
 Pins                        Edge    Count   Layer  Placement
 ==========================  ======  ======  =====  ==========================================
-Ingress and credit returns  north   282     M5     over 195.68 um of the hub
-Egress                      south   148     M5     over 195.68 um of the hub
-Clocks, resets, test, AXI   west    143     M4     over the 139.05 um edge
+Ingress and credit returns  north   282     M5     over 175.71 um of the hub
+Egress                      south   148     M5     over 175.71 um of the hub
+Clocks                      west    3       M4     2.0 to 4.0 um
+Resets, test, AXI, scan     west    140     M4     4.0 to 47.9 um, below the SRAM row
 Lane west edge              west    657     M4     0.144 um pitch
 Lane east edge              east    617     M4     on the slots of the matching west pins
-Lane control and scan       north   13      M5     0.96 um pitch, in the middle of the edge
+Lane control and scan       south   13      M5     0.96 um pitch, in the middle of the edge
 ==========================  ======  ======  =====  ==========================================
 
 The top-level signals cross the lane row as buffered feedthroughs, because the
@@ -930,7 +976,7 @@ Chains             Level         Ports
 =================  ============  ================================
 
 The 18 port pairs are on the west edge, and the lane chains run along the
-north band to each lane's north edge. A chain stays within one level. Where it
+band to each lane's south edge. A chain stays within one level. Where it
 changes clock tree (cclk to pclk, pclk to aclk) it passes a lockup latch, and
 no chain ends on the first stage of a synchronizer. The chains are stitched by
 the project's script after global placement, in location order, so

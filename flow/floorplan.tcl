@@ -15,8 +15,8 @@ read_constraints
 # Outline
 # ------------------------------------------------------------------------------
 
-# The top's rows run from the south edge to the north edge, because the
-# lanes stand on the south edge, where their origins keep the lane tracks on
+# The top's rows run from the south edge to the north edge, so that the
+# lane origins, on the band along the south edge, keep the lane tracks on
 # the top's.
 if {$level eq "psptx_lane"} {
     set die_width     $lane_width
@@ -53,18 +53,19 @@ proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
 
 if {$level eq "psptx"} {
 
-    # Lanes: one row east of the hub, lane 0 next to it, each lane origin on
-    # the same track grid as the top.
+    # Lanes: one row east of the hub on the band, lane 0 next to it, each
+    # lane origin on the same track grid as the top.
     for {set lane 0} {$lane < 8} {incr lane} {
         set x [expr {$hub_width + $channel + $lane * ($lane_width + $channel)}]
-        place_macro -macro_name u_lane$lane -location [list $x 0] -orientation R0 -exact
+        place_macro -macro_name u_lane$lane -location [list $x $band] -orientation R0 -exact
     }
 
     # SRAMs: the arrangement of the settings. The row's SRAMs stand upright
     # in R0 with their pins facing west, in the order given, at the south
     # edge, the center line or the north edge. The others stand along the
-    # north or south edge from the west; turned ones face their pins away
-    # from the edge, towards the logic between them and the row.
+    # north or south edge from the west, or from the x that an item gives;
+    # turned ones face their pins away from the edge, towards the logic
+    # between them and the row.
     set rams {}
     foreach inst [instances_of fakeram7_256x34] { dict set rams tag $inst }
     set egress 0
@@ -126,7 +127,8 @@ if {$level eq "psptx"} {
     foreach {side items} [list north $ram_north south $ram_south] {
         set x $hub_west_gap
         foreach item $items {
-            lassign $item role orientation
+            lassign $item role orientation at
+            if {$at ne ""} { set x $at }
             set x [expr {$x + [place_ram [dict get $rams $role] $x $side $orientation] + $ram_gap}]
         }
     }
@@ -140,14 +142,14 @@ if {$level eq "psptx"} {
         [[ord::get_db_block] findInst u_lane$lane] setPlacementStatus FIRM
     }
 
-    # The band over the lanes and the margin east of lane 7 are kept for
+    # The band under the lanes and the margin east of lane 7 are kept for
     # clock, reset, test and scan buffers. Soft blockages keep the hub's
     # logic out of them, which would otherwise spill along the whole strip
     # and stretch the hub's paths to the lanes.
     set lane_row_start [expr {$hub_width + $channel}]
     set lane_row_end   [expr {$die_width - $east_margin}]
-    create_blockage -region [list $lane_row_start $lane_height $die_width $die_height] -soft
-    create_blockage -region [list $lane_row_end 0 $die_width $lane_height] -soft
+    create_blockage -region [list $lane_row_start 0 $die_width $band] -soft
+    create_blockage -region [list $lane_row_end $band $die_width $die_height] -soft
 }
 
 # ------------------------------------------------------------------------------

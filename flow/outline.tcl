@@ -21,9 +21,6 @@ proc snap    {value grid} { expr {round($value / $grid) * $grid} }
 # Targets and fixed sizes
 # ------------------------------------------------------------------------------
 
-set lane_utilization 0.52
-set top_utilization  0.52
-set aspect           6.0
 set lane_count       8
 
 # Lane die edges sit on multiples of 1.728 um in x (sites, M1 to M7 pitches)
@@ -33,10 +30,20 @@ set x_grid           1.728
 set y_grid           1.08
 set lane_margin      0.54
 set channel          4.032
-set band             5.13
 set east_margin      8.064
 
-# SRAM row: tag SRAM first, then the key SRAM and eight egress buffers.
+# Band along the south edge of the lane row: twelve rows, of which the four
+# outside the lanes' 2 um halo hold the spines' repeaters and the clock
+# muxes (PSPTX Specification, outline).
+set band             3.24
+if {abs($band / $y_grid - round($band / $y_grid)) > 1e-6} {
+    error "outline: the band of $band um puts the lanes off the $y_grid um grid"
+}
+
+# SRAM arrangement (flow/settings_psptx.tcl): nine upright 256x128 SRAMs in
+# one row at the north edge, with the tag SRAM at the south edge below the
+# row's west end. The row leaves escape room for the west pins and the
+# SRAM pins at its west end and for the wires to lane 0 at its east end.
 set ram_wide_width   16.72
 set ram_wide_height  84.0
 set ram_tag_width    8.93
@@ -44,11 +51,17 @@ set ram_tag_height   42.0
 set ram_gap          2.016
 set ram_halo         2.0
 set hub_west_gap     6.048
-set hub_east_gap     10.176
+set hub_east_gap     7.056
+set ram_row_count    9
 
-set ram_row_width [expr {$ram_tag_width + 9 * $ram_wide_width + 9 * $ram_gap}]
+set ram_row_width [expr {$ram_row_count * $ram_wide_width + ($ram_row_count - 1) * $ram_gap}]
 set hub_least     [expr {$hub_west_gap + $ram_row_width + $hub_east_gap}]
-set ram_keepout   [expr {($ram_row_width + 2 * $ram_halo) * ($ram_wide_height + 2 * $ram_halo)}]
+
+# ------------------------------------------------------------------------------
+# Die goals
+# ------------------------------------------------------------------------------
+
+set die_goal         111500.0
 
 # ------------------------------------------------------------------------------
 # Areas
@@ -67,71 +80,30 @@ if {[file exists $top_results/area.txt]} {
     set top_source estimate
 }
 
-set lane_core_area [expr {$lane_area / $lane_utilization}]
-
 # ------------------------------------------------------------------------------
-# Solve for the strip height
+# Lane and strip
 # ------------------------------------------------------------------------------
 
-# For a strip height H the lanes are H less the band tall, W = 6 H, and the
-# top's free area is the outline less the lanes, their channels and the SRAM
-# keep-out. The top's utilization falls as H grows, so H is found by
-# bisection where it meets the target.
-proc strip_at {height} {
-    global lane_core_area lane_margin band channel lane_count aspect ram_keepout top_area east_margin
-    set lane_height [expr {$height - $band}]
-    set core_height [expr {$lane_height - 2 * $lane_margin}]
-    set lane_width  [expr {$lane_core_area / $core_height + 2 * $lane_margin}]
-    set width       [expr {$aspect * $height}]
-    set hub_width   [expr {$width - $lane_count * ($lane_width + $channel) - $east_margin}]
-    set free        [expr {$width * $height - ($lane_count * ($lane_width + $channel) + $east_margin) * $lane_height - $ram_keepout}]
-    return [list $lane_height $lane_width $width $hub_width $free]
-}
-
-set low 60.0
-set high 400.0
-for {set step 0} {$step < 200} {incr step} {
-    set middle [expr {($low + $high) / 2}]
-    lassign [strip_at $middle] lane_height lane_width width hub_width free
-    if {$free > 0 && $top_area / $free < $top_utilization} {
-        set high $middle
-    } else {
-        set low $middle
-    }
-}
-set height $high
-lassign [strip_at $height] lane_height lane_width width hub_width free
-
-# The hub can be no narrower than its SRAM row. Where the solution is, the
-# strip is made taller until the hub holds the row, and the top starts
-# below its target.
-set rule "both levels at their targets"
-if {$hub_width < $hub_least} {
-    set low $height
-    set high 400.0
-    for {set step 0} {$step < 200} {incr step} {
-        set middle [expr {($low + $high) / 2}]
-        lassign [strip_at $middle] lane_height lane_width width hub_width free
-        if {$hub_width >= $hub_least} { set high $middle } else { set low $middle }
-    }
-    set height $high
-    set rule "hub held to its SRAM row"
-}
-
-# ------------------------------------------------------------------------------
-# Snap to the grids
-# ------------------------------------------------------------------------------
-
-set lane_height [snap [expr {$height - $band}] $y_grid]
-set core_height [expr {$lane_height - 2 * $lane_margin}]
-set lane_width  [snap [expr {$lane_core_area / $core_height + 2 * $lane_margin}] $x_grid]
-set strip_height [expr {$lane_height + $band}]
-set hub_width   [snap_up [expr {max($aspect * $strip_height - $lane_count * ($lane_width + $channel) - $east_margin, $hub_least)}] 0.192]
+# The lane keeps the width on which the feedthrough budget was measured. The
+# hub takes the least width of its SRAM arrangement, and the lane is the
+# tallest on the grid at which the strip stays within its die goal.
+set lane_width  74.304
+set hub_width   [snap_up $hub_least 0.192]
 set strip_width [expr {$hub_width + $lane_count * ($lane_width + $channel) + $east_margin}]
+set lane_height [expr {floor(($die_goal / $strip_width - $band) / $y_grid + 1e-9) * $y_grid}]
+set strip_height [expr {$lane_height + $band}]
+set rule "strip within the die goal, hub at the width of its SRAM arrangement"
 
+set core_height [expr {$lane_height - 2 * $lane_margin}]
 set lane_core_width [expr {$lane_width - 2 * $lane_margin}]
 set lane_percent [expr {100.0 * $lane_area / ($lane_core_width * $core_height)}]
-set free [expr {$strip_width * $strip_height - ($lane_count * ($lane_width + $channel) + $east_margin) * $lane_height - $ram_keepout}]
+
+# Top free area: the outline less the lanes, their channels, the east
+# margin, and the union of the SRAM halos (the row's halos overlap in its
+# gaps)
+set row_keepout [expr {($ram_row_width + 2 * $ram_halo) * ($ram_wide_height + 2 * $ram_halo)}]
+set tag_keepout [expr {($ram_tag_width + 2 * $ram_halo) * ($ram_tag_height + 2 * $ram_halo)}]
+set free [expr {$strip_width * $strip_height - ($lane_count * ($lane_width + $channel) + $east_margin) * $lane_height - $row_keepout - $tag_keepout}]
 set top_percent [expr {100.0 * $top_area / $free}]
 
 # ------------------------------------------------------------------------------

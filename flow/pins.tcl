@@ -45,8 +45,8 @@ if {$level eq "psptx_lane"} {
     }
 
     set span [expr {([llength $slots] - 1) * $side_pin_pitch}]
-    set first [expr {round(($lane_height - $band - $span) / 2 / 0.048) * 0.048}]
-    if {$first < 2.0} {
+    set first $side_pin_start
+    if {$first + $span > $lane_height - 2.0} {
         error "pins: [llength $slots] slots at $side_pin_pitch um do not fit the lane's edges"
     }
 
@@ -63,16 +63,17 @@ if {$level eq "psptx_lane"} {
     }
 
     # --------------------------------------------------------------------------
-    # Lane: north edge
+    # Lane: south edge
     # --------------------------------------------------------------------------
 
-    # Clocks in the middle of the edge, where the lane's own trees start.
-    set north_pins [concat [lreverse [port_names lane_id*]] crst_n prst_n test_mode scan_en \
-                           cclk pclk [port_names scan_in*] [port_names scan_out*]]
-    set x [expr {round(($lane_width - ([llength $north_pins] - 1) * $north_pin_pitch) / 2 / 0.048) * 0.048}]
-    foreach name $north_pins {
-        place_pin -pin_name $name -layer $north_pin_layer -location [list $x $lane_height] -force_to_die_boundary
-        set x [expr {$x + $north_pin_pitch}]
+    # Control and scan pins face the top's band. The clocks stand in the
+    # middle of the edge, where the lane's own trees start.
+    set control_pins [concat [lreverse [port_names lane_id*]] crst_n prst_n test_mode scan_en \
+                             cclk pclk [port_names scan_in*] [port_names scan_out*]]
+    set x [expr {round(($lane_width - ([llength $control_pins] - 1) * $control_pin_pitch) / 2 / 0.048) * 0.048}]
+    foreach name $control_pins {
+        place_pin -pin_name $name -layer $control_pin_layer -location [list $x 0] -force_to_die_boundary
+        set x [expr {$x + $control_pin_pitch}]
     }
 
 } else {
@@ -85,9 +86,45 @@ if {$level eq "psptx_lane"} {
     set west_pins [concat cclk pclk sclk crst_n prst_n arst_n test_mode scan_en aclk_out \
                           [port_names axil_*] [port_names scan_in*] [port_names scan_out*]]
 
+    # With an SRAM row at the north or south edge, the west pins keep to the
+    # longest stretch of the west edge that no SRAM near it faces. Their
+    # wires then stay out of the escape room west of the row, which the
+    # SRAM pins fill.
+    set west_region *
+    if {[info exists west_pins_clear_of_rams] && $west_pins_clear_of_rams} {
+        set blocked {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match fakeram* [[$inst getMaster] getName]]} continue
+            set box [$inst getBBox]
+            if {[$box xMin] / 1000.0 > 2 * $hub_west_gap} continue
+            lappend blocked [list [expr {[$box yMin] / 1000.0 - $macro_halo}] [expr {[$box yMax] / 1000.0 + $macro_halo}]]
+        }
+        set best {0 0}
+        set low 2.0
+        foreach span [lsort -real -index 0 [concat $blocked [list [list [expr {$strip_height - 2.0}] $strip_height]]]] {
+            lassign $span span_low span_high
+            if {$span_low - $low > [lindex $best 1] - [lindex $best 0]} { set best [list $low $span_low] }
+            set low [expr {max($low, $span_high)}]
+        }
+        set west_region [format %.3f-%.3f {*}$best]
+        puts "pins: west pins from $west_region um"
+    }
+
+    # The clock pins take the foot of the west edge, level with the band,
+    # so that their routes to the clock muxes at the band's west end run
+    # straight and side by side (spines.tcl).
+    set clock_pins {cclk sclk pclk}
+    if {$west_region ne "*"} {
+        lassign [split $west_region -] west_low west_high
+        set clock_high [expr {$west_low + $clock_pin_span}]
+        set west_pins [lmap name $west_pins {if {$name in $clock_pins} continue; set name}]
+        set_io_pin_constraint -pin_names $clock_pins -region left:$west_low-[format %.3f $clock_high]
+        set west_region [format %.3f-%s $clock_high $west_high]
+    }
+
     set_io_pin_constraint -pin_names [port_names ing_*] -region top:2.0-$hub_edge
     set_io_pin_constraint -pin_names [port_names eg_*]  -region bottom:2.0-$hub_edge
-    set_io_pin_constraint -pin_names $west_pins         -region left:*
+    set_io_pin_constraint -pin_names $west_pins         -region left:$west_region
     place_pins -hor_layers $side_pin_layer -ver_layers $north_pin_layer -corner_avoidance 2.0
 
     # --------------------------------------------------------------------------

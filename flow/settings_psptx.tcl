@@ -27,10 +27,12 @@ set macro_halo      2.0
 
 # SRAM arrangement: the row from the west and its side, then the SRAMs
 # along the north and south edges from the west, each with its orientation
-set ram_row         {tag key egress0 egress1 egress2 egress3 egress4 egress5 egress6 egress7}
-set ram_row_side    center
+set ram_row         {key egress0 egress1 egress2 egress3 egress4 egress5 egress6 egress7}
+set ram_row_side    north
 set ram_north       {}
-set ram_south       {}
+# The tag SRAM stands under the key SRAM, clear of the west edge, so that
+# the west pins keep the stretch of the edge below the row.
+set ram_south       {{tag R0 14.0}}
 
 # The grid generator ends a core M5 strap short of a row rail that lies
 # within about 0.1 um outside a halo edge, so that rail is fed from one end.
@@ -41,9 +43,12 @@ set ram_rail_clearance 0.12
 # ------------------------------------------------------------------------------
 
 # Ingress on the north edge and egress on the south edge, both over the
-# hub; clocks, resets, test and AXI4-Lite on the west edge.
+# hub; clocks, resets, test and AXI4-Lite on the west edge, below the SRAM
+# row, with the three clock pins in the lowest 2 um of it.
 set side_pin_layer  M4
 set north_pin_layer M5
+set west_pins_clear_of_rams 1
+set clock_pin_span  2.0
 
 # North and south pins stay this far from the M5 strap pairs.
 set strap_pin_keepout 0.200
@@ -88,9 +93,9 @@ set repair_modes    {func constraints/psptx_func.sdc shift constraints/psptx_shi
 set cts_buffers     {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # The planned tree (spines.tcl): cclk and pclk reach the lanes by spines of
-# SLVT buffers along the north band, each on its own line, given as a share
-# of the band's height from its south edge, with a repeater at most every
-# spine_step um. The hub's trees are delayed to the lanes' mean pclk arrival
+# SLVT buffers along the band under the lanes, each on its own line, given
+# as a share of the height of the band's rows from its south edge, with a
+# repeater at most every spine_step um. The hub's trees are delayed to the lanes' mean pclk arrival
 # at SS and FF together, and the aclk tree, which grows from the aclk mux, to
 # the hub's at SS, by elements of delay_buffer_cell that stand alternately
 # beside the tree's root and delay_reach um east of it, so that their delay,
@@ -98,9 +103,11 @@ set cts_buffers     {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # buffers of test_delay_cell beside the root trim the rest. The aclk mux's
 # sclk input is delayed by buffers of test_delay_cell too. The SRAM clock
 # pins join the register tree after it is built. The cclk and pclk muxes
-# stand beside the clock pins; the divider and the aclk mux stay in the hub
-# by the registers that clear the divider, whose path would otherwise cross
-# the hub from the late end of the pclk tree to the root.
+# stand at the band's west end, where the spines start, and the clock pins
+# reach them through routes of the same repeaters; the divider and the aclk
+# mux stay in the hub by the registers that clear the divider, whose path
+# would otherwise cross the hub from the late end of the pclk tree to the
+# root.
 set spine_clocks      {cclk pclk}
 set spine_master      psptx_lane
 set spine_lines       {cclk 0.7 pclk 0.3}
@@ -115,17 +122,21 @@ set delayed_clocks    {aclk u_clocks.u_aclk_mux.u_cell}
 # the registers behind the AXI4-Lite ports.
 set forwarded_clocks  {aclk_out u_clocks.u_aclk_mux.u_cell}
 set clock_root_cells  {u_clocks.u_cclk_mux.* u_clocks.u_pclk_mux.*}
-set clock_root_port   pclk
 set clock_mux_inputs  {u_clocks.u_pclk_mux.u_cell/A1 pclk u_clocks.u_cclk_mux.u_cell/A1 cclk}
 set clock_mux_cell    AO22x2_ASAP7_75t_SL
+# The muxes' sclk inputs stay off the sclk port while the tree builder
+# runs. The cclk and pclk muxes' inputs then share the end of the sclk
+# route, so that in shift mode both spines leave from one point, and a
+# lane's two clock pins stay within the budget between them (specification,
+# clock structure); the aclk mux's is tapped from the port's net.
+set test_clock_pins   {u_clocks.u_pclk_mux.u_cell/B1 u_clocks.u_cclk_mux.u_cell/B1 u_clocks.u_aclk_mux.u_cell/B1}
+set clock_port_routes {pclk u_clocks.u_pclk_mux.u_cell/A1 cclk u_clocks.u_cclk_mux.u_cell/A1
+                       sclk {u_clocks.u_pclk_mux.u_cell/B1 u_clocks.u_cclk_mux.u_cell/B1}}
 # In shift mode sclk reaches the aclk mux without the divider's delay: the
-# aclk mux's sclk input is delayed by what the divider's path takes in
-# functional mode, against the pclk mux's input.
-set test_clock_inputs {u_clocks.u_aclk_mux.u_cell/B1 u_clocks.u_aclk_mux.u_cell/A1 aclk u_clocks.u_pclk_mux.u_cell/A1 pclk sclk}
-# The three muxes' sclk inputs share the net of the pclk mux's, so that in
-# shift mode the spines leave from one point and a lane's two clock pins
-# stay within the budget between them (specification, clock structure).
-set shared_test_inputs {u_clocks.u_pclk_mux.u_cell/B1 u_clocks.u_cclk_mux.u_cell/B1 u_clocks.u_aclk_mux.u_cell/B1}
+# aclk mux's sclk input is delayed until it lags the pclk mux's as the
+# divider's path makes aclk lag pclk in functional mode.
+set test_clock_inputs {u_clocks.u_aclk_mux.u_cell/B1 u_clocks.u_aclk_mux.u_cell/A1 aclk
+                       u_clocks.u_pclk_mux.u_cell/A1 pclk sclk u_clocks.u_pclk_mux.u_cell/B1}
 set sram_masters      fakeram*
 set sram_clock_pin    clk
 set cts_root_buffer BUFx12_ASAP7_75t_L

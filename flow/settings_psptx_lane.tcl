@@ -25,11 +25,14 @@ set clock_layers    M4-M6
 # Pins
 # ------------------------------------------------------------------------------
 
-# Bus pins on the west and east edges, control pins on the north edge.
-set side_pin_layer  M4
-set north_pin_layer M5
-set side_pin_pitch  0.144
-set north_pin_pitch 0.960
+# Bus pins on the west and east edges, control pins on the south edge. The
+# bus slots start near the south edge, so that few of lane 0's west pins
+# face the hub's SRAM row, whose corridor east of the row is narrow.
+set side_pin_layer    M4
+set control_pin_layer M5
+set side_pin_pitch    0.144
+set side_pin_start    2.016
+set control_pin_pitch 0.960
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -45,7 +48,7 @@ set strap_m6        {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
 
 set place_density   0.62
 set scan_chains     2
-set scan_first_band north
+set scan_first_band south
 set scan_en_fanout  24
 set buffer_cell     BUFx4_ASAP7_75t_R
 set scan_out_cell   BUFx2_ASAP7_75t_R

@@ -1,11 +1,12 @@
 # ==============================================================================
 # spines.tcl
-# The top's planned clock tree: lane spines in the north band, hub trees
+# The top's planned clock tree: lane spines in the south band, hub trees
 # delayed to the lanes' arrival, and the SRAM clock pins on the register tree
 # ==============================================================================
 # The clock structure section of the specification gives the plan: a spine
-# from the west edge to the middle of the lane row and a balanced binary tree
-# along the north band to the eight lanes for cclk and pclk, the hub's pclk
+# from the clock muxes at the band's west end to the middle of the lane row
+# and a balanced binary tree along the band to the eight lanes for cclk and
+# pclk, routes of matched repeaters from the clock pins to the muxes, the hub's pclk
 # tree and the aclk tree delayed to the lanes' arrival, and the SRAM clock
 # pins joined to the register tree once it is built. The tree builder would
 # take the lanes and SRAMs as sinks of one tree with the hub's registers, so
@@ -114,15 +115,33 @@ proc build_spine {clock lane_iterms x_root y_root y} {
     return [spine_buffer [list $pin] $x_root $y_root ${clock}_spine_trunk]
 }
 
-# Moves the cells at the root of the clocks to the named pin, just inside
-# the core, so that no clock crosses the hub before its tree.
-proc place_clock_roots {patterns port} {
+# Rows of the band under the lanes, outside their halo: {low high} in
+# microns.
+proc band_rows {} {
+    global spine_master macro_halo
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set low 1e9
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $spine_master} continue
+        set low [expr {min($low, [[$inst getBBox] yMin])}]
+    }
+    set core_low [[$block getCoreArea] yMin]
+    if {$low - $core_low < $macro_halo * $dbu + [[[lindex [$block getRows] 0] getSite] getHeight]} {
+        error "spines: no band rows under the lanes"
+    }
+    return [list [expr {double($core_low) / $dbu}] [expr {double($low) / $dbu - $macro_halo}]]
+}
+
+# Moves the cells at the root of the clocks to the band's west end, in the
+# channel west of lane 0, so that the spines start where the band starts.
+proc place_clock_roots {patterns} {
+    global hub_width channel
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
-    set core  [$block getCoreArea]
-    set box   [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    set x [expr {max([$box xMin], [$core xMin]) + $dbu}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+    lassign [band_rows] low high
+    set x [expr {round(($hub_width + $channel / 2.0) * $dbu)}]
+    set y [expr {round(($low + $high) / 2.0 * $dbu)}]
     set moved 0
     foreach inst [$block getInsts] {
         foreach pattern $patterns {
@@ -134,7 +153,35 @@ proc place_clock_roots {patterns port} {
         }
     }
     if {!$moved} { error "spines: no clock root cell matches $patterns" }
-    puts "spines: $moved clock root cells moved beside $port"
+    puts [format "spines: %d clock root cells moved to %.3f %.3f um" $moved [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# ------------------------------------------------------------------------------
+# Clock pin routes
+# ------------------------------------------------------------------------------
+
+# Repeaters on the port's net from the load pins back to the port, the last
+# beside the port and the others at even steps of at most spine_step, at the
+# port's height, so that every clock pin's route to the muxes has the same
+# stages and wire, and the port's driver drives no long wire.
+proc route_from_port {port load_names prefix} {
+    global spine_step hub_width channel
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x_port [expr {double([[$block getCoreArea] xMin]) / $dbu + 1.0}]
+    set y_port [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set x_load [expr {$hub_width + $channel / 2.0}]
+    set count [expr {max(1, int(ceil(($x_load - $x_port) / $spine_step)))}]
+    set loads [lmap name $load_names { get_pins $name }]
+    for {set k 1} {$k <= $count} {incr k} {
+        set x [expr {$x_load + ($x_port - $x_load) * $k / double($count)}]
+        set inst [insert_buffer -buffer_cell $::spine_buffer_cell -load_pins $loads \
+                      -location [list $x $y_port] -buffer_name $prefix -net_name ${prefix}_net]
+        lappend ::spine_instances [get_full_name $inst]
+        set loads [list [get_pins [get_full_name $inst]/A]]
+    }
+    puts [format "spines: %s reaches %s through %d repeaters from %.1f um" $port [join $load_names " "] $count $y_port]
 }
 
 # ------------------------------------------------------------------------------
@@ -184,9 +231,10 @@ proc read_lane_insertion {file} {
 # Puts count delay buffers of the named cell between the driver of a net
 # and some of its loads: the loads named in pins (-only), or all but those
 # (-exclude). The buffers stand beside the driver, or with a reach (um)
-# alternately there and that far east of it, so that each drives a wire of
-# that length. Returns the new instances' names.
-proc insert_delay {net_name count how pins prefix cell {reach 0}} {
+# alternately there and that far east of it, or west where east would leave
+# the hub, so that each drives a wire of that length. Returns the new
+# instances' names.
+proc insert_delay {net_name count how pins prefix cell {reach 0} {at {}}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set dbu [$block getDefUnits]
@@ -212,12 +260,13 @@ proc insert_delay {net_name count how pins prefix cell {reach 0}} {
             error "spines: $net_name has no driver"
         }
         if {![llength $loads]} { error "spines: $net_name has no loads to delay" }
+        if {[llength $at]} { set xy $at }
         # Every other buffer of a prefix stands at the far end.
         if {$reach > 0} {
             set placed [expr {[dict exists $::delay_counts $prefix] ? [dict get $::delay_counts $prefix] : 0}]
             if {$placed % 2 == 0} {
                 lassign $xy x y
-                set x [expr {min($x + $reach, [$core xMax] / double($dbu) - 2.0)}]
+                set x [expr {$x + $reach > $::hub_width ? max($x - $reach, [$core xMin] / double($dbu) + 2.0) : $x + $reach}]
                 set xy [list $x $y]
             }
         }
@@ -521,28 +570,6 @@ proc feed_from_port {pin_name port} {
     take_out_unloaded $old
 }
 
-# In shift mode sclk reaches the clock muxes through the tree that the tree
-# builder grows on the sclk port, which in run T6 put two more buffers ahead
-# of the cclk mux than ahead of the pclk mux (38 ps at FF), so that a lane's
-# pclk pin led its cclk pin by 75 ps at FF, beyond the budget between them.
-# The named mux inputs are put on the net of the first, so that both spines
-# and the aclk tree start from one point in shift mode too.
-proc share_test_net {pin_names} {
-    set block [ord::get_db_block]
-    lassign [split [lindex $pin_names 0] /] inst_name mterm
-    set net [[[$block findInst $inst_name] findITerm $mterm] getNet]
-    foreach pin_name [lrange $pin_names 1 end] {
-        lassign [split $pin_name /] inst_name mterm
-        set iterm [[$block findInst $inst_name] findITerm $mterm]
-        set old [$iterm getNet]
-        if {$old eq $net} continue
-        $iterm disconnect
-        $iterm connect $net
-        puts "spines: $pin_name moved to [$net getName]"
-        take_out_unloaded $old
-    }
-}
-
 # Takes out the tree's buffers that drive nothing, from the net back toward
 # the port.
 proc take_out_unloaded {net} {
@@ -568,48 +595,105 @@ proc take_out_unloaded {net} {
 # Shift mode
 # ------------------------------------------------------------------------------
 
-# In shift mode sclk enters the pclk and aclk muxes at the same time, while
-# in functional mode aclk reaches its mux only after the divider. The aclk
-# tree, delayed for functional mode, would then run ahead of the pclk tree
-# in shift mode by the divider's path. Buffers of test_delay_cell, a cell
-# like the divider's own, ahead of the aclk mux's sclk input make up that
-# path: they are added, and what they give is measured in the shift scene,
-# until the rest is below half a buffer.
-proc match_test_clock {test_pin func_pin func_clock reference_pin reference_clock test_port func_scene test_scene} {
+# In functional mode aclk reaches its mux only after the divider, while in
+# shift mode sclk reaches the aclk mux from the port's net, ahead of the
+# pclk mux's route. The aclk tree, delayed for functional mode, would then
+# run ahead of the pclk tree in shift mode. Buffers of test_delay_cell, a
+# cell like the divider's own, ahead of the aclk mux's sclk input make the
+# shift mode's lag of that input behind the pclk mux's equal to the
+# functional mode's: they are added, and what they give is measured in the
+# shift scene, until the rest is below half a buffer.
+proc match_test_clock {test_pin func_pin func_clock reference_pin reference_clock test_port func_scene test_scene reference_test_pin} {
     global test_delay_cell delay_step
     set gap [expr {[clock_pin_arrival [get_pins $func_pin] $func_clock $func_scene] -
                    [clock_pin_arrival [get_pins $reference_pin] $reference_clock $func_scene]}]
     set block [ord::get_db_block]
     lassign [split $test_pin /] inst_name mterm
     balance_parasitics
-    set base [clock_pin_arrival [get_pins $test_pin] $test_port $test_scene]
+    set lag [test_lag $test_pin $reference_test_pin $test_port $test_scene]
+    set first $lag
     set step $delay_step
-    set added 0.0
     set total 0
-    for {set round 0} {$round < 8} {incr round} {
-        set rest [expr {$gap - $added}]
+    for {set round 0} {$round < 10} {incr round} {
+        set rest [expr {$gap - $lag}]
         if {$rest < $step / 2.0} break
         set count [expr {$round ? max(1, int(round($rest / $step))) : 1}]
         set net [iterm_net_name [[$block findInst $inst_name] findITerm $mterm]]
-        insert_delay $net $count -only [list $test_pin] ${test_port}_delay $test_delay_cell
+        insert_delay $net $count -only [list $test_pin] ${test_port}_delay $test_delay_cell 0 \
+            [iterm_xy [[$block findInst $inst_name] findITerm $mterm]]
         incr total $count
         balance_parasitics
-        set before $added
-        set added [expr {[clock_pin_arrival [get_pins $test_pin] $test_port $test_scene] - $base}]
-        set step [expr {max(2.0, ($added - $before) / $count)}]
+        set before $lag
+        set lag [test_lag $test_pin $reference_test_pin $test_port $test_scene]
+        set step [expr {max(2.0, ($lag - $before) / $count)}]
     }
-    puts [format "spines: %s comes %.1f ps after %s; %d buffers ahead of %s give %.1f ps in %s" \
-              $func_pin $gap $reference_pin $total $test_pin $added $test_scene]
+    puts [format "spines: %s comes %.1f ps after %s; %d buffers ahead of %s take its lag behind %s from %.1f to %.1f ps in %s" \
+              $func_pin $gap $reference_pin $total $test_pin $reference_test_pin $first $lag $test_scene]
+}
+
+proc test_lag {test_pin reference_pin clock scene} {
+    expr {[clock_pin_arrival [get_pins $test_pin] $clock $scene] - [clock_pin_arrival [get_pins $reference_pin] $clock $scene]}
+}
+
+# In shift mode sclk reaches a lane's cclk and pclk pins through the two
+# spines, and the lane's hold repair allows only a small spread between
+# them. The pclk mux drives the hub's tree as well as its spine, so the cclk
+# spine gets buffers of test_delay_cell at its trunk's input until the mean
+# arrivals at the lanes' two pins, over the shift scenes, differ by less
+# than half a buffer. In functional mode cclk and pclk are asynchronous and
+# the hub has no cclk registers, so only cclk's insertion grows. A pclk
+# spine that comes out the earlier is left as it is, because delaying it
+# would undo the hub's balance, and the spread check then shows the gap.
+proc match_spines {cclk_trunk lane_iterms} {
+    global delay_step test_delay_cell
+    set scenes [lsearch -inline -all -glob [dict keys [repair_scene_map]] shift_*]
+    set pin $cclk_trunk
+    balance_parasitics
+    set gap [spine_gap $scenes $lane_iterms]
+    set first $gap
+    set step $delay_step
+    set total 0
+    for {set round 0} {$round < 6} {incr round} {
+        if {$gap < $step / 2.0} break
+        set net [iterm_net_name [[[ord::get_db_block] findInst [lindex [split $pin /] 0]] findITerm A]]
+        set names [insert_delay $net 1 -only [list $pin] cclk_spine_trim $test_delay_cell]
+        set pin [lindex $names end]/A
+        incr total
+        balance_parasitics
+        set before $gap
+        set gap [spine_gap $scenes $lane_iterms]
+        set step [expr {max(2.0, $before - $gap)}]
+    }
+    puts [format "spines: lanes' pclk pins after their cclk pins by %.1f ps in %s; %d buffers ahead of the cclk spine leave %.1f ps" \
+              $first [join $scenes " and "] $total $gap]
+}
+
+# Mean over the scenes of the lanes' mean sclk arrival at their pclk pins
+# less that at their cclk pins.
+proc spine_gap {scenes lane_iterms} {
+    set sum 0.0
+    foreach scene $scenes {
+        foreach clock {cclk pclk} {
+            set total 0.0
+            foreach iterm [dict get $lane_iterms $clock] {
+                set total [expr {$total + [clock_pin_arrival [get_pins [iterm_name $iterm]] sclk $scene]}]
+            }
+            set mean($clock) [expr {$total / [llength [dict get $lane_iterms $clock]]}]
+        }
+        set sum [expr {$sum + $mean(pclk) - $mean(cclk)}]
+    }
+    return [expr {$sum / [llength $scenes]}]
 }
 
 # ------------------------------------------------------------------------------
 # The planned tree, as the clock-tree stage runs it
 # ------------------------------------------------------------------------------
 
-# Before the tree builder: the lanes' and SRAMs' clock pins leave their nets,
-# and the cclk and pclk muxes move beside the clock pins.
+# Before the tree builder: the lanes' and SRAMs' clock pins and the muxes'
+# sclk inputs leave their nets, and the cclk and pclk muxes move to the
+# band's west end.
 proc planned_tree_prepare {} {
-    global spine_clocks spine_master sram_masters sram_clock_pin clock_root_cells clock_root_port
+    global spine_clocks spine_master sram_masters sram_clock_pin clock_root_cells test_clock_pins
     set ::spine_instances {}
     set ::planned_lane_iterms {}
     set ::planned_roots {}
@@ -620,43 +704,48 @@ proc planned_tree_prepare {} {
     }
     set ::planned_lanes_detached [detach_iterms [concat {*}[dict values $::planned_lane_iterms]]]
     set ::planned_srams_detached [detach_iterms [clock_iterms $sram_masters $sram_clock_pin]]
-    place_clock_roots $clock_root_cells $clock_root_port
+    set block [ord::get_db_block]
+    set ::planned_tests_detached [detach_iterms [lmap name $test_clock_pins {
+        lassign [split $name /] inst_name mterm
+        [$block findInst $inst_name] findITerm $mterm
+    }]]
+    place_clock_roots $clock_root_cells
     detailed_placement
 }
 
-# After the tree builder: the muxes are fed from the ports, the spines are
-# built and ruled, the hub's trees are delayed to the lanes' arrival, the
-# aclk mux's sclk input to the divider's path, and the SRAM clock pins join
-# the register tree.
+# After the tree builder: the muxes are fed from the ports through matched
+# routes, the spines are built and ruled, the hub's trees are delayed to the
+# lanes' arrival, the aclk mux's sclk input to the divider's path, the
+# earlier spine to the later in shift mode, and the SRAM clock pins join the
+# register tree.
 proc planned_tree_build {} {
     global spine_clocks spine_master spine_lines lane_results delayed_clocks delay_step
-    global clock_mux_inputs test_clock_inputs forwarded_clocks
+    global clock_mux_inputs test_clock_inputs forwarded_clocks clock_port_routes
     set ::delay_counts {}
     set block [ord::get_db_block]
     set scene [lindex [repair_scenes] 0]
     set lane_iterms $::planned_lane_iterms
     set roots $::planned_roots
 
-    # The clock muxes take their clocks straight from the ports, and their
-    # sclk inputs share one net.
+    # The clock muxes take their clocks from the ports, each through a route
+    # of the same repeaters at the same steps. The cclk and pclk muxes' sclk
+    # inputs share the end of the sclk route, and the aclk mux's is tapped
+    # from the port's net beside the divider.
     foreach {pin port} $clock_mux_inputs { feed_from_port $pin $port }
-    share_test_net $::shared_test_inputs
+    foreach {iterm net} $::planned_tests_detached { $iterm connect [[$block findBTerm sclk] getNet] }
+    foreach {port pins} $clock_port_routes { route_from_port $port $pins ${port}_route }
 
     # Spines: the lane pins go back on their root nets, and each clock's
-    # spine runs along its own line of the north band.
+    # spine runs along its own line of the band's rows.
     foreach {iterm net} $::planned_lanes_detached { $iterm connect [$block findNet $net] }
-    set band_low 0
-    foreach iterm [concat {*}[dict values $lane_iterms]] {
-        set band_low [expr {max($band_low, [[[$iterm getInst] getBBox] yMax])}]
-    }
-    set band_high [[$block getCoreArea] yMax]
+    lassign [band_rows] band_low band_high
     set trunks {}
     foreach clock $spine_clocks {
         set root [$block findNet [dict get $roots $clock]]
         foreach iterm [$root getITerms] {
             if {[$iterm isOutputSignal]} { lassign [iterm_xy $iterm] x_root y_root }
         }
-        set y [expr {($band_low + [dict get $spine_lines $clock] * ($band_high - $band_low)) / [$block getDefUnits]}]
+        set y [expr {$band_low + [dict get $spine_lines $clock] * ($band_high - $band_low)}]
         dict set trunks $clock [get_full_name [build_spine $clock [dict get $lane_iterms $clock] $x_root $y_root $y]]
     }
     detailed_placement
@@ -703,9 +792,10 @@ proc planned_tree_build {} {
         delay_trees $clock [iterm_net_name [[$block findInst $root] findITerm Y]] {} [list $scene $target]
     }
     set test_scene [lindex [lsearch -inline -all -glob [dict keys [repair_scene_map]] shift_*] 0]
-    foreach {test_pin func_pin func_clock reference_pin reference_clock port} $test_clock_inputs {
-        match_test_clock $test_pin $func_pin $func_clock $reference_pin $reference_clock $port $scene $test_scene
+    foreach {test_pin func_pin func_clock reference_pin reference_clock port reference_test_pin} $test_clock_inputs {
+        match_test_clock $test_pin $func_pin $func_clock $reference_pin $reference_clock $port $scene $test_scene $reference_test_pin
     }
+    match_spines [dict get $trunks cclk] $lane_iterms
 
     # The SRAM clock pins join the register tree.
     join_register_tree $::planned_srams_detached

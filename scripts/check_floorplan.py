@@ -26,17 +26,21 @@ ASPECT_TOLERANCE = 0.2
 SRAM_HALO = 2.0
 CHANNEL_MIN = 4.0
 CHANNEL_MAX = 12.0
-BAND_MIN = 5.0
+# The band under the lanes: their 2 um halo and four rows of 0.27 um
+BAND_MIN = 3.08
 LANES = 8
 CHAINS_PER_LEVEL = 2
 TOP_LAYER = {"psptx_lane": "M6", "psptx": "M7"}
 LANE_SUPPLY_LAYER = "M6"
 SIDE_PIN_LAYER = "M4"
-NORTH_PIN_LAYER = "M5"
-LANE_NORTH_PINS = ("cclk", "pclk", "crst_n", "prst_n", "test_mode", "scan_en",
+CONTROL_PIN_LAYER = "M5"
+LANE_SOUTH_PINS = ("cclk", "pclk", "crst_n", "prst_n", "test_mode", "scan_en",
                    "scan_in", "scan_out", "lane_id")
 TOP_WEST_PINS = ("cclk", "pclk", "sclk", "crst_n", "prst_n", "arst_n", "test_mode",
                  "scan_en", "aclk_out", "axil_", "scan_in", "scan_out")
+CLOCK_PINS = ("cclk", "pclk", "sclk")
+CLOCK_PIN_TOP = 4.0
+WEST_ESCAPE = 12.1
 SYNC_FIRST_STAGE = ".stage0"
 RAIL_FEED_MAX = 5.4
 CELL_CLASS_SKIP = ("TAPCELL", "FILLER", "DECAP")
@@ -242,7 +246,7 @@ def check_pins_on_edges(report, level, design, die):
             elif base.startswith("east_"):
                 good = on_east and pin["layer"] == SIDE_PIN_LAYER
             else:
-                good = base.startswith(LANE_NORTH_PINS) and on_north and pin["layer"] == NORTH_PIN_LAYER
+                good = base.startswith(LANE_SOUTH_PINS) and on_south and pin["layer"] == CONTROL_PIN_LAYER
         else:
             if base.startswith("ing_"):
                 good = on_north
@@ -551,8 +555,34 @@ def check_top(report, build, sizes, path):
     channels = [ordered[i + 1][1]["x"] - ordered[i][1]["x"] - lane_size[0] for i in range(len(ordered) - 1)]
     report.check("psptx_lane_row", same_row and all(CHANNEL_MIN - 0.01 <= c <= CHANNEL_MAX for c in channels),
                  f"one row, channels {min(channels):.3f} to {max(channels):.3f} um")
-    band = height - (ordered[0][1]["y"] + lane_size[1])
-    report.check("psptx_band", band >= BAND_MIN - 0.01, f"{band:.2f} um band above the lanes")
+    band = ordered[0][1]["y"]
+    north_gap = height - (band + lane_size[1])
+    report.check("psptx_band", band >= BAND_MIN - 0.01 and abs(north_gap) < 0.01,
+                 f"{band:.2f} um band under the lanes, {north_gap:.2f} um above them")
+
+    # West pins: none faces an SRAM near the west edge, and the clock pins
+    # stand below all the others, level with the band
+    near_west = []
+    for c in rams.values():
+        w, h = ram_size(c)
+        if c["x"] - die[0] <= WEST_ESCAPE:
+            near_west.append((c["y"] - SRAM_HALO, c["y"] + h + SRAM_HALO))
+    west = {name.replace("\\", ""): pin for name, pin in design["pins"].items()
+            if pin["x"] is not None and abs(pin["x"] - die[0]) < 0.1 and pin["use"] not in ("POWER", "GROUND")}
+    facing = [name for name, pin in west.items() if any(low < pin["y"] < high for low, high in near_west)]
+    clocks = [west[name]["y"] for name in CLOCK_PINS if name in west]
+    others = [pin["y"] for name, pin in west.items() if name not in CLOCK_PINS]
+    clocks_low = len(clocks) == len(CLOCK_PINS) and others and max(clocks) < min(others) \
+        and max(clocks) - die[1] <= CLOCK_PIN_TOP
+    problems = []
+    if facing:
+        problems.append(f"{len(facing)} west pins face an SRAM, such as {', '.join(facing[:3])}")
+    if not clocks_low:
+        problems.append(f"clocks at {', '.join(f'{y:.2f}' for y in clocks)} um, "
+                        f"other west pins from {min(others) if others else 0:.2f} um")
+    report.check("psptx_west_pins", not problems,
+                 f"{len(west)} west pins clear of the SRAMs, clocks at {min(clocks):.2f} to {max(clocks):.2f} um"
+                 if not problems else "; ".join(problems))
 
     # SRAMs: the upright 256x128 SRAMs in one row in the hub, the key SRAM
     # and the egress buffers in lane order from the west; the rest at an edge
