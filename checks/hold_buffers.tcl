@@ -17,6 +17,43 @@ set budget [dict get $budgets $level]
 if {[input CHECK_CLOCKS propagated] eq "propagated"} { set ::clock_tree_built 1 }
 read_design
 read_timing
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+# The session's own mode comes first, since the first mode named takes the
+# place of the default one and drops what that holds. CHECK_OTHER_SDC holds
+# NAME:FILE pairs of the other modes that the flow repairs (shift at the
+# lane), each timed at the same corner in a scene of its own, so that a
+# buffer that only another mode needs is named after that mode.
+set own_mode [mode_name]
+set other_modes {}
+foreach pair [input CHECK_OTHER_SDC] {
+    if {![regexp {^([A-Za-z0-9_]+):(.+)$} $pair -> name file]} {
+        fail_input input/CHECK_OTHER_SDC "not NAME:FILE: $pair"
+    }
+    if {$name eq $own_mode || [dict exists $other_modes $name]} {
+        fail_input input/CHECK_OTHER_SDC "mode $name named twice"
+    }
+    dict set other_modes $name [existing CHECK_OTHER_SDC $file]
+}
+set scene_libs [kit_libs [input CHECK_CORNER ss]]
+foreach lib [input CHECK_LIBS none] {
+    if {$lib ne "none"} { lappend scene_libs $lib }
+}
+
+set_mode $own_mode
+dict for {name file} $other_modes { read_sdc -mode $name $file }
+define_scene $own_mode -mode $own_mode -liberty $scene_libs
+dict for {name file} $other_modes {
+    define_scene $name -mode $name -liberty $scene_libs
+    if {[input CHECK_CLOCKS propagated] eq "propagated"} {
+        set_mode $name
+        set_propagated_clock [all_clocks]
+    }
+}
+set_mode $own_mode
 read_mode
 
 set block [ord::get_db_block]
@@ -232,7 +269,7 @@ proc path_end_of {pin} {
 
 # The worst min path through the buffer's output over every path group, as
 # a dict, or an empty list where no hold check passes the buffer.
-proc hold_path {inst} {
+proc hold_path {inst scene} {
     global hold_pattern
     set output ""
     foreach iterm [$inst getITerms] {
@@ -241,7 +278,7 @@ proc hold_path {inst} {
     set pins [get_pins -quiet $output]
     if {![llength $pins]} { error "no output pin $output" }
     set worst ""
-    foreach path [find_timing_paths -through $pins -path_delay min -group_path_count 1] {
+    foreach path [find_timing_paths -through $pins -path_delay min -scenes $scene -group_path_count 1] {
         if {$worst eq "" || [$path slack] < [$worst slack]} { set worst $path }
     }
     if {$worst eq ""} { return {} }
@@ -289,21 +326,33 @@ proc hold_path {inst} {
 
 # The first rule that fits names the cause (Phuket-PSPTX project checks,
 # section 4.1).
-set causes {macro_pin scan_chain feedthrough output_credit output_budget lane_pin surplus
-            input_budget crossing clock_gate hub_delay tree_skew short_path}
+set causes {macro_pin scan_chain feedthrough output_credit output_budget lane_pin}
+foreach name [dict keys $other_modes] { lappend causes ${name}_mode }
+lappend causes surplus input_budget crossing clock_gate hub_delay tree_skew short_path
 foreach cause $causes {
     dict set count $cause 0
     dict set area  $cause 0.0
 }
 
+# Only buffers that met hold without their cells in the own mode are looked
+# up in the others.
+proc needing_mode {inst} {
+    global other_modes
+    foreach name [dict keys $other_modes] {
+        set path [hold_path $inst $name]
+        if {[llength $path] && [dict get $path slack] - [dict get $path hold_delay] < 0} { return $name }
+    }
+    return ""
+}
+
 proc cause_of {inst} {
-    global credited_outputs
+    global credited_outputs own_mode
     set loads [served_loads $inst]
     set kinds [lmap load $loads { lindex $load 0 }]
     if {"macro" in $kinds} { return macro_pin }
     if {"scan" in $kinds}  { return scan_chain }
 
-    set path [hold_path $inst]
+    set path [hold_path $inst $own_mode]
     set ::last_path $path
 
     # Without a timed hold path the cone must cross between trees, as cclk
@@ -333,7 +382,10 @@ proc cause_of {inst} {
     if {$end_kind eq "port" && !$met_without} { return output_budget }
     if {$end_kind eq "port" && $credited_outputs} { return output_credit }
     if {$start_kind eq "lane" || $end_kind eq "lane"} { return lane_pin }
-    if {$met_without} { return surplus }
+    if {$met_without} {
+        set mode [needing_mode $inst]
+        return [expr {$mode eq "" ? "surplus" : "${mode}_mode"}]
+    }
     if {$start_kind eq "port"} { return input_budget }
     if {$start_clock ne $end_clock || [tree_root $start_inst] ne [tree_root $end_inst]} { return crossing }
     if {[clock_gates $end_inst] > [clock_gates $start_inst]} { return clock_gate }

@@ -8,7 +8,9 @@ level in several sessions (CHECK_HOLD_LIST, one mode and corner each) and
 report, for the buffers that the first list counts as ``surplus``, in which
 other sessions their path needs them, and, for those that no session needs,
 how much hold slack the path keeps without its hold cells at the tightest
-session.
+session. A session names a buffer that only another mode needs after that
+mode (``shift_mode``); such a buffer counts as needed in the other mode's
+sessions, not in this one.
 
     hold_scenes.py LEVEL FIRST.txt OTHER.txt [OTHER.txt ...]
 
@@ -59,17 +61,23 @@ def main():
         if set(entries) != set(first):
             raise ListError(f"the lists of '{first_name}' and '{name}' name different buffers")
 
+    def needs(cause):
+        return cause != "surplus" and not cause.endswith("_mode")
+
     surplus = [b for b, entry in first.items() if entry[0] == "surplus"]
+    by_mode = Counter(entry[0] for entry in first.values() if entry[0].endswith("_mode"))
     needed_in = Counter()
     spare = Counter()
     for buffer in surplus:
-        needing = [name for name, entries in sessions[1:] if entries[buffer][0] != "surplus"]
+        needing = [name for name, entries in sessions[1:] if needs(entries[buffer][0])]
         needed_in[", ".join(needing) or "no other session"] += 1
         if not needing:
             least = min(entries[buffer][1] - entries[buffer][2] for _, entries in sessions)
             spare["under 5 ps" if least < 5 else "5 to 10 ps" if least < 10 else "10 ps or more"] += 1
 
     item = f"hold_scenes/{level}"
+    for cause, count in sorted(by_mode.items()):
+        print(f"{item}/{cause}_in_first  {count} of {len(first)} buffers ({first_name})")
     print(f"{item}/surplus_in_first  {len(surplus)} of {len(first)} buffers ({first_name})")
     for sessions_needing, count in sorted(needed_in.items(), key=lambda kv: -kv[1]):
         print(f"{item}/needed_in  {count} buffers: {sessions_needing}")
