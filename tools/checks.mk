@@ -53,14 +53,21 @@ report-leakage:
 	      $(CHECK_TOOL) checks/leakage.tcl || failed=1; \
 	done; exit $$failed
 
+# A buffer that only shift mode needs is looked up in the shift mode that
+# the flow repairs against and named shift_mode.
+LANE_OTHER_SDC := shift:constraints/psptx_lane_shift_flow.sdc
+TOP_OTHER_SDC  := shift:constraints/psptx_shift.sdc
+
 check-hold:
-	env $(LANE_CHECK) CHECK_CORNER=ff CHECK_SDC=constraints/psptx_lane_func.sdc $(CHECK_TOOL) checks/hold_buffers.tcl
-	env $(TOP_CHECK) CHECK_LIBS=$(PD)/psptx_lane/psptx_lane_ff.lib CHECK_CORNER=ff CHECK_SDC=constraints/psptx_func.sdc \
+	env $(LANE_CHECK) CHECK_CORNER=ff CHECK_SDC=constraints/psptx_lane_func.sdc CHECK_OTHER_SDC=$(LANE_OTHER_SDC) \
 	    $(CHECK_TOOL) checks/hold_buffers.tcl
+	env $(TOP_CHECK) CHECK_LIBS=$(PD)/psptx_lane/psptx_lane_ff.lib CHECK_CORNER=ff CHECK_SDC=constraints/psptx_func.sdc \
+	    CHECK_OTHER_SDC=$(TOP_OTHER_SDC) $(CHECK_TOOL) checks/hold_buffers.tcl
 
 # Hold buffers counted as surplus in the functional mode at FF, traced
 # through the flow's repair scenes (both modes at SS and FF, with the SDC
-# files that the flow repairs against), one session each, on demand.
+# files that the flow repairs against), one session each, on demand. Each
+# session looks up the other mode at its corner.
 HOLD_SCENES := $(CHECK_DIR)/hold_scenes
 LANE_SCENE_SDC := func:constraints/psptx_lane_flow.sdc shift:constraints/psptx_lane_shift_flow.sdc
 TOP_SCENE_SDC  := func:constraints/psptx_func.sdc shift:constraints/psptx_shift.sdc
@@ -69,11 +76,14 @@ TOP_SCENE_SDC  := func:constraints/psptx_func.sdc shift:constraints/psptx_shift.
 hold-scenes:
 	@mkdir -p $(HOLD_SCENES)
 	@for c in ff ss; do for pair in $(LANE_SCENE_SDC); do m=$${pair%%:*}; sdc=$${pair#*:}; \
-	  env $(LANE_CHECK) CHECK_CORNER=$$c CHECK_SDC=$$sdc CHECK_HOLD_LIST=$(HOLD_SCENES)/psptx_lane_$${m}_$$c.txt \
+	  other=$$(for p in $(LANE_SCENE_SDC); do [ $${p%%:*} = $$m ] || echo $$p; done); \
+	  env $(LANE_CHECK) CHECK_CORNER=$$c CHECK_SDC=$$sdc CHECK_OTHER_SDC="$$other" \
+	      CHECK_HOLD_LIST=$(HOLD_SCENES)/psptx_lane_$${m}_$$c.txt \
 	      $(CHECK_TOOL) checks/hold_buffers.tcl > $(HOLD_SCENES)/psptx_lane_$${m}_$$c.log 2>&1 || exit 1; \
 	done; for pair in $(TOP_SCENE_SDC); do m=$${pair%%:*}; sdc=$${pair#*:}; \
+	  other=$$(for p in $(TOP_SCENE_SDC); do [ $${p%%:*} = $$m ] || echo $$p; done); \
 	  env $(TOP_CHECK) CHECK_LIBS=$(PD)/psptx_lane/psptx_lane_$$c.lib CHECK_CORNER=$$c CHECK_SDC=$$sdc \
-	      CHECK_HOLD_LIST=$(HOLD_SCENES)/psptx_$${m}_$$c.txt $(CHECK_TOOL) checks/hold_buffers.tcl \
+	      CHECK_OTHER_SDC="$$other" CHECK_HOLD_LIST=$(HOLD_SCENES)/psptx_$${m}_$$c.txt $(CHECK_TOOL) checks/hold_buffers.tcl \
 	      > $(HOLD_SCENES)/psptx_$${m}_$$c.log 2>&1 || exit 1; \
 	done; done
 	$(PYTHON) scripts/hold_scenes.py psptx_lane $(foreach s,func_ff func_ss shift_ff shift_ss,$(HOLD_SCENES)/psptx_lane_$(s).txt)
