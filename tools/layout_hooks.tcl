@@ -18,12 +18,29 @@ proc hook_placement_reports {} {
     report_failing_paths -format tsv -max_count 40 -file $results/detail_place_failing.tsv
 }
 
+# Hold repair times early edges by the plain tables, as sign-off does. The
+# aim's coupling factor hastens them on top of the SDC's hold uncertainty:
+# the released lane (run R6) carried 4,856 hold buffers, against 1,399 with
+# plain early edges at the same margins.
+proc hook_hold_repair_begin {} {
+    set_signoff_aim -coupling 1
+}
+
+proc hook_hold_repair_end {} {
+    set_signoff_aim
+}
+
 # After detailed routing: repair on extracted wires at the margins of the
-# settings, routing and extracting again after each round.
+# settings, routing and extracting again after each round. Setup goes first
+# under the full aim, then hold and setup under the plain early edges.
 proc hook_routed_repair {} {
     global platform setup_margin hold_margin
+    repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin -skip_hold \
+        -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+    hook_hold_repair_begin
     repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+    hook_hold_repair_end
 }
 
 # Before a partition's timing view is written: the view holds the plain
