@@ -68,7 +68,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+flow_hook hold_repair_begin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+flow_hook hold_repair_end
 set_dont_use $hold_cells
 detailed_placement
 check_placement

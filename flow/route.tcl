@@ -32,7 +32,9 @@ if {$::env(FLOW_STAGE) eq "9_global_route"} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     unset_dont_use $hold_cells
+    flow_hook hold_repair_begin
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+    flow_hook hold_repair_end
     set_dont_use $hold_cells
 
     detailed_placement
