@@ -232,8 +232,13 @@ grant: at the entry to the routed repair the full aim read setup -108.1 ps,
 and the setup rounds brought it to -13.1 ps.
 
 In H1, 101 buffers are still needed in no scene, 99 of them with 10 ps or
-more to spare and 91 of those from the global-route stage. Their cause was
-not traced, and no pass that removes such buffers was written.
+more to spare, and 91 come from the global-route stage. They are all on
+paths between registers, and none passes a port buffer. A scratch session
+on H1's own global-route database, with the estimates of the global
+routes, found all 91 with 10 ps or more to spare in each of the four
+scenes, so the repair's timing at that stage still differs from the plain
+tables in some respect that was not traced. No pass that removes such
+buffers was written.
 
 The check's lookup times the other mode at the session's corner only. The
 list of causes in the project checks (section 4.1) does not name the mode
