@@ -15,8 +15,11 @@ working concrete cases through it and recomputing its budgets. Rows R1 to R9
 come from that review, rows S1 to S6 from a second review of the plan, and
 rows N1 to N3 from the writing of the PSPTX Specification, whose failing cases
 are worked in section 2, row N4 from a review of the top's resets after
-the RTL freeze, and rows V1 to V12 from an independent review of the plan for
-the narrower hub and of the reset change, made before their layout runs. The rows are listed in the following table with the
+the RTL freeze, rows V1 to V12 from an independent review of the plan for
+the narrower hub and of the reset change, made before their layout runs,
+and rows W1 to W9 from an independent review of the band along the south
+edge of the lane row and of its clock structure (PSPTX Specification,
+sections 7 and 8), made before the top's layout runs on it. The rows are listed in the following table with the
 test or run that covers it. Every named run passes at the commit that the README
 gives; a cover marked "planned" has not been run yet. Top
 testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
@@ -306,6 +309,78 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - The hold margin stays at 5 ps. The credit falls from 20 to 10 ps,
        which covers the 7.7 ps that flat timing found short without one.
      - flat timing at FF and TT in both modes, hold-buffer check by cause
+
+   * - W1
+     - The spine trim runs after the hub's pclk tree is balanced to the
+       lanes. Had it delayed the pclk spine, every lane's pclk arrival would
+       have risen by 20 to 25 ps at SS and the hub's not, against the 600 ps
+       insertion target and the hub's balance.
+     - medium
+     - Only the cclk spine is trimmed, since the pclk mux also drives the
+       hub's tree and its spine is expected to be the later. A pclk spine
+       that comes out earlier is left, and the spread check shows the gap.
+     - the flow log's spine-trim line; clock-tree check, pclk insertion and
+       pin spread at SS and FF
+   * - W2
+     - Lane bus slots centered on the lane put 480 of lane 0's west pins
+       opposite the hub's SRAM row, against 430 on run T16, all through the
+       9 um corridor east of the row where trial B overflowed.
+     - medium
+     - The slots start 2.016 um above the lane's south edge, which leaves
+       about 361 pins opposite the row.
+     - global route overflow and detailed-route violations of the top
+   * - W3
+     - The clock pin routes had no repeater at the port, so each input's
+       driving cell drove about 61 um of wire, across the tag SRAM.
+     - low
+     - Each route's last repeater stands beside its pin, and the routes'
+       repeaters stand at the same x for all three clocks.
+     - the flow log's route lines; clock-tree check, insertion at SS
+   * - W4
+     - The aclk mux's sclk delay buffers stood at the sclk pin, in the
+       11.5 um between the west edge and the tag SRAM's halo, where the
+       other west pins and the tag SRAM's pins escape.
+     - low
+     - The delay buffers stand beside the aclk mux.
+     - detailed-route violations of the top; the flow log's aclk match line
+   * - W5
+     - The specification gave T16's west stretch (48.7 um) and placed the
+       hub's delay elements east of the root, which for pclk now stands at
+       the hub's east edge.
+     - low
+     - The text gives 47.9 um, and the delay elements go west where east
+       would leave the hub.
+     - review of the text only
+   * - W6
+     - The top's start utilization of 46.7% counts the band under the lane
+       row, which soft blockages keep from the hub's logic, so the hub's
+       logic starts at 57.5% of the hub's own free area.
+     - low
+     - The specification states both figures. Run T16 started at 56.6% of
+       its hub and routed.
+     - floorplan check, placed utilization; hold repair of the top
+   * - W7
+     - The floorplan check tested only the edge of each west pin, so pins
+       facing an SRAM or clock pins away from the band would pass.
+     - low
+     - The check judges the west pins against the SRAMs near the west edge
+       and the clock pins below all others within 4 um of the south edge.
+       It fails on the layouts of runs T14 and T16.
+     - floorplan check, psptx_west_pins
+   * - W8
+     - A global variable was declared in the clock-tree script and never
+       set.
+     - low
+     - Removed.
+     - review of the code only
+   * - W9
+     - The tree builder sees the pclk mux on the pclk port's net, 180 um
+       east of the divider, and may pad the divider's branch, which the
+       aclk mux's sclk delay then has to match.
+     - low
+     - None in the structure. The aclk match is measured in the shift mode
+       after the tree, whatever the divider's path.
+     - the flow log's aclk match line; flat timing in shift mode
 
 2 Worked cases of the added rows
 ================================

@@ -593,13 +593,13 @@ scripts once the clock trees are built.
      - Structure and split
    * - cclk and pclk insertion
      - 600 ps
-     - The clock pins stand at the foot of the west edge and reach the
-       cclk and pclk muxes at the band's west end through routes of the
-       same repeaters. A spine from the muxes to the middle of the lane
-       row, then a balanced binary tree along the band under the lanes to
-       the eight lanes, each clock on its own line of the band, up to
-       400 ps to the lane clock pins. Up to 200 ps inside a lane, whose
-       tree is built of LVT buffers.
+     - The clock pins stand at the foot of the west edge, level with the
+       band, and the clock muxes beside them. A spine from the muxes along
+       the band's line to the middle of the lane row, then a balanced
+       binary tree along the band under the lanes to the eight lanes, each
+       clock on its own line of the band, up to 400 ps to the lane clock
+       pins. Up to 200 ps inside a lane, whose tree is built of LVT
+       buffers.
    * - aclk insertion
      - 700 ps
      - Divider and aclk mux in the hub near the west pins, the divider
@@ -675,21 +675,21 @@ The spread has two parts. The first is the difference of the two pins'
 mean arrivals. The second comes from the derates of 5% early and late on
 the path that the pins do not share, about a tenth of that path's delay.
 On the layout of run T14, whose clock muxes stood at the west edge beside
-pins level with the band, the spread was 59.4 ps at SS, of which 17.5 ps
-was the pclk pins' mean lag behind the cclk pins and the rest came from
-about 360 ps of unshared path. On the layout of run T16, whose muxes stood
+pins level with the band, the spread was 59.4 ps at SS. The pclk pins'
+mean lag behind the cclk pins over the eight lanes was 14.3 ps of it, and
+about 45 ps came from the derates on about 360 ps of unshared path. On the layout of run T16, whose muxes stood
 beside pins about 90 um south of the band, the two spines climbed to the
 band on unmatched paths and the spread was 102.3 ps. The structure is
 therefore laid out as follows.
 
 * The cclk, pclk and sclk pins take the lowest 2 um of the west pins'
-  stretch, and each reaches the band's west end through a route of SLVT
-  repeaters (``BUFx12f``) at the same steps of at most 80 um, on the rule
-  of the spine's nets.
-* The cclk and pclk muxes stand at the band's west end, in the channel west
-  of lane 0. Their sclk inputs share the end of the sclk route, so the
-  path that the two spines share in shift mode runs up to the band, and
-  their unshared path is the muxes and the spines alone.
+  stretch, level with the band's rows, and the cclk and pclk muxes stand
+  beside them in those rows. Both spines start on the band's line and run
+  straight east, through the hub's southern rows and then under the lanes,
+  with no climb.
+* The cclk and pclk muxes' sclk inputs share the net of one repeater
+  beside the sclk pin, so that the common point that the spread check
+  removes lies at the muxes.
 * The aclk mux's sclk input is tapped from the sclk port's net, and its
   delay buffers, which stand beside the aclk mux, make it lag the pclk
   mux's sclk input as the divider's path makes aclk lag pclk in functional
@@ -703,13 +703,22 @@ therefore laid out as follows.
   insertion. A pclk spine that comes out the earlier is not delayed,
   because that would undo the hub's balance, and the spread check then
   shows the gap.
-* Each clock pin's route has its last repeater beside the pin, so that the
-  port's driving cell drives no long wire.
 
-With the spine's trunk from the band's west end, the unshared path is
-about 200 um shorter than on run T14, and the derate part is expected near
-30 ps at SS. The clock-tree check judges each layout by its spread at SS
-and FF in shift mode, its insertion and its skew across the hierarchy.
+The arrivals for the trim come from a global route of the whole top, as
+for the hub's balance. On run T14 the global route's estimate after the
+tree put the pclk pins 19.8 ps after the cclk pins at SS and 14.3 ps at FF,
+and the extracted wires 14.3 and 11.7 ps. The placement's estimate of the
+same database put them about 50 ps before, so it serves neither the trim
+nor a judgment of the tree. With the mean gap trimmed, the spread is
+expected near the derate part of run T14, about 45 ps at SS and 31 ps at
+FF.
+
+Run T17 placed the muxes at the band's west end instead, in the channel
+west of lane 0, fed by routes of matched repeaters from the pins. That
+shortens the path that the spines do not share by about 200 um, but the
+routes' port drive and stages put the lanes' pclk pins 22 ps later at SS
+than on run T14 in the global route's estimate, against the insertion
+target of 600 ps, which run T14 met with 24.7 ps to spare.
 
 The port budgets (PSPTX Integration Notes, port timing budgets) count from
 the mean clock arrival at the block's registers. Read by itself, with the

@@ -121,6 +121,7 @@ set delayed_clocks    {aclk u_clocks.u_aclk_mux.u_cell}
 # aclk_out leaves the aclk tree at the leaf nearest to its pin, in phase with
 # the registers behind the AXI4-Lite ports.
 set forwarded_clocks  {aclk_out u_clocks.u_aclk_mux.u_cell}
+set clock_root_site   pins
 set clock_root_cells  {u_clocks.u_cclk_mux.* u_clocks.u_pclk_mux.*}
 set clock_mux_inputs  {u_clocks.u_pclk_mux.u_cell/A1 pclk u_clocks.u_cclk_mux.u_cell/A1 cclk}
 set clock_mux_cell    AO22x2_ASAP7_75t_SL
@@ -130,8 +131,8 @@ set clock_mux_cell    AO22x2_ASAP7_75t_SL
 # lane's two clock pins stay within the budget between them (specification,
 # clock structure); the aclk mux's is tapped from the port's net.
 set test_clock_pins   {u_clocks.u_pclk_mux.u_cell/B1 u_clocks.u_cclk_mux.u_cell/B1 u_clocks.u_aclk_mux.u_cell/B1}
-set clock_port_routes {pclk u_clocks.u_pclk_mux.u_cell/A1 cclk u_clocks.u_cclk_mux.u_cell/A1
-                       sclk {u_clocks.u_pclk_mux.u_cell/B1 u_clocks.u_cclk_mux.u_cell/B1}}
+set clock_port_routes {pclk u_clocks.u_pclk_mux.u_cell/A1 0 cclk u_clocks.u_cclk_mux.u_cell/A1 0
+                       sclk {u_clocks.u_pclk_mux.u_cell/B1 u_clocks.u_cclk_mux.u_cell/B1} 1}
 # In shift mode sclk reaches the aclk mux without the divider's delay: the
 # aclk mux's sclk input is delayed until it lags the pclk mux's as the
 # divider's path makes aclk lag pclk in functional mode.

@@ -81,7 +81,11 @@ set cts_max_skew    60
 set cts_max_slew    50
 set cts_cluster     30
 set setup_margin    10
-set hold_margin     2
+# Hold repair times early edges by the plain tables, as sign-off does. At
+# 2 ps that left the lane +2.9 ps of hold at sign-off (record
+# 2026-12-27-hold-repair), and flat timing read the worst hold of release
+# 1.0 1.1 ps below the lane's own, so the lane keeps 5 ps, as the top does.
+set hold_margin     5
 
 # The smallest sizes are barred from repair, as from synthesis. The hold
 # cells are freed for hold repair alone, which weighs their setup cost; the

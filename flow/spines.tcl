@@ -133,14 +133,24 @@ proc band_rows {} {
     return [list [expr {double($core_low) / $dbu}] [expr {double($low) / $dbu - $macro_halo}]]
 }
 
-# Moves the cells at the root of the clocks to the band's west end, in the
-# channel west of lane 0, so that the spines start where the band starts.
+# x of the clock muxes in microns: at the band's west end, in the channel
+# west of lane 0, or beside the clock pins, which stand level with the band.
+proc clock_root_x {} {
+    global clock_root_site hub_width channel
+    switch $clock_root_site {
+        band    { return [expr {$hub_width + $channel / 2.0}] }
+        pins    { return [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / [[ord::get_db_block] getDefUnits] + 1.0}] }
+        default { error "spines: clock_root_site is $clock_root_site, not band or pins" }
+    }
+}
+
+# Moves the cells at the root of the clocks to their site, in the band's
+# rows, so that the spines start on the band's line.
 proc place_clock_roots {patterns} {
-    global hub_width channel
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
     lassign [band_rows] low high
-    set x [expr {round(($hub_width + $channel / 2.0) * $dbu)}]
+    set x [expr {round([clock_root_x] * $dbu)}]
     set y [expr {round(($low + $high) / 2.0 * $dbu)}]
     set moved 0
     foreach inst [$block getInsts] {
@@ -160,22 +170,28 @@ proc place_clock_roots {patterns} {
 # Clock pin routes
 # ------------------------------------------------------------------------------
 
-# Repeaters on the port's net from the load pins back to the port, the last
-# beside the port and the others at even steps of at most spine_step, at the
-# port's height, so that every clock pin's route to the muxes has the same
-# stages and wire, and the port's driver drives no long wire.
-proc route_from_port {port load_names prefix} {
-    global spine_step hub_width channel
+# Repeaters on the port's net from the load pins back to the port, at even
+# steps of at most spine_step and at the port's height, so that every clock
+# pin's route to the muxes has the same stages and wire; at least the given
+# count, the last of them beside the port. A repeater beside the port on
+# every route cost 21.6 ps of the lanes' pclk arrival at SS in run T17.
+proc route_from_port {port load_names least prefix} {
+    global spine_step
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x_port [expr {double([[$block getCoreArea] xMin]) / $dbu + 1.0}]
     set y_port [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set x_load [expr {$hub_width + $channel / 2.0}]
-    set count [expr {max(1, int(ceil(($x_load - $x_port) / $spine_step)))}]
+    set x_load [clock_root_x]
+    set count [expr {max(0, int(ceil(($x_load - $x_port) / $spine_step)) - 1)}]
+    set steps [expr {$count + 1}]
+    if {$count < $least} {
+        set count $least
+        set steps $least
+    }
     set loads [lmap name $load_names { get_pins $name }]
     for {set k 1} {$k <= $count} {incr k} {
-        set x [expr {$x_load + ($x_port - $x_load) * $k / double($count)}]
+        set x [expr {$x_load + ($x_port - $x_load) * $k / double($steps)}]
         set inst [insert_buffer -buffer_cell $::spine_buffer_cell -load_pins $loads \
                       -location [list $x $y_port] -buffer_name $prefix -net_name ${prefix}_net]
         lappend ::spine_instances [get_full_name $inst]
@@ -733,7 +749,7 @@ proc planned_tree_build {} {
     # from the port's net beside the divider.
     foreach {pin port} $clock_mux_inputs { feed_from_port $pin $port }
     foreach {iterm net} $::planned_tests_detached { $iterm connect [[$block findBTerm sclk] getNet] }
-    foreach {port pins} $clock_port_routes { route_from_port $port $pins ${port}_route }
+    foreach {port pins least} $clock_port_routes { route_from_port $port $pins $least ${port}_route }
 
     # Spines: the lane pins go back on their root nets, and each clock's
     # spine runs along its own line of the band's rows.
