@@ -333,8 +333,11 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
      - The clock pin routes had no repeater at the port, so each input's
        driving cell drove about 61 um of wire, across the tag SRAM.
      - low
-     - Each route's last repeater stands beside its pin, and the routes'
-       repeaters stand at the same x for all three clocks.
+     - A repeater beside each pin (run T17) made the lanes' pclk pins
+       21.6 ps later at SS in the global route's estimate. The muxes now
+       stand beside the pins, so the cclk and pclk pins drive their muxes
+       directly, as on run T14, and only sclk has a repeater beside its
+       pin, which drives the muxes' shared sclk net.
      - the flow log's route lines; clock-tree check, insertion at SS
    * - W4
      - The aclk mux's sclk delay buffers stood at the sclk pin, in the
@@ -352,9 +355,10 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
        would leave the hub.
      - review of the text only
    * - W6
-     - The top's start utilization of 46.7% counts the band under the lane
-       row, which soft blockages keep from the hub's logic, so the hub's
-       logic starts at 57.5% of the hub's own free area.
+     - The top's start utilization of 46.7% (43.9% once the band became
+       4.32 um) counts the band under the lane row, which soft blockages
+       keep from the hub's logic, so the hub's logic starts at 57.5% of the
+       hub's own free area.
      - low
      - The specification states both figures. Run T16 started at 56.6% of
        its hub and routed.

@@ -790,8 +790,9 @@ The lanes stand in one row east of the hub, lane 0 next to it, with channels of
 of 8.064 um east of lane 7. The lanes reach the north edge, and a band along
 the south edge of the lane row carries the clock muxes, the spines, resets,
 test controls and scan wires to pins on each lane's south edge. Lane edges
-lie on a grid of 1.728 um in x and 1.08 um in y, so that lane tracks and top
-tracks line up, and the band's height is a multiple of 1.08 um.
+lie on a grid of 1.728 um in x and 1.08 um in y, and the lane origins, on
+the band, on a grid of 2.16 um in y, the least common multiple of four rows
+and the 48 nm M4 pitch, so that lane tracks and top tracks line up.
 
 The band is sized to what it carries, as derived in the following table.
 Cells and wires are counted on the bands of runs T14 and T16, which ran
@@ -806,15 +807,18 @@ Rows that those cells fill            0.19 and 0.44 at full density
 Nets along the band at its west end   2 spines at double width and spacing,
                                       4 resets and test controls, 32 lane scan
                                       ports, about 40 in all
-Band of 3.24 um (3 x 1.08 um)         12 rows, of which 4 lie outside the
-                                      lanes' 2 um halo: 2,507 um of row for
-                                      278 um of cells (11%)
-Horizontal tracks in 3.24 um          67 on M4 and 50 on M6, less one M6
+Band of 4.32 um (2 x 2.16 um)         16 rows, of which 8 lie outside the
+                                      lanes' 2 um halo: 5,014 um of row for
+                                      278 um of cells (6%)
+Horizontal tracks in 4.32 um          90 on M4 and 67 on M6, less one M6
                                       strap pair, for about 40 nets
 ====================================  ==========================================
 
-A band of 2.16 um would leave no row outside the halo, so the band is
-3.24 um. The outline is then computed from the synthesized cell areas. The
+A band of 2.16 um would leave no row outside the halo. A band of 3.24 um
+holds four rows outside it, but puts the lanes' M4 pins half a pitch off
+the top's M4 tracks (3.24 um is 67.5 pitches): run T19 stopped in detailed
+routing with no access point for 9,575 lane pins. The band is therefore
+4.32 um. The outline is then computed from the synthesized cell areas. The
 lane keeps the width of 74.304 um on which the feedthrough budget was
 measured, the hub takes the least width of its SRAM arrangement, and the
 lane is the tallest on the 1.08 um grid at which the strip stays within its
@@ -826,17 +830,17 @@ Item                                Value                       Start
 ==================================  ==========================  ===========
 Outline (5.99:1)                    814.464 x 136.080 um
 Hub                                 179.712 x 136.080 um
-Lane                                74.304 x 132.840 um         52.5%
+Lane                                74.304 x 131.760 um         52.9%
 Lane cell area after synthesis      5,061 um2
 Channels                            8 x 4.032 um
-Band                                3.24 um under the lane row
-Top cell area after synthesis       5,090 um2                   46.7%
+Band                                4.32 um under the lane row
+Top cell area after synthesis       5,090 um2                   43.9%
 ==================================  ==========================  ===========
 
 Top utilization is the top's cell area over the top free area, which is the
 outline less the lanes, their channels, the east margin and the union of
 the SRAM halos. That free area includes the band under the lane row
-(2,056.6 um2), which soft blockages keep from the hub's logic, so the
+(2,742.1 um2), which soft blockages keep from the hub's logic, so the
 hub's logic starts at 57.5% of the hub's own free area of 8,846.9 um2
 (run T16 started at 56.6% and routed). The die areas of this outline are given against their goals
 in the following table.
@@ -844,8 +848,8 @@ in the following table.
 ==========  ======================  ============  ============  ==============================
 Level       Die                     Area (um2)    Goal (um2)    Utilization at the start
 ==========  ======================  ============  ============  ==============================
-psptx_lane  74.304 x 132.840 um     9,870.5       9,951         52.5%, against 52%
-psptx       814.464 x 136.080 um    110,832.3     111,500       46.7%, against 52%
+psptx_lane  74.304 x 131.760 um     9,790.3       9,951         52.9%, against 52%
+psptx       814.464 x 136.080 um    110,832.3     111,500       43.9%, against 52%
 ==========  ======================  ============  ============  ==============================
 
 The top starts below its 52% because the hub cannot be narrower than its

@@ -25,19 +25,22 @@ set lane_count       8
 
 # Lane die edges sit on multiples of 1.728 um in x (sites, M1 to M7 pitches)
 # and of 1.08 um in y (four rows), and every lane origin in the top lands on
-# the same grid, so that lane tracks and top tracks line up.
+# the same grid in x, so that lane tracks and top tracks line up.
 set x_grid           1.728
 set y_grid           1.08
 set lane_margin      0.54
 set channel          4.032
 set east_margin      8.064
 
-# Band along the south edge of the lane row: twelve rows, of which the four
-# outside the lanes' 2 um halo hold the spines' repeaters and the clock
-# muxes (PSPTX Specification, outline).
-set band             3.24
-if {abs($band / $y_grid - round($band / $y_grid)) > 1e-6} {
-    error "outline: the band of $band um puts the lanes off the $y_grid um grid"
+# Band along the south edge of the lane row: sixteen rows, of which the
+# eight outside the lanes' 2 um halo hold the spines' repeaters and the
+# clock muxes (PSPTX Specification, outline). The lane origins must also
+# keep the lanes' M4 pins on the top's M4 tracks, so the band is a multiple
+# of 2.16 um, the least common multiple of four rows and the 48 nm pitch.
+set band             4.32
+set origin_grid      2.16
+if {abs($band / $origin_grid - round($band / $origin_grid)) > 1e-6} {
+    error "outline: the band of $band um puts the lanes off the $origin_grid um grid"
 }
 
 # SRAM arrangement (flow/settings_psptx.tcl): nine upright 256x128 SRAMs in

@@ -110,12 +110,19 @@ set cts_buffers     {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # root.
 set spine_clocks      {cclk pclk}
 set spine_master      psptx_lane
-set spine_lines       {cclk 0.7 pclk 0.3}
+# Both lines lie north of the M6 strap pair that crosses the band's rows
+# (y 0.513 to 1.185 um), so that the two spines see the same layers.
+set spine_lines       {cclk 0.875 pclk 0.64}
 set spine_buffer_cell BUFx12f_ASAP7_75t_SL
 set spine_step        80.0
 set delay_buffer_cell BUFx16f_ASAP7_75t_SL
 set delay_reach       100.0
 set delay_step        20.0
+# The hub's delay elements stand in the middle of the hub's rows below the
+# SRAM row, not in the bottom rows beside the clock muxes: in run T19, with
+# them there among the egress and west pins' cells, the hub's mean pclk
+# arrival rose by 28 ps between the balance and the global-route stage.
+set delay_row         24.0
 set test_delay_cell   BUFx2_ASAP7_75t_R
 set delayed_clocks    {aclk u_clocks.u_aclk_mux.u_cell}
 # aclk_out leaves the aclk tree at the leaf nearest to its pin, in phase with

@@ -248,9 +248,10 @@ proc read_lane_insertion {file} {
 # and some of its loads: the loads named in pins (-only), or all but those
 # (-exclude). The buffers stand beside the driver, or with a reach (um)
 # alternately there and that far east of it, or west where east would leave
-# the hub, so that each drives a wire of that length. Returns the new
-# instances' names.
-proc insert_delay {net_name count how pins prefix cell {reach 0} {at {}}} {
+# the hub, so that each drives a wire of that length; at a given place, or
+# in a given row (y in um) at the driver's x. Returns the new instances'
+# names.
+proc insert_delay {net_name count how pins prefix cell {reach 0} {at {}} {row {}}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set dbu [$block getDefUnits]
@@ -277,6 +278,7 @@ proc insert_delay {net_name count how pins prefix cell {reach 0} {at {}}} {
         }
         if {![llength $loads]} { error "spines: $net_name has no loads to delay" }
         if {[llength $at]} { set xy $at }
+        if {$row ne ""} { lset xy 1 $row }
         # Every other buffer of a prefix stands at the far end.
         if {$reach > 0} {
             set placed [expr {[dict exists $::delay_counts $prefix] ? [dict get $::delay_counts $prefix] : 0}]
@@ -456,7 +458,7 @@ proc delay_trees {clock root_net exclude targets} {
                   $clock [delay_figures $now] [delay_figures $targets] $total]
         if {$gap < $step / 2.0} break
         set count 1
-        insert_delay $root_net [expr {$count * $unit}] -exclude $exclude ${clock}_delay $delay_buffer_cell $delay_reach
+        insert_delay $root_net [expr {$count * $unit}] -exclude $exclude ${clock}_delay $delay_buffer_cell $delay_reach {} $::delay_row
         incr total [expr {$count * $unit}]
         balance_parasitics
         set before $now
@@ -480,7 +482,7 @@ proc delay_trees {clock root_net exclude targets} {
     for {set round 0} {$round < 6} {incr round} {
         set gap [delay_mean_gap $targets $now]
         if {$gap < $trim_step / 2.0} break
-        insert_delay $root_net 1 -exclude $exclude ${clock}_trim $test_delay_cell
+        insert_delay $root_net 1 -exclude $exclude ${clock}_trim $test_delay_cell 0 {} $::delay_row
         incr trim
         balance_parasitics
         set before $now
@@ -727,6 +729,28 @@ proc planned_tree_prepare {} {
     }]]
     place_clock_roots $clock_root_cells
     detailed_placement
+    hold_clock_muxes
+}
+
+# The cclk and pclk muxes take their final cell and are held where the
+# legalizer put them. In run T18 a later legalization moved the pclk mux
+# 110 um from the cclk mux, so the two spines' trunks got different stages
+# and the pclk mux's sclk input a long wire.
+proc hold_clock_muxes {} {
+    global clock_mux_inputs clock_mux_cell
+    set block [ord::get_db_block]
+    foreach {pin port} $clock_mux_inputs {
+        set inst [$block findInst [lindex [split $pin /] 0]]
+        $inst swapMaster [[ord::get_db] findMaster $clock_mux_cell]
+    }
+    detailed_placement
+    foreach {pin port} $clock_mux_inputs {
+        set inst [$block findInst [lindex [split $pin /] 0]]
+        $inst setPlacementStatus FIRM
+        lassign [$inst getLocation] x y
+        set dbu [$block getDefUnits]
+        puts [format "spines: %s held at %.3f %.3f um" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
 }
 
 # After the tree builder: the muxes are fed from the ports through matched
