@@ -334,11 +334,11 @@ testbench runs are runs of ``psptx_tb`` with ``+test=NAME``.
        driving cell drove about 61 um of wire, across the tag SRAM.
      - low
      - A repeater beside each pin (run T17) made the lanes' pclk pins
-       21.6 ps later at SS in the global route's estimate. The muxes now
-       stand beside the pins, so the cclk and pclk pins drive their muxes
-       directly, as on run T14, and only sclk has a repeater beside its
-       pin, which drives the muxes' shared sclk net.
-     - the flow log's route lines; clock-tree check, insertion at SS
+       21.6 ps later at SS in the global route's estimate, so the routes
+       keep their repeaters at even steps from the muxes, with none beside
+       the pin. Their repeaters stand at the same x for all three clocks.
+     - the flow log's route lines; clock-tree check, pclk insertion at SS
+       (568.1 ps on run T20b)
    * - W4
      - The aclk mux's sclk delay buffers stood at the sclk pin, in the
        11.5 um between the west edge and the tag SRAM's halo, where the

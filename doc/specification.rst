@@ -594,12 +594,12 @@ scripts once the clock trees are built.
    * - cclk and pclk insertion
      - 600 ps
      - The clock pins stand at the foot of the west edge, level with the
-       band, and the clock muxes beside them. A spine from the muxes along
-       the band's line to the middle of the lane row, then a balanced
-       binary tree along the band under the lanes to the eight lanes, each
-       clock on its own line of the band, up to 400 ps to the lane clock
-       pins. Up to 200 ps inside a lane, whose tree is built of LVT
-       buffers.
+       band, and reach the cclk and pclk muxes at the band's west end
+       through routes of the same repeaters. A spine from the muxes to the
+       middle of the lane row, then a balanced binary tree along the band
+       under the lanes to the eight lanes, each clock on its own line of
+       the band, up to 400 ps to the lane clock pins. Up to 200 ps inside a
+       lane, whose tree is built of LVT buffers.
    * - aclk insertion
      - 700 ps
      - Divider and aclk mux in the hub near the west pins, the divider
@@ -683,17 +683,21 @@ band on unmatched paths and the spread was 102.3 ps. The structure is
 therefore laid out as follows.
 
 * The cclk, pclk and sclk pins take the lowest 2 um of the west pins'
-  stretch, level with the band's rows, and the cclk and pclk muxes stand
-  beside them in those rows. Both spines start on the band's line and run
-  straight east, through the hub's southern rows and then under the lanes,
-  with no climb.
-* The cclk and pclk muxes' sclk inputs share the net of one repeater
-  beside the sclk pin, so that the common point that the spread check
-  removes lies at the muxes.
+  stretch, level with the band's rows, and each reaches the band's west
+  end through a route of SLVT repeaters (``BUFx12f``) at the same steps of
+  at most 80 um, on the rule of the spine's nets.
+* The cclk and pclk muxes stand at the band's west end, in the channel west
+  of lane 0, and are held there once placed. Their sclk inputs share the
+  end of the sclk route, so the path that the two spines share in shift
+  mode runs up to the band, and their unshared path is the muxes and the
+  spines alone, about 200 um shorter than on run T14.
 * The aclk mux's sclk input is tapped from the sclk port's net, and its
   delay buffers, which stand beside the aclk mux, make it lag the pclk
   mux's sclk input as the divider's path makes aclk lag pclk in functional
   mode.
+* The hub's delay elements stand in the middle of the hub's rows below the
+  SRAM row, and both spines' lines lie clear of the M6 strap pair that
+  crosses the band's rows.
 * After the hub's trees are balanced, the cclk spine gets RVT buffers at
   its trunk's input until the mean arrivals at the lanes' two pins, over
   the shift mode at SS and FF, differ by less than half a buffer. The pclk
@@ -709,16 +713,17 @@ for the hub's balance. On run T14 the global route's estimate after the
 tree put the pclk pins 19.8 ps after the cclk pins at SS and 14.3 ps at FF,
 and the extracted wires 14.3 and 11.7 ps. The placement's estimate of the
 same database put them about 50 ps before, so it serves neither the trim
-nor a judgment of the tree. With the mean gap trimmed, the spread is
-expected near the derate part of run T14, about 45 ps at SS and 31 ps at
-FF.
+nor a judgment of the tree.
 
-Run T17 placed the muxes at the band's west end instead, in the channel
-west of lane 0, fed by routes of matched repeaters from the pins. That
-shortens the path that the spines do not share by about 200 um, but the
-routes' port drive and stages put the lanes' pclk pins 22 ps later at SS
-than on run T14 in the global route's estimate, against the insertion
-target of 600 ps, which run T14 met with 24.7 ps to spare.
+Runs T18 to T20 placed the muxes beside the clock pins instead, with the
+spines' trunks along the band's line through the hub's southern rows. The
+aclk tree, which is balanced at SS alone, then came 20.6 ps ahead of the
+hub's pclk tree at FF in run T20, and the hold repair padded the paths
+from the aclk registers to pclk registers until their setup failed by
+101.5 ps after the tree and 134.6 ps at global route. With the muxes at
+the band's west end (run T20b) the aclk tree came within 2.9 ps of the
+hub's at FF, and setup read -1.8 ps at global route
+(record 2026-12-27-psptx-band).
 
 The port budgets (PSPTX Integration Notes, port timing budgets) count from
 the mean clock arrival at the block's registers. Read by itself, with the

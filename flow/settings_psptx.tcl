@@ -128,7 +128,7 @@ set delayed_clocks    {aclk u_clocks.u_aclk_mux.u_cell}
 # aclk_out leaves the aclk tree at the leaf nearest to its pin, in phase with
 # the registers behind the AXI4-Lite ports.
 set forwarded_clocks  {aclk_out u_clocks.u_aclk_mux.u_cell}
-set clock_root_site   pins
+set clock_root_site   band
 set clock_root_cells  {u_clocks.u_cclk_mux.* u_clocks.u_pclk_mux.*}
 set clock_mux_inputs  {u_clocks.u_pclk_mux.u_cell/A1 pclk u_clocks.u_cclk_mux.u_cell/A1 cclk}
 set clock_mux_cell    AO22x2_ASAP7_75t_SL
