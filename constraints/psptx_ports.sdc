@@ -55,8 +55,12 @@ set_max_transition 280 [current_design]
 # outputs also takes strip_hold_credit: in run T8, whose flow took the lead
 # alone and found every hold met, flat timing read 97 outputs short of hold
 # at FF in shift mode, by up to 7.7 ps. At 20 ps, in run T13, each of the 163
-# outputs that then took hold cells met hold at sign-off without them.
-set strip_hold_credit 10
+# outputs that then took hold cells met hold at sign-off without them. At
+# 10 ps, in run T20b, whose hold repair times early edges by the plain
+# tables, flat timing read the egress outputs short of hold at FF in shift
+# mode by up to 7.3 ps (213.3 ps in all), and at 20 ps, in run T21, by up
+# to 1.1 ps, so the credit is 30 ps.
+set strip_hold_credit 30
 
 # The lead of the strip's mean for the clock of a reference, and whether
 # the flow gave one: {lead known}.

@@ -739,13 +739,15 @@ pins and the lanes' own mean insertion and register count, once more on
 the extracted wires before the last repair, and repairs every port against
 the stricter of the two references: a later outside clock tightens the
 setup of inputs and the hold of outputs, an earlier one the hold of inputs
-and the setup of outputs. The hold of outputs takes a further 10 ps, since
+and the setup of outputs. The hold of outputs takes a further 30 ps, since
 an output's launching register shares more of its clock path with a
 reference in the hub than with one in a lane, and timed flat it gets less
 credit for that common path (up to 7.7 ps short at FF in shift mode in run
 T8, which took the lead alone); at 20 ps, in run T13, the outputs took 547
-hold cells for that credit, and at 10 ps, in run T14, 175. Sign-off reads
-the SDC without the lead.
+hold cells for that credit, and at 10 ps, in run T14, 175. Once the hold
+repair timed early edges by the plain tables, flat timing read the egress
+outputs short at FF in shift mode by up to 7.3 ps at 10 ps (run T20b) and
+1.1 ps at 20 ps (run T21). Sign-off reads the SDC without the lead.
 
 8 Floorplan
 ===========

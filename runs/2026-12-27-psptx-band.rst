@@ -132,11 +132,72 @@ the muxes at the band's west end, is release candidate 1.1 (commit
 ``flow/picture.tcl`` (``runs/psptx-band-t20b-placed.png``,
 ``runs/psptx-band-t20b-routed.png``).
 
-5 Not run
+5 Own checks on T20b
+--------------------
+
+``make own-checks`` on R12 and T20b (4 threads) passed the unknown-output,
+SLVT, clock-tree and hold-buffer checks and failed flat timing in one
+session, the shift mode at FF, where make stopped, so the scan-shift check
+and the leakage report were not run::
+
+    flat_timing/psptx_shift/ff/hold                          WNS -7.3 TNS -213.3 ps       >= 0 ps              FAIL
+    flat_timing/psptx_flat_func/ff/hold                      WNS 0.7 TNS 0.0 ps           >= 0 ps              PASS
+
+The failing endpoints are the egress data outputs (``eg_tdata[11]`` the
+worst), whose hold counts flat from the clock of lane registers. The
+flow repairs them against the strip's lead (34.9 ps at FF in shift mode in
+T20b's last repair) plus the 10 ps hold credit of the top's port SDC; with
+the hold repair now timing early edges by the plain tables, that credit
+no longer covers what flat timing reads. The hold buffers by cause are
+given in the following table against release 1.0 (count, area).
+
+==================  ==================  ==================  ==================  ==================
+Cause               Lane R6             Lane R12            Top T14             Top T20b
+==================  ==================  ==================  ==================  ==================
+shift_mode          (in surplus)        809, 69.44 um2      (in surplus)        24, 1.66 um2
+surplus             2,523, 191.96 um2   59, 4.21 um2        2,498, 176.81 um2   538, 39.42 um2
+All hold buffers    4,856, 5.67%        1,726, 2.07%        5,784, 5.98%        2,376, 2.57%
+==================  ==================  ==================  ==================  ==================
+
+The 538 surplus buffers of T20b were not traced through the repair
+scenes.
+
+6 Clean build of commit 2c5acc4
+-------------------------------
+
+A clean clone of commit 2c5acc4 ran ``make lane-abstract`` at 8 threads,
+then ``make handoff`` and ``make signoff`` at 7 threads. The final DEFs
+came out byte for byte those of R12 and T20b. The verdicts were these::
+
+    FAIL  record       14 of 16 items passed, 0 s
+            fail cell_area_um2: 6101.6, recorded as 6376.7 (within 128)
+    SIGNOFF FAIL psptx_lane (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    FAIL  ir           1 of 2 items passed, 454 s
+            fail drop/VDD: 1.9021 % (at most 1.5), 13.3 mV at clkbuf_sram12222 (175.068, 133.11)
+    SIGNOFF FAIL psptx (not signed off): 27 passed; failed: ir, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compares the run's figures with ``runs/signoff.csv``,
+which still holds those of release 1.0, and ``levels`` fails with the
+lane's run. The top's goals, slack, DRC, LVS, crossings and every other
+check passed. The drop is at the clock buffers of the nine SRAMs of the
+row, which stand at their clock pins at the SRAMs' tops; with no rows
+there, the legalizer put them into the 7 um gap east of the row, near the
+north edge. The release runs of the clone were stopped.
+
+7 Runs T21 to T23
+-----------------
+
+T21 is T20b with the outputs' hold credit at 20 ps, as in run T13, from the
+tree stage on. Its flat timing in shift mode at FF read -1.1 ps (2.2 ps in
+all) on ``eg_tvalid`` and two egress data outputs, and +6.4 ps in the
+functional mode at FF, against -7.3 ps and +0.7 ps on T20b. T22 takes the
+credit to 30 ps, and T23 also places each SRAM's clock buffer in the first
+rows on the far side of the SRAM from its pin where no rows lie at the
+pin. Pending.
+
+8 Not run
 ---------
 
 On T17 to T20 no whole sign-off run, no flat timing and no hold-buffer
-check were run. On T20b the whole sign-off run, the own checks and the
-benches on its netlist were left to the clean build of the release
-candidate, which lays the lane out at 8 threads and the top at 7, as R12
-and T20b were.
+check were run. The scan-shift check and the leakage report were not run
+on T20b, since make stopped at its flat-timing failure.
