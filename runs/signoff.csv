@@ -16,16 +16,16 @@ psptx,synth_cells,31963
 psptx,timed_endpoints,47147
 psptx,wire_length_um,604112
 psptx_lane,bench_lane_frame_cycles,945
-psptx_lane,cell_area_um2,6376.68
-psptx_lane,core_area_um2,9727.08
-psptx_lane,die_area_um2,9950.79
+psptx_lane,cell_area_um2,6101.6
+psptx_lane,core_area_um2,9568.91
+psptx_lane,die_area_um2,9790.3
 psptx_lane,excepted_endpoints,1946
 psptx_lane,exceptions,10
-psptx_lane,hold_slack_ns,0.011012
+psptx_lane,hold_slack_ns,0.006266
 psptx_lane,max_delays_ns,1
 psptx_lane,period_ns,1
-psptx_lane,power_mw,9.79948
-psptx_lane,setup_slack_ns,0.018884
+psptx_lane,power_mw,9.62074
+psptx_lane,setup_slack_ns,0.013162
 psptx_lane,synth_cells,31241
 psptx_lane,timed_endpoints,39112
-psptx_lane,wire_length_um,266733
+psptx_lane,wire_length_um,259701
