@@ -324,32 +324,9 @@ proc join_register_tree {detached} {
         set parent [[$leaf_driver findITerm A] getNet]
         $iterm connect $parent
         insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -load_pins [list [get_pins [iterm_name $iterm]]] \
-            -location [list $x [sram_buffer_y $iterm $y]] -buffer_name clkbuf_sram -net_name clknet_sram
+            -location [list $x $y] -buffer_name clkbuf_sram -net_name clknet_sram
         puts "spines: [iterm_name $iterm] gets its own buffer beside [$leaf_driver getName], [format %.1f $best_distance] um away"
     }
-}
-
-# Height for an SRAM's clock buffer: at the pin where rows lie beyond the
-# SRAM's halo on that side, else in the first rows on the far side. The
-# clock pins of the row at the north edge lie at the SRAMs' tops, where no
-# rows are: in run T20b their nine buffers were legalized into the 7 um gap
-# east of the row, and the VDD drop there read 1.90% against 1.5%.
-proc sram_buffer_y {iterm y} {
-    global macro_halo
-    set block [ord::get_db_block]
-    set dbu [$block getDefUnits]
-    set box [[$iterm getInst] getBBox]
-    set core [$block getCoreArea]
-    set top    [expr {double([$box yMax]) / $dbu + $macro_halo}]
-    set bottom [expr {double([$box yMin]) / $dbu - $macro_halo}]
-    set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set row [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
-    if {$y >= $middle} {
-        if {double([$core yMax]) / $dbu - $top >= $row} { return $y }
-        return [expr {$bottom - $row}]
-    }
-    if {$bottom - double([$core yMin]) / $dbu >= $row} { return $y }
-    return [expr {$top + $row}]
 }
 
 # Leaves of the built trees: {net {x y} ...} for each net that a tree

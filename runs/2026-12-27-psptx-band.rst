@@ -1,6 +1,6 @@
 .. ============================================================================
 .. 2026-12-27-psptx-band.rst
-.. The band along the south edge of the lane row (runs R9 to R12, T17 to T20b)
+.. The band along the south edge of the lane row (runs R9 to R12, T17 to T23)
 .. ============================================================================
 
 The band along the south edge of the lane row
@@ -191,13 +191,30 @@ T21 is T20b with the outputs' hold credit at 20 ps, as in run T13, from the
 tree stage on. Its flat timing in shift mode at FF read -1.1 ps (2.2 ps in
 all) on ``eg_tvalid`` and two egress data outputs, and +6.4 ps in the
 functional mode at FF, against -7.3 ps and +0.7 ps on T20b. T22 takes the
-credit to 30 ps, and T23 also places each SRAM's clock buffer in the first
-rows on the far side of the SRAM from its pin where no rows lie at the
-pin. Pending.
+credit to 30 ps (commit a18bb92) and routed clean. Its flat timing at FF
+read +6.4 ps of hold in both modes::
+
+    flat_timing/psptx_flat_func/ff/hold                      WNS 6.4 TNS 0.0 ps           >= 0 ps              PASS
+    flat_timing/psptx_shift/ff/hold                          WNS 6.4 TNS 0.0 ps           >= 0 ps              PASS
+
+T23 also placed each SRAM's clock buffer in the first rows south of its
+SRAM, at the pin's x, where no rows lie at the pin. In T20b five of those
+buffers had stood in the escape room west of the row and four in the gap
+east of it, near the north edge. T23's global route stopped::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+at up to 182% of the tracks near (5.7, 59.3) um: the buffers' wires climb
+84 um along the SRAMs' west edges, where the SRAM pins and the key SRAM's
+escape room already fill the tracks. The change was taken out again, so
+the flow gives T22's layout. The top's IR drop at the SRAM clock buffers
+was not run again on T22 and stays open.
 
 8 Not run
 ---------
 
 On T17 to T20 no whole sign-off run, no flat timing and no hold-buffer
 check were run. The scan-shift check and the leakage report were not run
-on T20b, since make stopped at its flat-timing failure.
+on T20b, since make stopped at its flat-timing failure. On T21 and T22
+only flat timing at FF was run, with no sign-off run, no IR check and no
+other own check.
