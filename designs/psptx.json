@@ -91,7 +91,9 @@
       "+test=keys",
       "+test=lanes",
       "+test=malformed",
-      "+test=iv"
+      "+test=iv",
+      "+test=drop_order",
+      "+test=first_commit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -305,6 +305,16 @@ module psptx_tb;
   logic [127:0] key_cache [string];
   logic [127:0] key_history [$];
 
+  // Packets of a slot whose first COMMIT is in progress. Each may be dropped
+  // or encrypted under the new master key, and is judged by its start cycle
+  // once the write has been answered.
+  bit             window_open;
+  bit             window_slot;
+  logic [127:0]   window_key;
+  psptx_tb_packet window_packets [$];
+  longint         window_start_cycle [int];
+  bit             frame_left [int];
+
   function automatic logic [127:0] model_key(logic [31:0] spi);
     string name;
     name = $sformatf("%032h%08h", master_key[spi[31]], spi);
@@ -371,10 +381,19 @@ module psptx_tb;
       packet.dropped = 1'b1;
     else
       iv_model = iv_model + 64'd1;
-    if (!committed[packet.spi[31]])
-      packet.dropped = 1'b1;
     packet_count++;
     started.push_back(packet);
+    if (!packet.dropped && !committed[packet.spi[31]] && window_open && packet.spi[31] == window_slot) begin
+      packet.maybe = 1'b1;
+      packet.key   = derived_key(window_key, packet.spi);
+      packet.build_frame();
+      window_packets.push_back(packet);
+      window_start_cycle[packet.id] = cycle;
+      dispatch.push_back(packet);
+      return;
+    end
+    if (!committed[packet.spi[31]])
+      packet.dropped = 1'b1;
     if (packet.dropped) begin
       drops_expected++;
       return;
@@ -728,10 +747,12 @@ module psptx_tb;
     end
 
     for (int i = 0; i < index; i++) begin
-      void'(dispatch.pop_front());
-      frames_lost++;
+      packet = dispatch.pop_front();
+      if (!window_start_cycle.exists(packet.id))
+        frames_lost++;
     end
     packet = dispatch.pop_front();
+    frame_left[packet.id] = 1'b1;
     if (packet.malformed()) begin
       malformed_checked++;
       return;
@@ -820,6 +841,30 @@ module psptx_tb;
   endfunction
 
   // ==========================================================================
+  // Register port handshakes in pclk cycles
+  // ==========================================================================
+
+  // The AXI4-Lite handshakes fall on the rising aclk edges, which are the
+  // pclk edges ahead of which aclk_out is low. Each value is the cycle of the
+  // pclk edge, numbered like the ingress beats taken at it.
+  longint aw_handshake_cycle = -1;
+  longint w_handshake_cycle  = -1;
+  longint bvalid_rise_cycle  = -1;
+  logic   bvalid_last;
+
+  function automatic void sample_register_port();
+    if (aclk_out === 1'b0) begin
+      if (axil_awvalid === 1'b1 && axil_awready === 1'b1)
+        aw_handshake_cycle = cycle;
+      if (axil_wvalid === 1'b1 && axil_wready === 1'b1)
+        w_handshake_cycle = cycle;
+    end
+    if (axil_bvalid === 1'b1 && bvalid_last !== 1'b1)
+      bvalid_rise_cycle = cycle - 1;
+    bvalid_last = axil_bvalid;
+  endfunction
+
+  // ==========================================================================
   // Cycle loop
   // ==========================================================================
 
@@ -834,6 +879,7 @@ module psptx_tb;
       #0.5;
       sample_ingress();
       sample_egress();
+      sample_register_port();
       check_aclk_running();
       cycle++;
     end
@@ -2486,6 +2532,335 @@ module psptx_tb;
       check_iv_register("after the phase sweeps");
     endtask
 
+    // --------------------------------------------------------------------------
+    // drop_order: drops never take a waiting frame out of the dispatch order
+    // --------------------------------------------------------------------------
+
+    // Waits until the given lanes have sent their queued packets and hold
+    // both start credits, so that each frame end or drop record is written
+    task wait_lanes_written(bit [7:0] lanes, string where, int timeout_cycles = 3000);
+      int waited;
+      bit done;
+      waited = 0;
+      forever begin
+        done = 1'b1;
+        for (int lane = 0; lane < 8; lane++)
+          if (lanes[lane] && (lane_queue[lane].size() > 0 || lane_active[lane] != null ||
+                              !lane_ready[lane] || start_credit[lane] != 2))
+            done = 1'b0;
+        if (done)
+          return;
+        if (waited >= timeout_cycles)
+          break;
+        @(negedge pclk);
+        waited++;
+      end
+      fail($sformatf("%s: start credits not back within %0d cycles", where, timeout_cycles));
+      for (int lane = 0; lane < 8; lane++)
+        if (lanes[lane])
+          note($sformatf("  lane %0d: %0d queued, ready %0b, start credits %0d", lane, lane_queue[lane].size(),
+                         lane_ready[lane], start_credit[lane]));
+    endtask
+
+    // Returns once the sop beat of every packet queued for the lane is sent
+    task wait_lane_started(int lane);
+      while (lane_queue[lane].size() > 0)
+        wait_cycles(1);
+    endtask
+
+    task queue_drops(int lane, int count, logic [31:0] spi);
+      for (int i = 0; i < count; i++)
+        queue_packet(make_packet(lane, random_range(1, 40), 0, 0, random_percent(50), spi));
+    endtask
+
+    task run_drop_order();
+      logic [31:0] kept_spi [8];
+      logic [31:0] drop_spi [8];
+      int          lane_drops [8];
+      int          issued;
+      int          waited;
+
+      power_up(50.0, 50.0, 50.0);
+      wait_full_sweep();
+      gap_percent = 0;
+      burst_mode  = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        kept_spi[lane] = fresh_spi(1'b0);
+        drop_spi[lane] = fresh_spi(1'b1);
+      end
+
+      // Slot 1 stays uncommitted, so each of its packets is dropped at its lookup
+      commit_slots(2'b01, random128(), '0);
+
+      // frames of lanes 3 and 2 wait for eg_tready
+      egress_ready_percent = 0;
+      queue_packet(make_packet(3, 1500, 42, 0, 1'b1, kept_spi[3]));
+      wait_lane_started(3);
+      queue_packet(make_packet(2, 40, 0, 0, 1'b0, kept_spi[2]));
+      queue_packet(make_packet(2, 40, 0, 0, 1'b1, kept_spi[2]));
+      wait_lanes_written(8'h0c, "drop_order, frames of lanes 3 and 2");
+      wait_cycles(200);
+
+      // a frame of lane 0 behind them
+      queue_packet(make_packet(0, 126, 14, 1, 1'b0, kept_spi[0]));
+      wait_lanes_written(8'h01, "drop_order, frame of lane 0");
+
+      // 200 drops, each to a lane as soon as it holds a start credit. A lane
+      // with a frame at the head of the stalled drain may hold its drop
+      // records until eg_tready rises, so the other lanes take the rest.
+      issued = 0;
+      waited = 0;
+      while (issued < 200 && waited < 3000) begin
+        for (int lane = 0; lane < 8; lane++)
+          while (issued < 200 && lane_queue[lane].size() < start_credit[lane]) begin
+            queue_drops(lane, 1, drop_spi[lane]);
+            lane_drops[lane]++;
+            issued++;
+          end
+        wait_cycles(1);
+        waited++;
+      end
+      while (traffic_pending() > 0 && waited < 3000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      wait_lanes_written(8'h01, "drop_order, drops of lane 0");
+      note($sformatf("drop_order: drops per lane %0d %0d %0d %0d %0d %0d %0d %0d", lane_drops[0], lane_drops[1],
+                     lane_drops[2], lane_drops[3], lane_drops[4], lane_drops[5], lane_drops[6], lane_drops[7]));
+      if (drops_expected != 200)
+        fail($sformatf("drop_order: %0d drops started, 200 intended", drops_expected));
+      if (lane_drops[0] < 8)
+        fail($sformatf("drop_order: lane 0 took %0d drops behind its frame, at least 8 needed", lane_drops[0]));
+
+      egress_ready_percent = 100;
+      drain(3000);
+      check_drop_count(200, "drop_order, frames of lanes 3, 2, 2 and 0 behind 200 drops");
+
+      // All three resets give the second traffic form a clean block
+      reset_pulse(1'b1, 1'b1, 1'b1, 50.0, 50.0, 50.0, random_range(0, 1249) * 0.001);
+      wait_full_sweep();
+      commit_slots(2'b01, random128(), '0);
+
+      // eg_tready high: lane 0 starts 14 packets, two kept, while the long
+      // frame of lane 1 ahead of them is still being encrypted
+      queue_packet(make_packet(1, 773, 0, 0, 1'b1, kept_spi[1]));
+      wait_lane_started(1);
+      queue_drops(0, 5, drop_spi[0]);
+      queue_packet(make_packet(0, 24, 0, 0, 1'b0, kept_spi[0]));
+      queue_drops(0, 1, drop_spi[0]);
+      queue_drops(0, 5, drop_spi[0]);
+      queue_packet(make_packet(0, 56, 0, 0, 1'b1, kept_spi[0]));
+      queue_drops(0, 1, drop_spi[0]);
+      while (lane_queue[0].size() > 0 || lane_active[0] != null)
+        wait_cycles(1);
+      if (frames_pending() < 3)
+        fail("drop_order: the 773-byte frame of lane 1 left before lane 0 started its last packet");
+      queue_packet(make_packet(1, 15, 0, 0, 1'b0, kept_spi[1]));
+      queue_packet(make_packet(1, 366, 20, 3, 1'b1, kept_spi[1]));
+      queue_packet(make_packet(1, 9, 0, 0, 1'b0, kept_spi[1]));
+      drain(3000);
+      check_drop_count(12, "drop_order, lane 0 behind the frame of lane 1");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // first_commit: packet starts around the first COMMIT of a slot
+    // --------------------------------------------------------------------------
+
+    // The commit write is made this many aclk cycles after its packets are
+    // planned, so that the earliest start can precede its handshake
+    localparam int COMMIT_LEAD_ACLK  = 6;
+    localparam int BURST_FIRST       = -8;
+    localparam int BURST_LENGTH      = 16;
+    localparam int SPARSE_LENGTH     = 4;
+    localparam int SWEEP_FIRST       = -3;
+    localparam int SWEEP_LAST        = 3;
+    localparam int OLD_STATE_CYCLES  = 4;
+
+    longint write_lag;
+
+    function longint last_handshake();
+      return aw_handshake_cycle > w_handshake_cycle ? aw_handshake_cycle : w_handshake_cycle;
+    endfunction
+
+    // Cycles from a write made at a falling aclk edge to its handshake
+    task measure_write_lag(logic [7:0] addr, logic [31:0] data);
+      longint start;
+      @(negedge aclk_out);
+      start = cycle;
+      write_check(addr, data);
+      write_lag = last_handshake() - start;
+    endtask
+
+    // A commit takes effect at its handshake only while its slot is free
+    task wait_slot_free(int slot);
+      logic [31:0] status;
+      int          polls;
+      polls = 0;
+      do begin
+        read_value(ADDR_STATUS, status);
+        polls++;
+      end while ((status[4] || status[2 + slot]) && polls < 200);
+      if (status[4] || status[2 + slot])
+        fail($sformatf("STATUS %08h: slot %0d still busy after 200 reads", status, slot));
+    endtask
+
+    task release_lanes(longint first_cycle, int lanes);
+      for (int lane = 0; lane < lanes; lane++) begin
+        if (cycle < first_cycle + lane)
+          wait (cycle == first_cycle + lane);
+        lane_hold[lane] = 1'b0;
+      end
+    endtask
+
+    // One-beat packets of slot 0 with new SPIs start from cycle first_offset
+    // of the COMMIT handshake on, one per cycle: count of them on lanes 0 to
+    // count - 1, then from lane 0 again. The burst spans the commit window
+    // when it runs from a start that must be dropped to one that must not.
+    task first_commit_point(string where, int first_offset, int count, bit burst);
+      logic [127:0] key;
+      logic [31:0]  drop_count;
+      longint       planned;
+      longint       handshake;
+      longint       response;
+      longint       start;
+      longint       previous;
+      int           drops_before;
+      int           window_drops;
+      int           relative;
+      int           waited;
+      bit           left;
+      bit           credits_back;
+      string        outcome;
+
+      if (committed[0])
+        fail($sformatf("%s: slot 0 committed before its first COMMIT", where));
+      wait_slot_free(0);
+      key = random128();
+      stage_master_key(0, key);
+      measure_write_lag(ADDR_MK0 + 8'hc, key[31:0]);
+
+      for (int lane = 0; lane < 8; lane++)
+        lane_hold[lane] = 1'b1;
+      for (int i = 0; i < count; i++)
+        queue_packet(make_packet(i % 8, 1 + i % 16, 0, 0, random_percent(50), fresh_spi(1'b0)));
+      drops_before = drops_expected;
+      window_packets.delete();
+      window_key  = key;
+      window_slot = 1'b0;
+      window_open = 1'b1;
+
+      @(negedge aclk_out);
+      planned = cycle + 2 * COMMIT_LEAD_ACLK + write_lag;
+      fork
+        begin
+          repeat (COMMIT_LEAD_ACLK) @(negedge aclk_out);
+          write_check(ADDR_COMMIT, 32'h1);
+        end
+        release_lanes(planned + first_offset, count < 8 ? count : 8);
+      join
+      while (traffic_pending() > 0)
+        wait_cycles(1);
+      window_open   = 1'b0;
+      master_key[0] = key;
+      committed[0]  = 1'b1;
+      key_history.push_back(key);
+      handshake = last_handshake();
+      response  = bvalid_rise_cycle;
+      for (int lane = 0; lane < 8; lane++)
+        lane_hold[lane] = 1'b0;
+
+      // Every packet has its frame end or drop record written once the
+      // start credits are back; its frame has left 300 cycles later
+      waited = 0;
+      do begin
+        credits_back = traffic_pending() == 0;
+        for (int lane = 0; lane < 8; lane++)
+          if (!lane_ready[lane] || beat_credit[lane] != 16 || start_credit[lane] != 2)
+            credits_back = 1'b0;
+        if (!credits_back)
+          wait_cycles(1);
+        waited++;
+      end while (!credits_back && waited < 4000);
+      if (!credits_back)
+        fail($sformatf("%s: credits not back 4000 cycles after the commit", where));
+      wait_cycles(300);
+      read_value(ADDR_DROP_COUNT, drop_count);
+
+      // Judge each start by its cycle against the handshake and the response
+      window_drops = 0;
+      previous     = -1;
+      outcome      = "";
+      foreach (window_packets[i]) begin
+        start    = window_start_cycle[window_packets[i].id];
+        relative = int'(start - handshake);
+        left     = frame_left.exists(window_packets[i].id);
+        outcome  = {outcome, $sformatf(" %0d:%s", relative, left ? "frame" : "none")};
+        if (!left)
+          window_drops++;
+        if (left && relative < -OLD_STATE_CYCLES)
+          fail($sformatf("%s: frame of %s, whose sop came %0d cycles before the COMMIT handshake, where a drop is due",
+                         where, window_packets[i].describe(), -relative));
+        if (!left && start > response)
+          fail($sformatf("%s: no frame for %s, whose sop came in cycle %0d, after the response in cycle %0d",
+                         where, window_packets[i].describe(), relative, response - handshake));
+        if (burst && previous >= 0 && start != previous + 1)
+          fail($sformatf("%s: starts in cycles %0d and %0d of the commit window are not consecutive",
+                         where, previous - handshake, relative));
+        if (!burst && relative != first_offset + i)
+          fail($sformatf("%s: sop %0d taken in cycle %0d of the commit window, planned for cycle %0d",
+                         where, i, relative, first_offset + i));
+        previous = start;
+      end
+      note($sformatf("%s: AW in cycle %0d, W in cycle %0d, response in cycle %0d; start cycles and frames under the new key:%s",
+                     where, aw_handshake_cycle - handshake, w_handshake_cycle - handshake, response - handshake, outcome));
+      if (window_packets.size() != count)
+        fail($sformatf("%s: %0d of %0d packets started in the commit window", where, window_packets.size(), count));
+      else if (burst && (window_start_cycle[window_packets[0].id] - handshake >= -OLD_STATE_CYCLES ||
+                         window_start_cycle[window_packets[count - 1].id] <= response))
+        fail($sformatf("%s: the starts do not span the commit window from cycle %0d to the response", where,
+                       -OLD_STATE_CYCLES - 1));
+      if (int'(drop_count) != window_drops + drops_expected - drops_before)
+        fail($sformatf("%s: DROP_COUNT reads %0d, but %0d packets gave no correct frame", where, drop_count,
+                       window_drops + drops_expected - drops_before));
+
+      // The dropped ones leave the dispatch order
+      for (int i = dispatch.size() - 1; i >= 0; i--)
+        if (window_start_cycle.exists(dispatch[i].id) && !frame_left.exists(dispatch[i].id))
+          dispatch.delete(i);
+      if (dispatch.size() > 0)
+        fail($sformatf("%s: %0d frames still expected after the commit window", where, dispatch.size()));
+    endtask
+
+    // Each point after the first follows an arst_n alone, which clears the
+    // committed flags, the master keys and DROP_COUNT
+    task first_commit_after_reset(string where, int first_offset, int count, bit burst);
+      reset_pulse(1'b0, 1'b0, 1'b1, 0.0, 0.0, ARST_MIN, random_range(0, 1249) * 0.001);
+      wait_full_sweep();
+      first_commit_point(where, first_offset, count, burst);
+    endtask
+
+    task run_first_commit();
+      power_up(50.0, 50.0, 50.0);
+      wait_full_sweep();
+      gap_percent = 0;
+      burst_mode  = 0;
+
+      // a start in every cycle around the commit
+      first_commit_point("first commit after power-up", BURST_FIRST, BURST_LENGTH, 1'b1);
+      first_commit_after_reset("first commit after arst_n", BURST_FIRST, BURST_LENGTH, 1'b1);
+
+      // four starts on four lanes in consecutive cycles, swept over the window
+      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++)
+        first_commit_after_reset($sformatf("first commit after arst_n, starts from cycle %0d", offset),
+                                 offset, SPARSE_LENGTH, 1'b0);
+
+      // later packets of the same slot under the same key
+      for (int lane = 0; lane < 8; lane++)
+        queue_packet(make_packet(lane, 64, 0, 0, 1'b1, fresh_spi(1'b0)));
+      drain();
+      check_iv_register("after the commit points");
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -2534,6 +2909,8 @@ module psptx_tb;
       "malformed"    : runs.run_malformed();
       "iv"           : runs.run_iv();
       "reset_phase"  : runs.run_reset_phase();
+      "drop_order"   : runs.run_drop_order();
+      "first_commit" : runs.run_first_commit();
       default        : fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
