@@ -181,7 +181,6 @@ module psptx (
   logic [2:0]   drop_mark_lane;
   logic [2:0]   drop_mark_ticket;
   logic [15:0]  slot_complete;
-  logic [47:0]  slot_ticket;
   logic [23:0]  issue_ticket;
   logic         cleanup_busy;
 
@@ -234,7 +233,6 @@ module psptx (
     .drop_mark_lane   (drop_mark_lane),
     .drop_mark_ticket (drop_mark_ticket),
     .slot_complete    (slot_complete),
-    .slot_ticket      (slot_ticket),
     .issue_ticket     (issue_ticket),
     .cleanup_busy     (cleanup_busy)
   );
@@ -833,7 +831,6 @@ module psptx (
     .dispatch_ticket  (dispatch_ticket),
     .dispatch_pop     (dispatch_pop),
     .slot_complete    (slot_complete),
-    .slot_ticket      (slot_ticket),
     .issue_ticket     (issue_ticket),
     .top_ready        (~cleanup_busy),
     .ing_ready        (ing_ready),

@@ -25,7 +25,6 @@ module psptx_egress (
   input  logic [2:0]   dispatch_ticket,
   output logic         dispatch_pop,
   output logic [15:0]  slot_complete,
-  output logic [47:0]  slot_ticket,
   input  logic [23:0]  issue_ticket,
 
   input  logic         top_ready,
@@ -299,8 +298,9 @@ module psptx_egress (
       end
     end
 
-    assign slot_complete[2*lane +: 2] = slot_full;
-    assign slot_ticket[6*lane +: 6]   = {slot_tag[1], slot_tag[0]};
+    // The frame being drained has already left the dispatch order.
+    assign slot_complete[2*lane +: 2] = slot_full &
+                                        ~((cur_active && cur_lane == 3'(lane)) ? 2'(1 << cur_slot) : 2'b00);
 
     // -------------------------------------------------------------------------
     // Egress buffer

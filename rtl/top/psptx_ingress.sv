@@ -58,7 +58,6 @@ module psptx_ingress (
   input  logic [2:0]   drop_mark_lane,
   input  logic [2:0]   drop_mark_ticket,
   input  logic [15:0]  slot_complete,
-  input  logic [47:0]  slot_ticket,
   output logic [23:0]  issue_ticket,
   output logic         cleanup_busy
 );
@@ -284,13 +283,16 @@ module psptx_ingress (
   logic                   remove;
   logic [5:0]             count_after_remove;
 
+  logic [QUEUE_DEPTH-1:0] mark_match;
+  logic [QUEUE_DEPTH-1:0] mark_younger;
+
   logic                   walk_active;
   logic [4:0]             walk_index;
   logic                   cleanup_tail;
   logic [2:0]             walk_lane;
-  logic [2:0]             walk_ticket;
-  logic [1:0]             walk_complete;
-  logic [5:0]             walk_tickets;
+  logic [1:0]             walk_frames;
+  logic [1:0]             walk_kept [8];
+  logic                   walk_open;
   logic                   walk_keep;
 
   assign any_marked = |queue_marked;
@@ -313,20 +315,40 @@ module psptx_ingress (
 
   assign count_after_remove = queue_count - {5'd0, remove};
 
-  // Lost packets after a lane reset keep only the tickets of complete slots.
-  assign walk_lane     = queue_lane[walk_index];
-  assign walk_ticket   = queue_ticket[walk_index];
-  assign walk_complete = slot_complete[2*walk_lane +: 2];
-  assign walk_tickets  = slot_ticket[6*walk_lane +: 6];
-  assign walk_keep     = (walk_complete[0] & (walk_tickets[2:0] == walk_ticket)) |
-                         (walk_complete[1] & (walk_tickets[5:3] == walk_ticket));
+  // After a lane reset a lane's complete frames are its oldest open entries,
+  // so the cleanup walk keeps that many entries of each lane and marks the
+  // rest. Tickets are not compared here, because they wrap.
+  assign walk_lane   = queue_lane[walk_index];
+  assign walk_frames = 2'(slot_complete[2*walk_lane]) + 2'(slot_complete[2*walk_lane + 1]);
+  assign walk_open   = walk_active & lane_rst_n & (6'(walk_index) < queue_count) & !queue_marked[walk_index];
+  assign walk_keep   = (walk_kept[walk_lane] < walk_frames);
 
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!rst_n || !lane_rst_n) begin
+        walk_kept[lane] <= '0;
+      end else if (walk_open && walk_keep && walk_lane == 3'(lane)) begin
+        walk_kept[lane] <= walk_kept[lane] + 2'd1;
+      end
+    end
+  end
+
+  // A drop mark takes only the youngest open entry of its lane and ticket.
+  // A lane's ticket wraps after 8 starts and an older frame of the lane may
+  // still wait with the same ticket, but at most 2 packets of a lane lie
+  // between their start and their frame end or drop record, so the packet
+  // being dropped is the youngest match.
   always_comb begin
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
-      mark_now[index] = drop_mark_valid & (6'(index) < queue_count) & !queue_marked[index] &
-                        (queue_lane[index] == drop_mark_lane) & (queue_ticket[index] == drop_mark_ticket);
+      mark_match[index] = drop_mark_valid & (6'(index) < queue_count) & !queue_marked[index] &
+                          (queue_lane[index] == drop_mark_lane) & (queue_ticket[index] == drop_mark_ticket);
     end
-    if (walk_active && lane_rst_n && (6'(walk_index) < queue_count) && !walk_keep) begin
+    mark_younger[QUEUE_DEPTH-1] = 1'b0;
+    for (int index = QUEUE_DEPTH - 2; index >= 0; index--) begin
+      mark_younger[index] = mark_younger[index + 1] | mark_match[index + 1];
+    end
+    mark_now = mark_match & ~mark_younger;
+    if (walk_open && !walk_keep) begin
       mark_now[walk_index] = 1'b1;
     end
   end
@@ -437,6 +459,9 @@ module psptx_ingress (
 
   a_fields_no_overflow: assert property (@(posedge clk)
     !checks_active || !lane_rst_n || !(start && fields_full && !(fields_pop && fields_valid)));
+
+  a_drop_mark_found: assert property (@(posedge clk)
+    !checks_active || !drop_mark_valid || (|mark_match));
 
   a_dispatch_no_overflow: assert property (@(posedge clk)
     !checks_active || !(start && count_after_remove == 6'(QUEUE_DEPTH)));

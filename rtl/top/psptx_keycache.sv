@@ -181,8 +181,8 @@ module psptx_keycache (
   logic [2:0]  cmp_ticket;
   logic        cmp_drop_iv;
   logic [1:0]  cmp_age;
-  logic        cmp_slot;
   logic [8:0]  cmp_epoch;
+  logic        cmp_committed;
   logic        cmp_tag_hit;
   logic        cmp_drop;
   logic        cmp_send;
@@ -202,27 +202,30 @@ module psptx_keycache (
       cmp_lane    <= '0;
       cmp_ticket  <= '0;
       cmp_drop_iv <= 1'b0;
-      cmp_age     <= '0;
-      cmp_epoch   <= '0;
+      cmp_age       <= '0;
+      cmp_epoch     <= '0;
+      cmp_committed <= 1'b0;
     end else if (read_valid) begin
-      cmp_spi     <= read_spi;
-      cmp_lane    <= read_lane;
-      cmp_ticket  <= read_ticket;
-      cmp_drop_iv <= read_drop;
-      cmp_age     <= skid_valid ? 2'd2 : 2'd1;
-      cmp_epoch   <= read_spi[31] ? epoch1 : epoch0;
+      cmp_spi       <= read_spi;
+      cmp_lane      <= read_lane;
+      cmp_ticket    <= read_ticket;
+      cmp_drop_iv   <= read_drop;
+      cmp_age       <= skid_valid ? 2'd2 : 2'd1;
+      cmp_epoch     <= read_spi[31] ? epoch1 : epoch0;
+      cmp_committed <= read_spi[31] ? committed[1] : committed[0];
     end
   end
-
-  assign cmp_slot = cmp_spi[31];
 
   assign cmp_tag_hit = tag_rdata[33] & (tag_rdata[23:0] == cmp_spi[31:8]) &
                        (tag_rdata[32:24] == cmp_epoch) & ~full_busy;
 
   // Every lookup takes the bus slot of its compare cycle, hit or not, so the
   // late hit decision reaches only the valid bit of the descriptor register.
+  // The slot's committed flag is taken in the read cycle with its epoch, so a
+  // commit that takes effect between the read and the compare cycle never
+  // parks a lookup of the uncommitted state as a miss.
   assign cmp_take = cmp_valid & lane_rst_n;
-  assign cmp_drop = cmp_drop_iv | ~committed[cmp_slot] | ~key_rst_n;
+  assign cmp_drop = cmp_drop_iv | ~cmp_committed | ~key_rst_n;
   assign cmp_send = cmp_take & (cmp_drop | cmp_tag_hit);
   assign cmp_miss = cmp_take & ~cmp_drop & ~cmp_tag_hit;
 
