@@ -183,15 +183,17 @@ from zero.
 
 ``ing_ready[L]`` is low while any reset affects the path of lane L: ``crst_n``,
 ``prst_n``, the reset handshake of the lane's crossing FIFOs and the cleanup
-in the top after a lane reset (section 12). The block takes no beat for lane L
-in a cycle in which ``ing_ready[L]`` is low, including the cycle in which it
-falls.
+in the top after a lane reset (section 12). After ``crst_n`` or ``prst_n``
+falls it goes low at the edge given in section 10. The block takes no beat for
+lane L in a cycle in which ``ing_ready[L]`` is low, including the cycle in
+which it falls.
 
 When ``ing_ready[L]`` falls, the scheduler must do the following:
 
 1. Set both credit counts of lane L to zero.
 2. Abandon the packet in progress on lane L, if there is one, and send no
-   further beat of it. The packet gives no frame and is not counted as dropped.
+   further beat of it. The packet gives no frame, and is counted as dropped
+   only if its drop was sent before the reset (section 5).
 3. After ``ing_ready[L]`` rises, wait for new credits and resume lane L with a
    sop beat.
 
@@ -304,9 +306,15 @@ and a packet lost to a reset give no frame and are removed from the dispatch
 order at once, wherever they stand in it, so later frames do not wait for them
 and drops cannot fill the dispatch order behind a frame that waits for
 ``eg_tready``. The beats of a frame leave in consecutive cycles while
-``eg_tready`` is high. When the next frame in dispatch order is complete in its
-buffer, its first beat follows the last beat of the previous frame in the next
-cycle.
+``eg_tready`` is high. A frame starts only after its lane's ``link_stop`` has
+been high for six cycles, and the top raises it when the frame is complete and
+next in dispatch order. With ``eg_tready`` high, a complete frame that is next
+in dispatch order therefore leaves its first beat no later than 8 cycles after
+the first beat of the previous frame, or about 8 cycles after it became
+complete if that is later. A frame of 8 beats or more is followed without an
+idle cycle, and a frame of k beats (k < 8) by at most 8 - k idle cycles. The
+drain also waits while dropped entries leave the dispatch order, one per
+cycle, and during the cleanup after a lane reset.
 
 The workload run of the top testbench sends packets as in section 3.3 on all
 eight lanes and holds ``eg_tready`` high. It reports ``port_gbps``, the egress
@@ -347,9 +355,10 @@ other. A packet that is both dropped and malformed is dropped.
 
 The IV counter is a live 64-bit counter in the pclk domain. Each sop beat
 taken at the ingress port gives its packet the current value as IV and advances
-the counter by one. The value 0xFFFF_FFFF_FFFF_FFFF is never used. While the
-counter holds it, ``STATUS.IV_EXHAUSTED`` is set, all packet starts are dropped
-and the counter does not move, until a new value is loaded.
+the counter by one, except a sop beat taken at edge 2 or 3 after ``crst_n``
+falls (section 10), which uses no IV. The value 0xFFFF_FFFF_FFFF_FFFF is never
+used. While the counter holds it, ``STATUS.IV_EXHAUSTED`` is set, all packet
+starts are dropped and the counter does not move, until a new value is loaded.
 
 Software loads the counter by writing ``IV_LO`` and ``IV_HI`` (staging) and
 then ``IV_LOAD`` with bit 0 set. The load is accepted only while neither
@@ -363,9 +372,8 @@ The counter is reset to 0 only when ``prst_n`` and ``arst_n`` are asserted at
 the same time, or when one is asserted within three pclk periods (3.75 ns)
 after the other is released (PSPTX Specification, section 3.2). A reset of one
 domain alone, further from the other, leaves it unchanged, so that no
-(key, IV) pair repeats across such a reset. Reading ``IV_LO`` returns bits
-[31:0] of the live counter and captures bits [63:32], which a following read of
-``IV_HI`` returns.
+(key, IV) pair repeats across such a reset. Software reads the counter
+through ``IV_LO`` and then ``IV_HI`` (section 8.1).
 
 7 Key derivation and key cache
 ==============================
@@ -477,7 +485,9 @@ Address    Name            Access  Reset        Contents
 0x20       ``COMMIT``      W                    Bit 0 commits slot 0, bit 1 commits slot 1
 0x24       ``EPOCH``       R       0x0000_0000  [8:0] epoch of slot 0, [24:16] epoch of slot 1
 0x28       ``IV_LO``       RW      live         A write sets staging bits [31:0]. A read returns
-                                                live counter bits [31:0] and captures [63:32]
+                                                bits [31:0] of the live counter at one edge
+                                                between the address and the data of the read,
+                                                and captures bits [63:32] of the same value
 0x2C       ``IV_HI``       RW      0            A write sets staging bits [63:32]. A read returns
                                                 the captured bits [63:32]
 0x30       ``IV_LOAD``     W                    Bit 0 loads the staged value into the counter
@@ -502,22 +512,24 @@ The slave accepts the write address and the write data in either order and
 handles one outstanding write and one outstanding read. The responses follow
 the rules in the following table.
 
-======================================================  ========================================
-Access                                                  Outcome
-======================================================  ========================================
-Read or write of an unmapped address (0x3C to 0xFC)     SLVERR, read data 0
-Write with ``axil_wstrb`` other than 4'hF               ignored, OKAY
-Write to a read-only register                           ignored, OKAY
-``IV_LOAD`` with bit 0 set while a slot is committed    ignored, SLVERR
-``COMMIT`` or ``IV_LOAD``                               response held until the write has taken
-                                                        effect (sections 6 and 7.3)
-Any other access                                        OKAY
-======================================================  ========================================
+=========================================================================  =======================================
+Access                                                                     Outcome
+=========================================================================  =======================================
+Read or write of an unmapped address (0x3C to 0xFC), whatever its strobes  SLVERR, read data 0
+Write with ``axil_wstrb`` other than 4'hF                                  ignored, OKAY
+Write to a read-only register                                              ignored, OKAY
+``IV_LOAD`` with bit 0 set and all four strobes while a slot is committed  ignored, SLVERR
+``COMMIT`` or ``IV_LOAD``                                                  response held until the write has taken
+                                                                           effect (sections 6 and 7.3)
+Any other access                                                           OKAY
+=========================================================================  =======================================
 
 Address bits [1:0] are ignored. A write to ``COMMIT`` or ``IV_LOAD`` with the
-effective bits clear does nothing and is answered with OKAY. A ``COMMIT`` or
-``IV_LOAD`` write made while the pclk domain is in reset is answered after that
-domain has left reset and the write has taken effect.
+effective bits clear does nothing and is answered with OKAY. A ``COMMIT``
+write made while the pclk domain is in reset is held, and answered after that
+domain has left reset and the commit has taken effect. Only a ``COMMIT`` is
+held over a pclk reset. ``prst_n`` alone keeps the IV counter, so an
+``IV_LOAD`` takes effect and is answered as at any other time.
 
 9 aclk_out
 ==========
@@ -584,6 +596,7 @@ released, the port accepts and offers no transfer.
 Port                        Clock           Reset       Transfers at edges  Idle from edge
 ==========================  ==============  ==========  ==================  ==============
 Ingress (``ing_*``)         pclk            ``prst_n``  1 to 3              4
+Ingress (``ing_*``)         pclk            ``crst_n``  1 to 3              4
 Egress (``eg_*``)           pclk            ``prst_n``  1 to 3              4
 AXI4-Lite (``axil_*``)      ``aclk_out``    ``arst_n``  1 to 3              4
 ==========================  ==============  ==========  ==================  ==============
@@ -593,6 +606,9 @@ the reset clears at edge 3. The egress port completes whole beats at edges
 1 to 3. The ingress port still returns ``ing_ready``, ``ing_credit`` and
 ``ing_start_credit`` at edges 1 to 3, but the beats that it takes at edges 1
 and 2 are lost with the packets in flight, and it takes no beat at edge 3.
+After ``crst_n`` falls, the ingress port takes beats at edges 1 to 3, and
+they are lost with the packets in the lanes. A sop beat taken at edge 1 uses
+an IV, and one taken at edge 2 or 3 uses none.
 The lanes' link ports (section 11.3) are inside the block and are not
 counted here. Each lane resets its own side through its synchronizers and
 handshake, and the top's link registers are cleared with the rest of its
@@ -651,9 +667,10 @@ Port                                     Dir  Width  Description
 ``west_ret_data``                        out  256    Position p in [32p+31 : 32p]
 =======================================  ===  =====  =============================================
 
-The feedthroughs are combinational (buffered only). A lane captures the beats
-and descriptor messages whose ``lane`` field equals ``lane_id``, and uses bit
-``lane_id`` of ``west_link_stop``. Position 0 of the west return bundle is the
+The feedthroughs are combinational (buffered only), and positions 1 to 7 of
+the return bundle are passed on combinationally as well. A lane captures the
+beats and descriptor messages whose ``lane`` field equals ``lane_id``, and
+uses bit ``lane_id`` of ``west_link_stop``. Position 0 of the west return bundle is the
 lane's own link, and position p + 1 is east position p. All eight links
 therefore reach the top in the order of their lanes. The east return inputs of lane 7 are
 tied low by the top.
@@ -705,8 +722,9 @@ Signal        Meaning
 ``ready``     The lane's pclk side is out of reset and accepting (a level)
 ============  ==================================================================
 
-The lane stops sending link words within 4 cycles of its ``link_stop`` bit
-rising, and the top absorbs the words in flight. ``valid`` is never high in a
+Counted from the first cycle in which its ``link_stop`` bit is high, a lane
+sends link words in that cycle and the next three at most, and the top absorbs
+the words in flight. ``valid`` is never high in a
 cycle in which ``ready`` is low, so no word of a frame cut by a lane reset
 reaches the top after the top has seen the reset.
 
@@ -799,9 +817,10 @@ is free, the frames at the egress port are the same either way.
    * - ``prst_n`` and a cache SRAM write
      - A fill writes tag and key in one cycle, so an entry is written whole
        or not at all. The rest of the pclk state is cleared.
-   * - ``prst_n`` and a held ``COMMIT`` or ``IV_LOAD``
-     - The write takes effect after the pclk domain leaves reset (a commit
-       after the sweeps that follow), and then its response is sent.
+   * - ``prst_n`` and a held ``COMMIT``
+     - The commit takes effect after the pclk domain leaves reset and the
+       sweeps that follow, and then its response is sent. An ``IV_LOAD``
+       is not held (section 8.2).
    * - ``arst_n`` and a running derivation or parked misses
      - The running derivation is aborted, its fill is discarded and its packet
        is dropped. Every parked miss is marked as dropped at the reset and is
@@ -811,4 +830,5 @@ is free, the frames at the egress port are the same either way.
      - The transfer is lost and gives no response.
    * - Any reset and packet starts
      - A packet start while ``ing_ready`` is low is not taken and uses no IV.
+       The sop beats taken after ``crst_n`` falls are given in section 10.
        A reset of one domain alone leaves the IV counter unchanged.

@@ -308,8 +308,9 @@ ready after a reset.
 
 The AES core retires two 16-byte blocks every 20 cycles, one block per 10
 cycles. The hash key H = E(K, 0) and E(K, J0) are the two blocks of one pass at
-the start of a packet. The GHASH digit loop is one cycle. The tx unit stops
-sending link words within 4 pclk cycles of its ``link_stop`` bit rising.
+the start of a packet. The GHASH digit loop is one cycle. Counted from the
+first pclk cycle in which its ``link_stop`` bit is high, the tx unit sends link
+words in that cycle and the next three at most.
 
 5 Top microarchitecture
 =======================
@@ -374,8 +375,10 @@ running. The key cache follows the rules below.
 
 Each egress buffer is a single-port SRAM of 256 words of 128 bits, which is two
 slots of 128 words (2048 bytes, one frame each). Drain reads have priority over
-link writes. A slot drains only when its frame is complete, and the drain moves
-from one buffer to the next without an idle cycle.
+link writes. A slot drains only when its frame is complete and its lane's
+``link_stop`` has been high for six cycles. The top raises it when the frame is
+next in dispatch order, so a frame shorter than 8 beats can be followed by idle
+cycles (PSPTX Interface Specification, section 4).
 
 The dispatch queue holds the lane and a per-lane ticket of each packet in the
 order of the sop beats. The entry of a dropped packet leaves the queue as soon
