@@ -2568,17 +2568,27 @@ module psptx_tb;
         wait_cycles(1);
     endtask
 
+    // All three resets give each traffic form a clean block, with slot 0
+    // committed and slot 1 not
+    task clean_start();
+      reset_pulse(1'b1, 1'b1, 1'b1, 50.0, 50.0, 50.0, random_range(0, 1249) * 0.001);
+      wait_full_sweep();
+      commit_slots(2'b01, random128(), '0);
+    endtask
+
     task queue_drops(int lane, int count, logic [31:0] spi);
       for (int i = 0; i < count; i++)
         queue_packet(make_packet(lane, random_range(1, 40), 0, 0, random_percent(50), spi));
     endtask
 
     task run_drop_order();
-      logic [31:0] kept_spi [8];
-      logic [31:0] drop_spi [8];
-      int          lane_drops [8];
-      int          issued;
-      int          waited;
+      logic [31:0]    kept_spi [8];
+      logic [31:0]    drop_spi [8];
+      int             lane_drops [8];
+      int             issued;
+      int             waited;
+      psptx_tb_packet head;
+      psptx_tb_packet kept;
 
       power_up(50.0, 50.0, 50.0);
       wait_full_sweep();
@@ -2636,10 +2646,7 @@ module psptx_tb;
       drain(3000);
       check_drop_count(200, "drop_order, frames of lanes 3, 2, 2 and 0 behind 200 drops");
 
-      // All three resets give the second traffic form a clean block
-      reset_pulse(1'b1, 1'b1, 1'b1, 50.0, 50.0, 50.0, random_range(0, 1249) * 0.001);
-      wait_full_sweep();
-      commit_slots(2'b01, random128(), '0);
+      clean_start();
 
       // eg_tready high: lane 0 starts 14 packets, two kept, while the long
       // frame of lane 1 ahead of them is still being encrypted
@@ -2660,6 +2667,34 @@ module psptx_tb;
       queue_packet(make_packet(1, 9, 0, 0, 1'b0, kept_spi[1]));
       drain(3000);
       check_drop_count(12, "drop_order, lane 0 behind the frame of lane 1");
+      clean_start();
+
+      // eg_tready low: a complete frame of lane 0 behind one of lane 3, then
+      // seven drops and a long packet of lane 0, which crst_n takes while the
+      // lane encrypts it. The lost packet's ticket repeats that of the
+      // complete frame.
+      egress_ready_percent = 0;
+      head = make_packet(3, 1500, 42, 0, 1'b1, kept_spi[3]);
+      queue_packet(head);
+      wait_lane_started(3);
+      kept = make_packet(0, 40, 0, 0, 1'b1, kept_spi[0]);
+      queue_packet(kept);
+      wait_lanes_written(8'h09, "drop_order, frames of lanes 3 and 0");
+      queue_drops(0, 7, drop_spi[0]);
+      wait_lanes_written(8'h01, "drop_order, seven drops of lane 0");
+      queue_packet(make_packet(0, 1500, 0, 0, 1'b0, kept_spi[0]));
+      while (lane_queue[0].size() > 0 || lane_active[0] != null)
+        wait_cycles(1);
+      reset_pulse(1'b1, 1'b0, 1'b0, CRST_MIN, 0.0, 0.0, random_range(0, 1249) * 0.001);
+
+      // Both frames were complete before the reset, so both must leave
+      head.maybe = 1'b0;
+      kept.maybe = 1'b0;
+      egress_ready_percent = 100;
+      for (int lane = 0; lane < 8; lane++)
+        queue_packet(make_packet(lane, random_range(1, 200), 0, 0, 1'b1, kept_spi[lane]));
+      drain(3000);
+      check_drop_count(7, "drop_order, complete frame of lane 0 over a lane reset");
     endtask
 
     // --------------------------------------------------------------------------
@@ -2794,9 +2829,12 @@ module psptx_tb;
         start    = window_start_cycle[window_packets[i].id];
         relative = int'(start - handshake);
         left     = frame_left.exists(window_packets[i].id);
-        outcome  = {outcome, $sformatf(" %0d:%s", relative, left ? "frame" : "none")};
-        if (!left)
+        if (left) begin
+          outcome = {outcome, $sformatf(" %0d:frame", relative)};
+        end else begin
+          outcome = {outcome, $sformatf(" %0d:none", relative)};
           window_drops++;
+        end
         if (left && relative < -OLD_STATE_CYCLES)
           fail($sformatf("%s: frame of %s, whose sop came %0d cycles before the COMMIT handshake, where a drop is due",
                          where, window_packets[i].describe(), -relative));
