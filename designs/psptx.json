@@ -91,9 +91,7 @@
       "+test=keys",
       "+test=lanes",
       "+test=malformed",
-      "+test=iv",
-      "+test=drop_order",
-      "+test=first_commit"
+      "+test=iv"
     ]
   },
   "spec": "doc/specification.rst",

@@ -178,6 +178,16 @@ Run               Checks and numbers                                            
                   ``IV_LO`` capture across three dropped packets,
                   ``DROP_COUNT`` of 3, ``IV_LOAD`` refused while committed,
                   epochs after single and double commits, sweep bits.
+                  Then the first ``COMMIT`` of slot 0 after a new power-up
+                  and after each of eight ``arst_n``, with one-beat packets
+                  of new SPIs started in every cycle from 8 before to 7
+                  after the commit's handshake, or on four lanes in
+                  consecutive cycles from a first start swept from 3 before
+                  to 3 after it. A start more than 4 cycles before the
+                  handshake must be dropped and one after the write
+                  response must give a frame under the new key (sections
+                  5 and 7.4), and ``DROP_COUNT`` must count every packet
+                  without a frame.
 ``workload``      72 packets of 1,500 bytes with cookie (``ins_off`` 42,         section 4
                   ``crypt_off`` 0), 9 a lane on all eight lanes, after one
                   64-byte packet per SPI fills the key cache, so all are hits.
@@ -222,8 +232,19 @@ Run               Checks and numbers                                            
                   ``DROP_COUNT``, a packet started before the commit is
                   dropped, and an SPI cached before the reset then uses the
                   new master key.
-``lanes``         Design review R3 and R9, cases 1, 3, 4 and 5 of section 4      sections 2, 6
-                  below. 64 one-byte packets in back-to-back cycles.
+``lanes``         Design review R3 and R9, cases 1, 3, 4 and 5 of section 4      sections 2, 4, 5, 6
+                  below. 64 one-byte packets in back-to-back cycles. Then,
+                  each from a new power-up, drops around a waiting frame
+                  with slot 1 uncommitted. Frames of lanes 3, 2 and 0 wait
+                  for ``eg_tready`` while 200 packets of slot 1 are dropped
+                  on all lanes, with at least 8 on lane 0. With
+                  ``eg_tready`` high, lane 0 starts 14 packets of both slots
+                  while a long frame of lane 1 ahead of them is encrypted.
+                  A complete frame of lane 0 waits over seven drops and a
+                  long packet whose ticket repeats the frame's, and
+                  ``crst_n`` takes that packet. Frames must leave in dispatch
+                  order, and ``DROP_COUNT`` must read 200 and 12 in the first
+                  two.
 ``malformed``     Lengths 2009 (with and without cookie), 2100 and 2300, and     section 5
                   packets shorter than their offsets (40 bytes at ``ins_off``
                   42, 100 bytes at 40 and 16, 1 byte at ``crypt_off`` 1,

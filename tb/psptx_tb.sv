@@ -2937,18 +2937,22 @@ module psptx_tb;
     runs = new();
     case (test_name)
       "frames"       : runs.run_frames();
-      "regs"         : runs.run_regs();
+      "regs"         : begin
+                         runs.run_regs();
+                         runs.run_first_commit();
+                       end
       "workload"     : runs.run_workload();
       "backpressure" : runs.run_backpressure();
       "resets"       : runs.run_resets();
       "reset_min"    : runs.run_reset_min();
       "keys"         : runs.run_keys();
-      "lanes"        : runs.run_lanes();
+      "lanes"        : begin
+                         runs.run_lanes();
+                         runs.run_drop_order();
+                       end
       "malformed"    : runs.run_malformed();
       "iv"           : runs.run_iv();
       "reset_phase"  : runs.run_reset_phase();
-      "drop_order"   : runs.run_drop_order();
-      "first_commit" : runs.run_first_commit();
       default        : fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
