@@ -381,13 +381,27 @@ next in dispatch order, so a frame shorter than 8 beats can be followed by idle
 cycles (PSPTX Interface Specification, section 4).
 
 The dispatch queue holds the lane and a per-lane ticket of each packet in the
-order of the sop beats. The entry of a dropped packet leaves the queue as soon
-as its drop is sent on the descriptor bus, and the entry of a packet lost to a
-lane reset as soon as the cleanup after the reset finds it. Such entries are
-removed from wherever they stand, one per cycle ahead of the drain, and never
-wait for the head. Drops therefore cannot fill the queue behind a frame that
-is stalled by ``eg_tready``. The link carries no packet number, so a frame end
-or drop record belongs to the oldest open dispatch entry of its lane.
+order of the sop beats. The ticket is the count of the lane's packet starts
+modulo 8, restarted at an even value after a lane reset, and its lowest bit is
+the packet's sequence number on the descriptor bus. The entry of a dropped
+packet leaves the queue as soon as its drop is sent on the descriptor bus, and
+the entries of packets lost to a lane reset as soon as the cleanup after the
+reset finds them. Marked entries are removed from wherever they stand, one per
+cycle ahead of the drain, and never wait for the head. Drops therefore cannot
+fill the queue behind a frame that is stalled by ``eg_tready``.
+
+Tickets do not name a packet uniquely. A dropped packet returns its start
+credit without holding an egress slot, so a lane can start any number of
+packets while one of its frames waits in the queue, and that frame's entry can
+carry the same ticket as a later drop. A drop therefore marks only the
+youngest open entry of its lane and ticket. This is always the dropped packet,
+because at most 2 packets of a lane lie between their start and their frame
+end or drop record (section 6.2), and 8 starts are needed to repeat a ticket.
+The cleanup after a lane reset compares no tickets. A lane's complete frames
+are its oldest open entries, so the cleanup keeps as many of each lane's
+oldest open entries as the lane has complete frames that are not being
+drained, and marks the rest. The link carries no packet number either, so a
+frame end or drop record belongs to the oldest open packet of its lane.
 
 6 Sizes and margins
 ===================
@@ -431,8 +445,11 @@ when the frame end (or drop record) of its packet has been written into the
 egress buffer. A lane therefore has at most 2 packets between their start and
 their frame end, and at most 2 complete frames waiting in its two egress slots,
 so at most 4 packets are outstanding per lane. The dispatch queue needs 8 x 4 =
-32 entries. Because only packets before their frame end can wait for a key, the
-miss queue needs 8 x 2 = 16 entries.
+32 entries. The bound counts only the packets that hold a start credit or a
+slot. A dropped packet holds neither once its drop record is written, so a
+lane can start any number of packets while one of its frames waits, and the
+tickets of section 5 wrap under it. Because only packets before their frame
+end can wait for a key, the miss queue needs 8 x 2 = 16 entries.
 
 Returning the start credit when the lane takes the descriptor would not bound
 these queues. A lane could then hold as many one-beat packets as its 16 beat
