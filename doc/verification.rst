@@ -424,11 +424,11 @@ The sign-off command draws mutants from the RTL and runs both benches on each.
 Both levels meet its bars (run ``signoff run --only coverage,mutants`` of
 2026-12-25; the lane caught 96.7% of its draw and all of its control draw,
 with 99.6% of lines and 98.9% of branches covered). The top's run of
-2026-12-27, made with the empty-order ``crst_n`` of ``resets`` and the sweep
-of section 2.3, caught 28 of the 30 mutants of the full draw and 18 of the 20
-of the control draw, with 99.5% of lines and 98.7% of branches covered. The
-mutants that survive are listed in the following table with the reason that
-no test was added. Each reason rests on the specification and on monitors in
+2026-12-28, on the RTL with the dispatch-order and commit-flag mends and the
+bench with the steps that test them, caught 28 of the 30 mutants of the full
+draw and 19 of the 20 of the control draw, with 99.5% of lines and 98.7% of
+branches covered. The mutants that survive are listed in the following table
+with the reason that no test was added. Each reason rests on the specification and on monitors in
 scratch runs, not on a proof.
 
 ==================================================  ==================================================
@@ -442,8 +442,8 @@ Top: clear of ``miss_flagged`` stuck                A flagged miss is dropped an
                                                     every parked miss is served before that.
 Top: ``full_busy`` stuck at 0                       Both of its uses also need a committed slot, and
 (``psptx_keycache.sv``)                             no slot is committed while the full sweep runs.
-Top: beat-buffer write enable and ticket of one     They matter only if a full beat buffer waits while
-lane (``psptx_egress.sv``)                          three or more link words arrive, and at most three
+Top: beat-buffer write enable of one lane           It matters only if a full beat buffer waits while
+(``psptx_egress.sv``)                               three or more link words arrive, and at most three
                                                     words follow a link stop.
 ==================================================  ==================================================
 
@@ -458,8 +458,12 @@ The following are not checked by the bench:
 - The write-first rule for a read and a write of one register in one cycle.
   No register reads back what was written to it, so the bench checks only
   that both accesses complete with the right values.
-- A packet start in the cycle in which an IV load takes effect, and a lookup
-  in the cycle of a commit. The bench keeps packets away from both.
+- A packet start in the cycle in which an IV load takes effect. The bench
+  keeps packets away from it.
+- A lookup around a commit of a slot that is already committed. The ``regs``
+  run starts packets in every cycle around a slot's first commit only. At the
+  ports a later commit can show only as the old or the new key, which the
+  Interface Specification, section 7.4, allows in that window.
 - Shift mode and the scan chains.
 - That the ingress drops the beats that it takes at the first two pclk edges
   after ``prst_n`` falls and takes none at the third. Those beats belong to
