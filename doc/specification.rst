@@ -850,7 +850,7 @@ lane keeps the width of 74.304 um on which the feedthrough budget was
 measured, the hub takes the least width of its SRAM arrangement, and the
 lane is the tallest on the 1.08 um grid at which the strip stays within its
 die goal. The figures are given in the following table (make outline on the
-synthesized netlists of commit 669c822).
+synthesized netlists of commit 3c9e1a4).
 
 ==================================  ==========================  ===========
 Item                                Value                       Start
@@ -861,22 +861,22 @@ Lane                                74.304 x 131.760 um         52.9%
 Lane cell area after synthesis      5,061 um2
 Channels                            8 x 4.032 um
 Band                                4.32 um under the lane row
-Top cell area after synthesis       5,090 um2                   43.9%
+Top cell area after synthesis       5,044 um2                   43.5%
 ==================================  ==========================  ===========
 
 Top utilization is the top's cell area over the top free area, which is the
 outline less the lanes, their channels, the east margin and the union of
 the SRAM halos. That free area includes the band under the lane row
 (2,742.1 um2), which soft blockages keep from the hub's logic, so the
-hub's logic starts at 57.5% of the hub's own free area of 8,846.9 um2
-(run T16 started at 56.6% and routed). The die areas of this outline are given against their goals
-in the following table.
+hub's logic starts at 57.0% of the hub's own free area of 8,846.9 um2
+(run T16 started at 56.6% and routed). The die areas of this outline are
+given against their goals in the following table.
 
 ==========  ======================  ============  ============  ==============================
 Level       Die                     Area (um2)    Goal (um2)    Utilization at the start
 ==========  ======================  ============  ============  ==============================
 psptx_lane  74.304 x 131.760 um     9,790.3       9,951         52.9%, against 52%
-psptx       814.464 x 136.080 um    110,832.3     111,500       43.9%, against 52%
+psptx       814.464 x 136.080 um    110,832.3     111,500       43.5%, against 52%
 ==========  ======================  ============  ============  ==============================
 
 The top starts below its 52% because the hub cannot be narrower than its
