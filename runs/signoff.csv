@@ -2,19 +2,19 @@ name,figure,value
 psptx,bench_port_gbps,102.93
 psptx,bench_workload_end_ns,10208
 psptx,bench_workload_start_ns,4388
-psptx,cell_area_um2,7181.47
-psptx,core_area_um2,115874
-psptx,die_area_um2,116028
+psptx,cell_area_um2,6710.9
+psptx,core_area_um2,110680
+psptx,die_area_um2,110832
 psptx,excepted_endpoints,144
 psptx,exceptions,11
-psptx,hold_slack_ns,0.009809
+psptx,hold_slack_ns,0.00231
 psptx,max_delays_ns,3
 psptx,period_ns,1
-psptx,power_mw,132.634
-psptx,setup_slack_ns,0.088592
-psptx,synth_cells,31963
-psptx,timed_endpoints,47147
-psptx,wire_length_um,604112
+psptx,power_mw,130.891
+psptx,setup_slack_ns,0.106076
+psptx,synth_cells,31674
+psptx,timed_endpoints,46735
+psptx,wire_length_um,561028
 psptx_lane,bench_lane_frame_cycles,945
 psptx_lane,cell_area_um2,6101.6
 psptx_lane,core_area_um2,9568.91

@@ -76,7 +76,20 @@ T16   psptx        psptx-outline       sign-off, some   +133.6     0          +9
                    (12-27)             checks
 T14   psptx        psptx-reset-edge    sign-off OPEN    +88.6      0          +9.8       n/r       0     7,181
                    (12-27)
+R12   psptx_lane   psptx-band          sign-off PASS    +13.2      0          +6.3       n/r       0     6,102
+                   (12-27)
+T20b  psptx        psptx-band          sign-off FAIL    +105.6     0          +4.6       n/r       0     n/r
+                   (12-27)
+T24   psptx        psptx-mends         sign-off PASS    +106.1     0          +2.3       not rep.  0     6,711
+                   (12-28)
+T25   psptx        psptx-mends         final DEF,       +11.0      0          -51.8      not rep.  1     n/r
+                   (12-28)             1 violation
 ====  ===========  ==================  ===============  =========  =========  =========  ========  ====  ===========
+
+R12 and T24 are the layouts of the current tree, built at 8 and 7 threads.
+T20b's sign-off failed ``ir``, ``levels`` and ``record`` (record
+2026-12-27-psptx-band). T25 gives the flow's own figures after the finish
+stage and the router's violation count.
 
 A clean rebuild of commit a9806ba with ``make signoff`` gave R6's and T9's
 final DEF again, byte for byte, and SIGNOFF PASS at both levels, and one of
@@ -90,10 +103,10 @@ T1 is the router's own, and that of R3 comes from the sign-off deck. T1's
 figures are the flow's own at global route (the area is the placement
 tool's design area, with the lanes), since its sign-off was not run. P1's
 area is the placement tool's design area too. Records marked (12-26) are
-those of 2026-12-26, and (12-27) of 2026-12-27. T2, T3 and T7 give the flow's own figures after
+those of 2026-12-26, (12-27) of 2026-12-27 and (12-28) of 2026-12-28. T2, T3 and T7 give the flow's own figures after
 extraction, and T7's DRC count is the router's (T7, a trial that was not
 kept, is described in section 4 of its record). R4, R5, R6, T4, T5, T6, T8,
-T9, T11, T12, T13, T14 and R8 give sign-off's figures, whose DRC count comes from the sign-off
+T9, T11, T12, T13, T14, R8, R12, T20b and T24 give sign-off's figures, whose DRC count comes from the sign-off
 deck. The trials of record 2026-12-27-psptx-outline-trials give the flow's
 own figures at the last stage that they reached, after the tree for A52 and
 C2 and after global routing for C and B2. T15 gives the flow's figures at
