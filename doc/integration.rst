@@ -9,9 +9,11 @@ PSPTX Integration Notes
 
 These notes give the chip team what it needs to place, time, power and test
 the PSPTX block. Every figure names the run that measured it. The layouts
-are those of run R6 (lane) and run T14 (top), which a clean rebuild made
-again byte for byte (Phuket-PSPTX, section 1); the release record of
-release 1.0 compares them with its own clean build. The tables of pins,
+are those of release 1.0, run R6 (lane) and run T14 (top), which a clean
+rebuild made again byte for byte (record 2026-12-26-clean-rebuild), and the
+release record of release 1.0 compares them with its own clean build. The
+current tree has other layouts (Phuket-PSPTX, section 1), from which no
+views have been handed off. The tables of pins,
 supply pins, blockages and scan chains are generated from the hand-off
 views by ``make datasheet`` (``scripts/datasheet.py``) and are included
 from ``doc/integration_tables.inc``.
@@ -350,9 +352,21 @@ FF      1,348.1      35.0        1,628.1         1,289.0
 ============================================
 
 The following items are open in release 1.0 or are weaknesses that the
-chip team must allow for. Phuket-PSPTX, section 1.1, lists them all with
-their runs.
+chip team must allow for. The release's runs are those of record
+2026-12-27-release-1.0, and Phuket-PSPTX, section 1, gives the state of the
+current tree.
 
+- Release 1.0's top RTL has two defects, mended after it and not yet
+  released (Phuket-PSPTX, section 1). When a lane starts 8 or more packets
+  while one of its frames waits in the dispatch order, which only dropped
+  packets allow, the drop of the eighth can remove the waiting frame's
+  entry as well: that frame never leaves, or a later frame leaves in its
+  place. A scheduler that sends no packet of an uncommitted slot avoids it
+  while the IV counter is not exhausted and the aclk domain is not reset. A
+  packet of a slot started within about a cycle of the slot's first
+  ``COMMIT`` after power-up or ``arst_n`` taking effect can leave encrypted
+  under a key derived from an all-zero master key. Software avoids it by starting no packet of the slot until
+  that commit's write response.
 - The outline is 116,027.8 um2 against its goal of at most 111,500 um2, and
   the top's sign-off run reads SIGNOFF OPEN on that goal alone. A floorplan
   with a smaller strip would change the outline, the pins' positions and
