@@ -40,8 +40,10 @@ and 6.2).
 * A drop mark removes only the youngest open entry of its lane and ticket.
   At most 2 packets of a lane lie between their start and their frame end or
   drop record, and 8 starts are needed to repeat a ticket, so that entry is
-  always the dropped packet's. A new assertion checks that every drop mark
-  finds an open entry.
+  always the dropped packet's. A new assertion, ``a_drop_mark_found``,
+  checks that every drop mark finds an open entry. It was seen to fire, at
+  13,062 ns of the ``lanes`` run, in a scratch copy whose drop marks compared
+  the ticket plus one.
 * The cleanup walk compares no tickets. It keeps as many of each lane's
   oldest open entries as the lane has complete frames that are not being
   drained, and marks the rest. The egress reports its slots to the walk
