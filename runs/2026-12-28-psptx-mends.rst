@@ -158,3 +158,25 @@ each packet exactly and take the compare stage's state in one cycle, so
 neither defect could arise in them. The first-commit test covers a slot's
 first commit after power-up and after ``arst_n`` only. T25's IR drop and
 sign-off were not run.
+
+7 Clean rebuild
+---------------
+
+A clean clone of commit f5fb17a, with an empty build folder and an empty
+HOME, ran ``make lane-abstract`` at 8 threads and ``make top-finish`` at 7.
+It was brought to commit 64f7ab4 before ``make signoff`` ran, so that its
+``runs/signoff.csv`` held T24's figures. The commits between change the
+README, this record, the layout table, the layout picture and
+``runs/signoff.csv`` alone. The
+final DEFs came out byte for byte those of R12 and T24::
+
+    18e35da63bfae4138a36a4bb8f033f1293d3b0828ae646b88de156203c5aad68  build/pd/psptx_lane/final.def
+    f8662da551ce8061130a68bae6fd23e9d95cfa892863d5ce50fbfd09f690e3e7  build/pd/psptx/final.def
+
+``make signoff`` ended with exit 0. Its sign-off runs ended::
+
+    SIGNOFF PASS psptx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS psptx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the top's ``record`` check passing 18 of 18 items, and every own check
+passed.
