@@ -70,10 +70,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks cclk]
 # ------------------------------------------------------------------------------
 
 # The scan ports carry no data in functional mode, where the last flop of
-# each chain still drives scan_out. They get 100 ps outside, which leaves
-# 900 ps of the one-cycle bound for the 800 um along the band to lane 7 and
-# the lane's own setup; with a fifth of the pclk cycle outside, the placed
-# trial layouts of the top missed that bound on lane 7's scan inputs.
+# each chain still drives scan_out. They get 100 ps outside; the scan inputs'
+# bound is the two cclk periods set under the crossings above.
 set edge_clock    pclk
 set axil_clock    aclk_out
 set scan_clock    pclk

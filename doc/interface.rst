@@ -308,10 +308,11 @@ and drops cannot fill the dispatch order behind a frame that waits for
 ``eg_tready``. The beats of a frame leave in consecutive cycles while
 ``eg_tready`` is high. A frame starts only after its lane's ``link_stop`` has
 been high for six cycles, and the top raises it when the frame is complete and
-next in dispatch order. With ``eg_tready`` high, a complete frame that is next
-in dispatch order therefore leaves its first beat no later than 8 cycles after
-the first beat of the previous frame, or about 8 cycles after it became
-complete if that is later. A frame of 8 beats or more is followed without an
+next in dispatch order. With ``eg_tready`` high, the first beat of a complete
+frame that is next in dispatch order leaves no later than the latest of three
+cycles: the cycle after the last beat of the previous frame, 8 cycles after the
+first beat of the previous frame, and 9 cycles after the start credit of its
+packet (``ing_start_credit``). A frame of 8 beats or more is followed without an
 idle cycle, and a frame of k beats (k < 8) by at most 8 - k idle cycles. The
 drain also waits while dropped entries leave the dispatch order, one per
 cycle, and during the cleanup after a lane reset.
