@@ -312,10 +312,11 @@ next in dispatch order. With ``eg_tready`` high, the first beat of a complete
 frame that is next in dispatch order leaves no later than the latest of three
 cycles: the cycle after the last beat of the previous frame, 8 cycles after the
 first beat of the previous frame, and 9 cycles after the start credit of its
-packet (``ing_start_credit``). A frame of 8 beats or more is followed without an
-idle cycle, and a frame of k beats (k < 8) by at most 8 - k idle cycles. The
-drain also waits while dropped entries leave the dispatch order, one per
-cycle, and during the cleanup after a lane reset.
+packet (``ing_start_credit``). Unless the third of these cycles is the latest, a
+frame of 8 beats or more is thus followed without an idle cycle, and a frame of
+k beats (k < 8) by at most 8 - k idle cycles. The drain also waits while
+dropped entries leave the dispatch order, one per cycle, and during the cleanup
+after a lane reset.
 
 The workload run of the top testbench sends packets as in section 3.3 on all
 eight lanes and holds ``eg_tready`` high. It reports ``port_gbps``, the egress

@@ -377,8 +377,8 @@ Each egress buffer is a single-port SRAM of 256 words of 128 bits, which is two
 slots of 128 words (2048 bytes, one frame each). Drain reads have priority over
 link writes. A slot drains only when its frame is complete and its lane's
 ``link_stop`` has been high for six cycles. The top raises it when the frame is
-next in dispatch order, so a frame shorter than 8 beats can be followed by idle
-cycles (PSPTX Interface Specification, section 4).
+next in dispatch order, so a frame can be followed by idle cycles (PSPTX
+Interface Specification, section 4).
 
 The dispatch queue holds the lane and a per-lane ticket of each packet in the
 order of the sop beats. The ticket is the count of the lane's packet starts
