@@ -180,3 +180,31 @@ final DEFs came out byte for byte those of R12 and T24::
 
 with the top's ``record`` check passing 18 of 18 items, and every own check
 passed.
+
+8 Rebuild after the constraints' comment
+----------------------------------------
+
+Commit 5faee9a changed a comment in the top's functional constraints, whose
+content enters the top's stage hashes, so that a clean build lays the top
+out again. A clean clone of commit 160e4ab, with an empty build folder, in
+an environment that held only ``PATH``, an empty ``HOME``, ``TERM``,
+``FLOW_HOME`` and ``PYTHON_EXE``, ran ``make lane-abstract`` at 8 threads
+(21 minutes), ``make top-finish`` at 7 (39 minutes) and ``make signoff``
+(39 minutes, exit 0). The final DEFs came out byte for byte those of R12
+and T24::
+
+    18e35da63bfae4138a36a4bb8f033f1293d3b0828ae646b88de156203c5aad68  build/pd/psptx_lane/final.def
+    f8662da551ce8061130a68bae6fd23e9d95cfa892863d5ce50fbfd09f690e3e7  build/pd/psptx/final.def
+
+That clone stood where the sign-off command finds no lock to compare, so
+its two runs gave SIGNOFF PASS with the ``lock`` check not applicable, and
+every own check passed. The same build folder was then signed off again
+from a checkout of the same commit where the lock is found, one whole run
+at a time::
+
+    SIGNOFF PASS psptx_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS psptx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with ``lock`` passing 3 of 3 items at each level and the top's ``record``
+check passing 18 of 18 items against T24's figures (setup slack 106.1 ps,
+hold slack 2.3 ps, power 130.89 mW).
