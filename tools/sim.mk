@@ -168,3 +168,10 @@ bench-top-poppy: $(SIM_DIR)/top.f
 
 bench-lane-poppy: $(SIM_DIR)/lane.f
 	$(call run_poppy,psptx_lane_tb,$(LANE_RUNS),lane,psptx_lane)
+
+# Every run of both benches in the four-state simulator, where a net without a
+# driver or a register without a value stays unknown instead of reading 0 as
+# in the two-state runs of the sign-off command. The reset_min runs keep their
+# random two-state start of the design.
+.PHONY: bench-four-state
+bench-four-state: bench-top-poppy bench-lane-poppy
