@@ -5,9 +5,9 @@
 
 CI_OUT ?= build/signoff
 
-.PHONY: ci ci-model ci-function ci-unknown ci-lane-flow ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-model ci-function ci-four-state ci-unknown ci-lane-flow ci-equivalence ci-early ci-floorplan
 
-ci: ci-model ci-function ci-unknown ci-lane-flow ci-equivalence ci-early ci-floorplan
+ci: ci-model ci-function ci-four-state ci-unknown ci-lane-flow ci-equivalence ci-early ci-floorplan
 
 # ------------------------------------------------------------------------------
 # Reference model against published vectors
@@ -23,6 +23,12 @@ ci-model:
 ci-function:
 	signoff run signoff/psptx_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_lane_function
 	signoff run signoff/psptx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_function
+
+# ------------------------------------------------------------------------------
+# Every bench run again in four states, where an undriven net stays unknown
+# ------------------------------------------------------------------------------
+
+ci-four-state: bench-four-state
 
 # ------------------------------------------------------------------------------
 # No control output unknown after reset

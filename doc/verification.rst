@@ -411,6 +411,18 @@ The other runs start from zeros, or from what ``SIM_INIT`` selects (0 zeros,
 1 ones, 2 random). The targets for the second simulator are in
 ``tools/sim.mk``. A run passes when its last line is ``BENCH PASS``.
 
+The sign-off command runs the benches in two states from a start of zeros,
+where a net without a driver reads 0. ``make bench-four-state``, which
+``make ci`` calls, runs every run of both benches again in the second
+simulator in four states, where such a net stays unknown, so that its
+unknown value can reach the frames, the credits and the assertions. The
+``reset_min`` runs keep their random start, in two states for the design.
+On the top's RTL with the driver of the key cache's full-sweep busy flag
+(``full_busy``) removed, which passes every two-state run, ten of the twelve
+top runs failed (run of 2026-12-28): the first key-cache hit loses its
+packet, its lane keeps its credits and the watchdog ends the run. The two
+``reset_min`` runs passed.
+
 The runs use two corrected copies of kit models, made under ``build/tb`` at
 run time. The SRAM models overwrite a word on a write instead of ORing into
 it. ``DFFASRHQNx1_ASAP7_75t_R`` is replaced by a plain model, because the
@@ -442,6 +454,8 @@ Top: clear of ``miss_flagged`` stuck                A flagged miss is dropped an
                                                     every parked miss is served before that.
 Top: ``full_busy`` stuck at 0                       Both of its uses also need a committed slot, and
 (``psptx_keycache.sv``)                             no slot is committed while the full sweep runs.
+                                                    Without a driver the flag is caught by the
+                                                    four-state runs (section 5).
 Top: beat-buffer write enable of one lane           It matters only if a full beat buffer waits while
 (``psptx_egress.sv``)                               three or more link words arrive, and at most three
                                                     words follow a link stop.
